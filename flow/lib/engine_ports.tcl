@@ -1,0 +1,173 @@
+# A flop or latch of the kit, by its clock pin. Clock gates have one too and are left out.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+
+# Ports whose names start with prefix, in the order of their pins along the edge.
+proc ports_by_position {prefix} {
+  set ports {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[string match $prefix* [$port getName]] && [llength [$port getBPins]]} {
+      lassign [pin_centre $port] x y
+      lappend ports [list $port [expr {$x + $y}]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 $ports] {lindex $entry 0}]
+}
+
+proc pin_centre {port} {
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The port's register and the cells between it and the pin: up to three cells that serve only
+# this port, such as an inverter behind a flop's QN or a handshake output's reset gate.
+proc port_register_group {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found [port_path_cells $net [expr {[$port getIoType] eq "INPUT"}] 3]
+  if {![llength [lsearch -all -inline -exact [lmap inst $found {is_register $inst}] 1]]} {
+    return {}
+  }
+  return $found
+}
+
+proc port_path_cells {net forward depth} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$forward && ![$iterm isInputSignal]} {
+      continue
+    }
+    if {!$forward && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      lappend cells $inst
+      continue
+    }
+    if {$depth <= 1} {
+      continue
+    }
+    set path {}
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || $other_net eq $net} {
+        continue
+      }
+      if {$forward && [$other isOutputSignal] && [llength [$other_net getITerms]] <= 2} {
+        lappend path {*}[port_path_cells $other_net 1 [expr {$depth - 1}]]
+      }
+      if {!$forward && [$other isInputSignal] && [llength [$other_net getITerms]] == 2} {
+        lappend path {*}[port_path_cells $other_net 0 [expr {$depth - 1}]]
+      }
+    }
+    if {[llength $path]} {
+      lappend cells $inst {*}$path
+    }
+  }
+  return $cells
+}
+
+# Free stretches of every row inside region {x1 y1 x2 y2} (database units), as a list of
+# {origin_x y site_width orient spans} with spans {{from to} ...}.
+proc free_row_spans {region} {
+  lassign $region left bottom right top
+  set block [ord::get_db_block]
+  set rows {}
+  set keys {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set key [$box yMin],[$box xMin]
+    dict lappend keys [$box yMin] $key
+    dict set rows $key [list [lindex [$row getOrigin] 0] [$box yMin] [[$row getSite] getWidth] [$row getOrient] \
+      [list [list [expr {max($left, [$box xMin])}] [expr {min($right, [$box xMax])}]]]]
+  }
+
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    if {![dict exists $keys [$box yMin]]} {
+      continue
+    }
+    foreach key [dict get $keys [$box yMin]] {
+      dict set rows $key [occupy [dict get $rows $key] [$box xMin] [$box xMax]]
+    }
+  }
+  return [dict values $rows]
+}
+
+proc occupy {row from to} {
+  set spans {}
+  foreach span [lindex $row 4] {
+    lassign $span a b
+    if {$to <= $a || $from >= $b} {
+      lappend spans $span
+      continue
+    }
+    if {$from > $a} {
+      lappend spans [list $a $from]
+    }
+    if {$to < $b} {
+      lappend spans [list $to $b]
+    }
+  }
+  return [lreplace $row 4 4 $spans]
+}
+
+# Places inst on the free site nearest (x, y), at most reach away (Manhattan, cell centre), and
+# takes that site from the rows. Returns 0 when nothing fits within reach.
+proc place_near {rows_name inst x y reach} {
+  upvar 1 $rows_name rows
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set half_height [expr {[$master getHeight] / 2}]
+  set best {}
+  set best_distance [expr {$reach + 1}]
+  set index 0
+  foreach row $rows {
+    lassign $row origin row_y site orient spans
+    set dy [expr {abs($row_y + $half_height - $y)}]
+    if {$dy < $best_distance} {
+      foreach span $spans {
+        lassign $span a b
+        set first [expr {int(ceil(double($a - $origin) / $site))}]
+        set last [expr {int(floor(double($b - $width - $origin) / $site))}]
+        if {$first > $last} {
+          continue
+        }
+        set k [expr {min($last, max($first, round(double($x - $width / 2 - $origin) / $site)))}]
+        set position [expr {$origin + $k * $site}]
+        set distance [expr {abs($position + $width / 2 - $x) + $dy}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $index $position $row_y $orient]
+        }
+      }
+    }
+    incr index
+  }
+  if {![llength $best]} {
+    return 0
+  }
+
+  lassign $best index position row_y orient
+  $inst setOrient $orient
+  $inst setLocation $position $row_y
+  lset rows $index [occupy [lindex $rows $index] $position [expr {$position + $width}]]
+  return 1
+}

@@ -1,0 +1,82 @@
+SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+SLICE_BUILD := $(SLICE_ROOT)/build/slice
+SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/slice/base
+SLICE_LOGS := $(SLICE_BUILD)/logs/asap7/slice/base
+SLICE_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can extend it. DFFHQx4 has
+# no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
+	WORK_HOME=$(SLICE_BUILD) \
+	NUM_CORES=$(SLICE_THREADS) \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+	$(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check-place slice-check-floorplan slice-floorplan-test \
+	slice-check-place-test
+
+# Sign-off reads the netlist and the placed database under build/slice/base.
+slice-synth:
+	$(SLICE_ORFS) synth
+	mkdir -p $(SLICE_BUILD)/base
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_BUILD)/base/synth.v
+
+slice-floorplan: slice-synth
+	$(SLICE_ORFS) floorplan
+
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_BUILD)/base/placed.odb
+	$(MAKE) -f $(SLICE_ROOT)/flow/slice.mk slice-check-place slice-check-floorplan
+
+slice-check-place:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	@tail -n 1 $(SLICE_LOGS)/check_place.log | grep -q "^PASS"
+
+slice-check-floorplan:
+	cd $(SLICE_ROOT) && openroad -python -exit scripts/check_floorplan.py \
+		--floorplan $(SLICE_RESULTS)/2_floorplan.odb --placed $(SLICE_RESULTS)/3_place.odb \
+		--config flow/slice/config.mk 2>&1 | tee $(SLICE_BUILD)/check_floorplan.log
+	@tail -n 1 $(SLICE_BUILD)/check_floorplan.log | grep -q "^PASS"
+
+# CHECKER TESTS
+slice-floorplan-test slice-check-place-test: | $(SLICE_RESULTS)/3_place.odb
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) -f $(SLICE_ROOT)/flow/slice.mk slice-place
+
+# The floorplan checker must reject a placed slice with one SRAM turned back to R0, and a flow
+# whose top routing layer is M7.
+slice-floorplan-test:
+	mkdir -p $(SLICE_BUILD)/tests
+	cd $(SLICE_ROOT) && SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_BAD_DB=$(SLICE_BUILD)/tests/unmirrored.odb \
+		openroad -exit -no_init tests/cases/slice_unmirrored_sram.tcl
+	cd $(SLICE_ROOT) && ! openroad -python -exit scripts/check_floorplan.py \
+		--floorplan $(SLICE_RESULTS)/2_floorplan.odb --placed $(SLICE_BUILD)/tests/unmirrored.odb \
+		--config flow/slice/config.mk > $(SLICE_BUILD)/tests/unmirrored.log 2>&1
+	grep -q "^FAIL orientation" $(SLICE_BUILD)/tests/unmirrored.log
+	cd $(SLICE_ROOT) && ! openroad -python -exit scripts/check_floorplan.py \
+		--floorplan $(SLICE_RESULTS)/2_floorplan.odb --placed $(SLICE_RESULTS)/3_place.odb \
+		--config flow/slice/config.mk --config tests/cases/slice_top_layer_m7.mk > $(SLICE_BUILD)/tests/top_layer.log 2>&1
+	grep -q "^FAIL routing layers" $(SLICE_BUILD)/tests/top_layer.log
+	@echo "slice-floorplan-test: 2 passed, 0 failed"
+
+# The placement check must reject loose constraints, and an SRAM that overlaps its neighbour and
+# has lost its supply.
+slice-check-place-test:
+	mkdir -p $(SLICE_BUILD)/tests
+	cd $(SLICE_ROOT) && SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_BAD_DB=$(SLICE_BUILD)/tests/broken_sram.odb \
+		openroad -exit -no_init tests/cases/slice_broken_sram.tcl
+	! $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/check_place.tcl RUN_LOG_NAME_STEM=check_loose \
+		SLICE_CHECK_SDC=$(SLICE_ROOT)/tests/cases/slice_loose_constraints.sdc > /dev/null 2>&1
+	grep -q "^FAIL constraints that match nothing" $(SLICE_LOGS)/check_loose.log
+	grep -q "^FAIL timing setup" $(SLICE_LOGS)/check_loose.log
+	! $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/check_place.tcl RUN_LOG_NAME_STEM=check_broken \
+		SLICE_CHECK_DB=$(SLICE_BUILD)/tests/broken_sram.odb > /dev/null 2>&1
+	grep -q "^FAIL macros" $(SLICE_LOGS)/check_broken.log
+	grep -q "^FAIL supplies" $(SLICE_LOGS)/check_broken.log
+	@echo "slice-check-place-test: 2 passed, 0 failed"

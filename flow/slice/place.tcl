@@ -1,0 +1,2 @@
+# Port buffers and repair buffers come after the power grid, so their supply pins are joined here.
+global_connect
