@@ -396,9 +396,10 @@ protocol requires.
 Starting a message
 ~~~~~~~~~~~~~~~~~~
 
-A write of 1 to ``CONTROL.START`` copies ``CONFIG`` and ``LENGTH`` into a shadow and hands them to the engine. The
-write gets an ERROR response, and has no effect, when a start is already pending, when ``STATUS.ENGINE_RESET`` is 1,
-or when ``LENGTH`` is 0. A write to ``CONFIG`` or ``LENGTH`` while a start is pending gets an ERROR response and
+A write of 1 to ``CONTROL.START`` copies ``CONFIG`` and ``LENGTH`` into a shadow and hands them to the engine. Any
+write to ``CONTROL`` gets an ERROR response, and has no effect, when a start is already pending, when
+``STATUS.ENGINE_RESET`` is 1, or when ``LENGTH`` is 0. The response is decided in the address phase, before the write
+data is known, so this holds for a write of 0 too. A write to ``CONFIG`` or ``LENGTH`` while a start is pending gets an ERROR response and
 leaves the register unchanged. The engine takes the start when it is idle, so a start written while a message runs
 waits until that message is done. The pending flag clears when the engine has taken the configuration, within about
 ten ``fclk`` cycles of an idle engine. ``STATUS`` and the counters follow the engine within about twenty ``fclk``
