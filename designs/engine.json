@@ -56,8 +56,8 @@
   "bench": {
     "top": "allreduce_engine_tb",
     "files": [
-      "tb/fp_reference_pkg.sv",
-      "tb/bench_pkg.sv",
+      "tb/allreduce_bench_float_pkg.sv",
+      "tb/allreduce_bench_pkg.sv",
       "tb/transport_peers.sv",
       "tb/dma_model.sv",
       "tb/allreduce_engine_tb.sv"

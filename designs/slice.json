@@ -40,8 +40,8 @@
       "rtl/sync_2ff.sv",
       "rtl/transmit_assembly.sv",
       "rtl/transport_ports.sv",
-      "tb/fp_reference_pkg.sv",
-      "tb/bench_pkg.sv",
+      "tb/allreduce_bench_float_pkg.sv",
+      "tb/allreduce_bench_pkg.sv",
       "tb/transport_peers.sv",
       "tb/dma_model.sv",
       "tb/allreduce_engine_tb.sv"
