@@ -254,9 +254,12 @@ sends a flit that has no slot. At most one grant leaves per cycle.
 We are granted. The engine keeps a 9-bit counter for each tree and destination, with room for one message besides the
 running one. A grant for the running message adds to its counter. A grant for another message is kept apart and
 becomes the counter's value when that message starts, so that a peer that starts before us loses nothing. A grant for
-a third message number, or one that would take a counter beyond 511, is dropped and counted (``STALE_CREDIT`` or
-``CREDIT_OVERFLOW``). Every flit sent on ``trn_tx`` uses one credit of its destination. A start drops every kept grant
-whose message is not the new one.
+a third message number replaces the kept grants of every destination, and those are counted once as
+``STALE_CREDIT``. Grants from one peer arrive in order, so the newest message number is the one to keep: after an
+engine reset a grant of the aborted message may still arrive before the new message's. A grant for the message that
+has just completed, a grant with role 3, and one that would take a counter beyond 511 are dropped and counted
+(``STALE_CREDIT`` or ``CREDIT_OVERFLOW``). Every flit sent on ``trn_tx`` uses one credit of its destination. A start
+drops every kept grant whose message is not the new one.
 
 Receive dispatch
 ----------------
@@ -405,8 +408,9 @@ waits until that message is done. The pending flag clears when the engine has ta
 ten ``fclk`` cycles of an idle engine. ``STATUS`` and the counters follow the engine within about twenty ``fclk``
 cycles.
 
-A message is done when its last result flit has been accepted on ``dma_wr``. The engine then counts it in
-``COUNT_DONE`` and ``EVENTS.DONE`` is set. Software gives each message a new ``MESSAGE`` number, so that flits,
+A message is done when its last result flit has been accepted on ``dma_wr`` and its last forward has left on
+``trn_tx``, since a child short of credits can hold a forward back after the host has its last chunk. The engine then
+counts it in ``COUNT_DONE``, ``EVENTS.DONE`` is set, and ``STATUS.BUSY`` falls. Software gives each message a new ``MESSAGE`` number, so that flits,
 grants and DMA data of an earlier or aborted message are told apart.
 
 Events and counters

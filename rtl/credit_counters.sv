@@ -43,6 +43,7 @@ module credit_counters (
   logic       effective_interior;
   logic       to_live;
   logic       to_kept;
+  logic       replace;
   logic       finished;
   logic [2:0] live_index;
   logic       transfer;
@@ -52,11 +53,13 @@ module credit_counters (
   assign effective_message  = start ? start_message : message;
   assign effective_interior = start ? start_interior_tree : interior_tree;
 
-  // A grant for the message that has just finished is stale, as is one for a third message number
+  // A grant for the message that has just finished is stale. A grant for a third message number replaces the kept
+  // grants, which are then stale: after an engine reset a grant of the aborted message can still arrive first, and
+  // dropping the new message's grant instead would leave that message without credits.
   assign finished = !effective_running & started & (grant_message == message);
   assign to_live  = grant_valid & role_legal & effective_running & (grant_message == effective_message);
-  assign to_kept  = grant_valid & role_legal & !to_live & !finished
-                  & (start | !kept_valid | (kept_message == grant_message));
+  assign to_kept  = grant_valid & role_legal & !to_live & !finished;
+  assign replace  = to_kept & !start & kept_valid & (kept_message != grant_message);
 
   assign live_index = (grant_tree == effective_interior) ? {1'b0, grant_role} : 3'd3 + {1'b0, grant_role};
   assign transfer   = kept_valid & (kept_message == start_message);
@@ -118,7 +121,7 @@ module credit_counters (
   logic [9:0] kept_sum;
   logic       kept_overflow;
 
-  assign kept_sum      = (start ? 10'd0 : {1'b0, kept[grant_tree][grant_role]}) + {4'd0, grant_count};
+  assign kept_sum      = ((start | replace) ? 10'd0 : {1'b0, kept[grant_tree][grant_role]}) + {4'd0, grant_count};
   assign kept_overflow = to_kept & (kept_sum > 10'd511);
 
   always_ff @(posedge clk) begin
@@ -137,6 +140,10 @@ module credit_counters (
           for (int d = 0; d < 3; d++)
             kept[t][d] <= 9'd0;
       end
+      if (replace)
+        for (int t = 0; t < 2; t++)
+          for (int d = 0; d < 3; d++)
+            kept[t][d] <= 9'd0;
       if (to_kept && !kept_overflow) begin
         kept_valid <= 1'b1;
         kept_message <= grant_message;
@@ -151,7 +158,7 @@ module credit_counters (
       event_stale <= 1'b0;
       event_overflow <= 1'b0;
     end else begin
-      event_stale <= grant_valid & !to_live & !to_kept;
+      event_stale <= (grant_valid & !to_live & !to_kept) | replace;
       event_overflow <= (|live_overflow) | kept_overflow;
     end
   end

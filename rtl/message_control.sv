@@ -64,7 +64,8 @@ module message_control (
   end
 
   // COMPLETION
-  // The done event follows the last result flit, and the engine stays busy until every forward has also left
+  // The message is done when the last result flit and every forward have left, since a child short of credits can
+  // hold a forward back after the host has its last chunk
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       running <= 1'b0;
@@ -80,13 +81,13 @@ module message_control (
       end else if (running) begin
         if (chunk_written) begin
           written <= written + 17'd1;
-          if (written + 17'd1 == chunks) begin
+          if (written + 17'd1 == chunks)
             results_done <= 1'b1;
-            event_done <= 1'b1;
-          end
         end
-        if (results_done && tables_idle && scheduler_quiet && transmit_empty)
+        if (results_done && tables_idle && scheduler_quiet && transmit_empty) begin
           running <= 1'b0;
+          event_done <= 1'b1;
+        end
       end
     end
   end
