@@ -80,3 +80,51 @@ slice-check-place-test:
 	grep -q "^FAIL macros" $(SLICE_LOGS)/check_broken.log
 	grep -q "^FAIL supplies" $(SLICE_LOGS)/check_broken.log
 	@echo "slice-check-place-test: 2 passed, 0 failed"
+
+# CLOCK TREE TO ROUTED SLICE
+.PHONY: slice-cts slice-route slice-final slice-abstract slice-picture
+
+SLICE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/report.tcl
+
+slice-cts: | $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) cts
+	$(SLICE_REPORT) SLICE_REPORT_STAGE=cts RUN_LOG_NAME_STEM=report_cts
+
+# Global routing stops on overflow. Its timing is reported before detailed routing starts.
+slice-route: slice-cts
+	$(SLICE_ORFS) grt
+	$(SLICE_REPORT) SLICE_REPORT_STAGE=grt RUN_LOG_NAME_STEM=report_grt
+	$(SLICE_ORFS) route
+
+# Sign-off reads the final database and GDS under build/slice/base.
+slice-final: slice-route
+	$(SLICE_ORFS) finish
+	$(SLICE_REPORT) SLICE_REPORT_STAGE=final RUN_LOG_NAME_STEM=report_final
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/base/final.odb
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/base/final.gds
+
+# One session a corner, each with that corner's libraries alone.
+SLICE_ABSTRACT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/abstract.tcl CORNERS= \
+	SLICE_ABSTRACT_DIR=$(SLICE_BUILD)/base/abstract
+
+slice-abstract: | $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ABSTRACT) CORNER=WC SLICE_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(SLICE_ABSTRACT) CORNER=TC SLICE_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(SLICE_ABSTRACT) CORNER=BC SLICE_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) -f $(SLICE_ROOT)/flow/slice.mk slice-final
+
+SLICE_PICTURE = QT_QPA_PLATFORM=offscreen SLICE_PICTURE_PIXELS=420 openroad -exit -no_splash \
+	-threads $(SLICE_THREADS) flow/slice/picture.tcl
+
+slice-picture: | $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(SLICE_ROOT)/runs/pictures
+	cd $(SLICE_ROOT) && SLICE_PICTURE_DB=$(SLICE_RESULTS)/3_place.odb \
+		SLICE_PICTURE=runs/pictures/slice_placed.png $(SLICE_PICTURE)
+	cd $(SLICE_ROOT) && SLICE_PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
+		SLICE_PICTURE=runs/pictures/slice_routed.png $(SLICE_PICTURE)
+	@for picture in slice_placed slice_routed; do \
+		test $$(stat -c %s $(SLICE_ROOT)/runs/pictures/$$picture.png) -lt 153600 || \
+			{ echo "FAIL $$picture.png is over 150 KB"; exit 1; }; \
+	done

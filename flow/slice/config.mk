@@ -11,6 +11,7 @@ export VERILOG_FILES = $(SLICE_RTL)
 export SDC_FILE = $(SLICE_FLOW)/slice.sdc
 export SLICE_SDC = $(SLICE_FLOW)/slice.sdc
 export SLICE_LIB_DIR = $(SLICE_LIB)
+export SLICE_FLOW_DIR = $(SLICE_FLOW)
 
 # SRAM VIEWS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -53,5 +54,11 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
 export SLICE_SCAN_CHAINS = 4
 export SLICE_SCAN_MAX_LENGTH = 1000
-export HOLD_SLACK_MARGIN = 20      # ps
+export HOLD_SLACK_MARGIN = 15      # ps
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the SDC has been read again against the built tree.
+export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/clock_repair.tcl
