@@ -166,6 +166,7 @@ package allreduce_bench_pkg;
     int             broadcast_grants[$];   // child 0 credits accepted up to that edge
     int             forward_appear[];      // edge at which forward word j to child 0 appeared
     int             bound_checked;
+    int             credit_edge[2][$];     // edge at which each credit of child 0 and child 1 was accepted
 
     function new(message_context source);
       message = source;
@@ -228,6 +229,7 @@ package allreduce_bench_pkg;
   int  engine_epoch = 0;
   int  clock_edge = 0;
   int  last_activity_edge = 0;
+  int  host_read_edge = -1000;   // last host operand flit accepted on dma_rd
 
   int  expected_count[COUNTERS];
 

@@ -649,6 +649,113 @@ module allreduce_engine_tb;
       message.broadcast[leaf_flit] = ~special_flit(message.bf16);
   endtask
 
+  // ROUNDING ON THE STICKY BIT
+  // Pairs whose exact sum lies on a rounding tie, or just beside it by what alignment shifts out of the smaller
+  // operand. The lowest one bit of the smaller significand sits one to three places below the exponent gap, so a
+  // trailing-zero count that is off in either direction moves the sum onto the tie or off it.
+  function automatic logic significand_bit(logic [31:0] significand, int index);
+    return (index >= 0) ? significand[index] : 1'b0;
+  endfunction
+
+  // Shape 0 puts the gap one place above the lowest one and shape 1 two places. Shapes 2 to 4 put it three places
+  // above, with 00, 01 and 10 at the round and guard places.
+  task automatic sticky_pair(input int fraction_bits, input int lowest, input int shape, output logic [31:0] larger,
+                             output logic [31:0] smaller);
+    int          gap;
+    int          large_exponent;
+    int          small_exponent;
+    logic [31:0] significand;
+    logic [31:0] aligned;
+    logic [31:0] large_fraction;
+    logic        sign;
+    logic        guard;
+    logic        round;
+    bit          subtract;
+    bit          denormal;
+    gap = lowest + ((shape < 2) ? shape + 1 : 3);
+    significand = ($urandom & ((32'd1 << fraction_bits) - 1)) | (32'd1 << fraction_bits);
+    significand = ((significand >> lowest) << lowest) | (32'd1 << lowest);
+
+    // SMALLER SIGNIFICAND
+    if (shape == 1 && lowest + 1 < fraction_bits)
+      significand[lowest + 1] = 1'b0;
+    if (shape >= 2 && lowest + 1 < fraction_bits)
+      significand[lowest + 1] = shape == 3;
+    if (shape >= 2 && lowest + 2 < fraction_bits)
+      significand[lowest + 2] = shape == 4;
+
+    // With the lowest one just below the hidden bit, only a subnormal puts a zero at the guard place.
+    denormal = shape == 1 && lowest + 1 == fraction_bits;
+    if (denormal)
+      significand[fraction_bits] = 1'b0;
+
+    // LARGER OPERAND
+    // Guard and round places at 10: a sum with an even last bit, so that the tie rounds down. At 01: a difference
+    // that loses its leading bit, so the larger significand exceeds its power of two by less than the aligned
+    // smaller one. At 00: a sum that carries out, with the larger fraction's two last bits set to put the guard
+    // bit at one and the last bit even.
+    guard = significand_bit(significand, gap - 1);
+    round = significand_bit(significand, gap - 2);
+    aligned = (significand << 3) >> gap;
+    large_fraction = $urandom & ((32'd1 << (fraction_bits - 1)) - 1);
+    subtract = 0;
+    if (guard && !round) begin
+      large_fraction[0] = significand_bit(significand, gap);
+    end else if (!guard && round) begin
+      subtract = 1;
+      large_fraction = (aligned >= 32'd8) ? $urandom_range(0, (aligned - 1) / 8) : 32'd0;
+    end else if (!guard && !round) begin
+      large_fraction = ((32'd1 << fraction_bits) - 4) | 32'(!significand_bit(significand, gap))
+                       | (32'(significand_bit(significand, gap + 1)) << 1);
+    end
+    large_exponent = denormal ? gap + 1 : $urandom_range(gap + 20, 200);
+    small_exponent = denormal ? 0 : large_exponent - gap;
+    sign = 1'($urandom_range(0, 1));
+    larger = (32'(sign) << (fraction_bits + 8)) | (32'(large_exponent) << fraction_bits) | large_fraction;
+    smaller = (32'(sign ^ subtract) << (fraction_bits + 8)) | (32'(small_exponent) << fraction_bits)
+            | (significand & ((32'd1 << fraction_bits) - 1));
+  endtask
+
+  // Every lane of every adder sees each position of the lowest one in each shape, with the smaller operand first
+  // and second, in the first addition (host +0) and in the second (child 1 +0).
+  task automatic place_sticky_cases(message_context message);
+    int          fraction_bits;
+    int          per_flit;
+    int          cases;
+    int          flit;
+    int          index;
+    int          variant;
+    logic [31:0] larger;
+    logic [31:0] smaller;
+    logic [31:0] first;
+    logic [31:0] second;
+    fraction_bits = message.bf16 ? 7 : 23;
+    per_flit = message.bf16 ? 32 : 16;
+    cases = 5 * (fraction_bits + 1);
+    if (message.tree_flits(message.interior_tree) < 4 * cases)
+      report_error($sformatf("message %0d is too short for the rounding cases", message.number));
+    for (int position = 0; position < message.tree_flits(message.interior_tree); position++) begin
+      flit = message.stream_flit(message.interior_tree, position);
+      index = position % cases;
+      for (int i = 0; i < per_flit; i++) begin
+        variant = (i + position / cases) % 4;
+        sticky_pair(fraction_bits, index / 5, index % 5, larger, smaller);
+        first = variant[0] ? smaller : larger;
+        second = variant[0] ? larger : smaller;
+        if (message.bf16) begin
+          message.child0[flit][16 * i +: 16] = first[15:0];
+          message.child1[flit][16 * i +: 16] = variant[1] ? 16'd0 : second[15:0];
+          message.host[flit][16 * i +: 16] = variant[1] ? second[15:0] : 16'd0;
+        end else begin
+          message.child0[flit][32 * i +: 32] = first;
+          message.child1[flit][32 * i +: 32] = variant[1] ? 32'd0 : second;
+          message.host[flit][32 * i +: 32] = variant[1] ? second : 32'd0;
+        end
+      end
+    end
+    message.compute_sums();
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     message_context message;
@@ -694,6 +801,14 @@ module allreduce_engine_tb;
       place_special_copies(message);
       run_message(message, 5000);
     end
+
+    // sticky-bit rounding in every adder lane
+    message = new_message(960, 0, 0, DATA_NUMERIC);
+    place_sticky_cases(message);
+    run_message(message, 10000);
+    message = new_message(320, 1, 1, DATA_NUMERIC);
+    place_sticky_cases(message);
+    run_message(message, 5000);
     check_counters();
   endtask
 
@@ -714,6 +829,8 @@ module allreduce_engine_tb;
   // CHILDREN SHORT OF CREDIT
   task automatic test_starve();
     message_context message;
+    int waited;
+    int checks;
     child_grant_min = 1;
     child_grant_max = 3;
     child_window = 5;
@@ -725,6 +842,37 @@ module allreduce_engine_tb;
     run_message(message, 20000);
     $display("broadcast bound armed for %0d of %0d interior broadcast words", u_transport.bound_armed,
              u_transport.bound_words);
+
+    // Forwards held for want of child credit while the last chunk's sums wait for the parent's. Both grants come
+    // back together, and the held forwards must leave ahead of those sums. Three interior chunks leave the fourth
+    // broadcast slot unused while a child moves from the first chunk to the second.
+    child_grant_min = 32;
+    child_grant_max = 32;
+    child_window = 128;
+    broadcast_delay = 2;
+    for (int child = 0; child < 2; child++) begin
+      message = new_message(192, child, 1, DATA_NUMERIC);
+      u_transport.limit_grants(child, 0);
+      u_transport.limit_grants(2, 64);
+      open_session(message);
+      start_message(message);
+      waited = 0;
+      while (!(u_transport.broadcast_words(message.number) == 64 && u_transport.links_idle() && u_dma.read_idle())
+             && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 20000)
+        report_error($sformatf("broadcast of message %0d not held at child %0d", message.number, child));
+      engine_cycles(30);
+      @(negedge clk);
+      checks = u_transport.priority_checks;
+      u_transport.limit_grants(child, NEVER);
+      u_transport.limit_grants(2, NEVER);
+      wait_done(20000);
+      $display("forward priority checked at %0d sums after the release of child %0d",
+               u_transport.priority_checks - checks, child);
+    end
     check_counters();
   endtask
 
@@ -1175,9 +1323,22 @@ module allreduce_engine_tb;
 
   // BACK-TO-BACK MESSAGES
   // Each start is written while the previous message runs, and the peers grant for it before it starts.
+  task automatic queue_next(message_context next);
+    @(negedge clk);
+    u_transport.pregrant_next(next);
+    wait_start_taken();
+    write_config(next);
+    @(negedge clk);
+    u_dma.queue_message(next);
+    completions_target++;
+    reg_write(CONTROL, 32'h1);
+    wait_done(10000, 1);
+    current = next;
+  endtask
+
   task automatic test_back_to_back();
     message_context message;
-    message_context next;
+    int stale_number;
     int lengths[6];
     lengths = '{150, 1, 64, 97, 2, 260};
     pregrant = 1;
@@ -1190,21 +1351,49 @@ module allreduce_engine_tb;
     message = new_message(lengths[0], 0, 0, DATA_NUMERIC);
     open_session(message);
     start_message(message);
-    for (int i = 1; i < 6; i++) begin
-      next = new_message(lengths[i], i % 2, i % 3 == 1, DATA_NUMERIC);
-      @(negedge clk);
-      u_transport.pregrant_next(next);
-      wait_start_taken();
-      write_config(next);
-      @(negedge clk);
-      u_dma.queue_message(next);
-      completions_target++;
-      reg_write(CONTROL, 32'h1);
-      wait_done(10000, 1);
-      message = next;
-      current = next;
-    end
+    for (int i = 1; i < 6; i++)
+      queue_next(new_message(lengths[i], i % 2, i % 3 == 1, DATA_NUMERIC));
     wait_done(10000);
+    check_counters();
+
+    // Kept grants serve one start only. The second message is granted whole before it starts, and the third gets
+    // a few credits ahead and small windows, so that it waits for each grant and would run ahead on stale ones.
+    child_grant_min = 32;
+    child_grant_max = 32;
+    parent_grant_min = 32;
+    parent_grant_max = 32;
+    child_window = 128;
+    parent_window = 128;
+    message = new_message(64, 0, 1, DATA_NUMERIC);
+    open_session(message);
+    start_message(message);
+    queue_next(new_message(256, 1, 1, DATA_NUMERIC));
+    child_grant_min = 1;
+    child_grant_max = 4;
+    parent_grant_min = 1;
+    parent_grant_max = 4;
+    child_window = 4;
+    parent_window = 4;
+    queue_next(new_message(256, 0, 1, DATA_NUMERIC));
+    wait_done(40000);
+    check_counters();
+
+    // A grant for a third message number replaces the kept grants of every destination, and the replaced ones
+    // count once as STALE_CREDIT. Grants of a message that never starts are kept first, then the next message's
+    // own grants arrive ahead of its start and replace them.
+    message = new_message(256, 1, 0, DATA_NUMERIC);
+    stale_number = (message.number + 1) % 16;
+    @(negedge clk);
+    for (int tree = 0; tree < 2; tree++)
+      for (int role = 0; role < 3; role++)
+        u_transport.inject_grant(1'(tree), 2'(role), 32, stale_number, (tree == 1 && role == 2) ? STALE_CREDIT : -1);
+    engine_cycles(20);
+    @(negedge clk);
+    u_transport.pregrant_next(message);
+    engine_cycles(2 * credit_latency + 8);
+    open_session(message);
+    start_message(message);
+    wait_done(40000);
     check_counters();
   endtask
 

@@ -172,6 +172,7 @@ module dma_model (
   task automatic accept_read();
     bit stale;
     last_activity_edge = edge_count;
+    host_read_edge = edge_count;
     if (offer_injected) begin
       if (offer_counter >= 0)
         expected_count[offer_counter]++;

@@ -80,6 +80,7 @@ module transport_peers (
   int             contribution_words[];
   int             round_robin = 0;
   int             pause_at[PEERS];
+  int             grant_limit[PEERS];   // total credits a peer may grant, NEVER for no limit
 
   // PREGRANTS FOR THE NEXT MESSAGE
   message_context pregranted_message = null;
@@ -98,6 +99,8 @@ module transport_peers (
   int parents_waiting = 0;
   int bound_words = 0;
   int bound_armed = 0;
+  int receive_edge = -1000;
+  int priority_checks = 0;
 
   initial begin
     trn_rx_tvalid = 0;
@@ -126,6 +129,7 @@ module transport_peers (
       next_grant_size[p] = 0;
       pregranted[p] = 0;
       pause_at[p] = -1;
+      grant_limit[p] = NEVER;
     end
   end
 
@@ -205,6 +209,15 @@ module transport_peers (
     pause_at[peer] = position;
   endfunction
 
+  // Caps the credits that a peer grants for the running message. NEVER lifts the cap.
+  function automatic void limit_grants(int peer, int total);
+    grant_limit[peer] = total;
+  endfunction
+
+  function automatic int broadcast_words(int number);
+    return (records[number] == null) ? 0 : records[number].broadcast_accept.size();
+  endfunction
+
   function automatic bit paused(int peer);
     return pause_at[peer] >= 0 && send_position[peer] == pause_at[peer];
   endfunction
@@ -262,6 +275,9 @@ module transport_peers (
       end
     record = new(message);
     records[message.number] = record;
+    for (int c = 0; c < 2; c++)
+      repeat (credit_accepted[message.number][credit_index(message.interior_tree, c)])
+        record.credit_edge[c].push_back(edge_count);
     for (int p = 0; p < PEERS; p++) begin
       stream_length[p] = message.tree_flits(peer_tree(p));
       stream_chunks[p] = message.tree_chunks(peer_tree(p));
@@ -347,10 +363,15 @@ module transport_peers (
     if (!trn_rx_tready)
       return;
     index = credit_index(credit_driven.tree, int'(credit_driven.role));
-    if (credit_driven.counter >= 0)
+    if (credit_driven.counter >= 0) begin
       expected_count[credit_driven.counter]++;
-    else
-      credit_accepted[credit_driven.message][index] += credit_driven.count;
+      return;
+    end
+    credit_accepted[credit_driven.message][index] += credit_driven.count;
+    if (records[credit_driven.message] != null && credit_driven.role < 2
+        && credit_driven.tree == records[credit_driven.message].message.interior_tree)
+      repeat (credit_driven.count)
+        records[credit_driven.message].credit_edge[credit_driven.role[0]].push_back(edge_count);
   endtask
 
   // TRANSMIT PORT
@@ -406,6 +427,8 @@ module transport_peers (
     if (trn_tx_tdata !== expected)
       report_data_error($sformatf("peer %0d chunk %0d word %0d", peer, chunk, word), trn_tx_tdata, expected,
                         sent.bf16);
+    if (peer == 2)
+      check_forward_priority(record);
     record.sent[peer]++;
     credit = credit_accepted[number][credit_index(tree, dest)];
     if (record.sent[peer] > credit)
@@ -440,6 +463,29 @@ module transport_peers (
     end
   endtask
 
+  // FORWARD PRIORITY
+  // Broadcast forwards go ahead of sums. A sum may still pass a forward whose word or credit came in the last
+  // SETTLED edges, or while receive and host operand writes may hold the forward's bank, so those are not checked.
+  localparam int SETTLED = 24;
+
+  task automatic check_forward_priority(transmit_record record);
+    int appear;
+    int word;
+    appear = edge_count - 1;
+    if (receive_edge > appear - SETTLED || host_read_edge > appear - SETTLED)
+      return;
+    priority_checks++;
+    for (int c = 0; c < 2; c++) begin
+      word = record.position[c];
+      if (word >= record.broadcast_accept.size() || word >= record.credit_edge[c].size())
+        continue;
+      if (record.broadcast_accept[word] > appear - SETTLED || record.credit_edge[c][word] > appear - SETTLED)
+        continue;
+      report_error($sformatf("sum left at edge %0d ahead of forward word %0d to child %0d (received %0d, credited %0d)",
+                             appear, word, c, record.broadcast_accept[word], record.credit_edge[c][word]));
+    end
+  endtask
+
   // PEER ACTIVITY
   task automatic deliver_to_peers();
     while (grant_arrivals.size() > 0 && grant_arrivals[0].due <= edge_count) begin
@@ -470,11 +516,13 @@ module transport_peers (
     if (message == null || !(pregrant || message_started))
       return;
     for (int p = 0; p < PEERS; p++) begin
-      if (granted_to_engine[p] >= stream_length[p])
+      if (granted_to_engine[p] >= stream_length[p] || granted_to_engine[p] >= grant_limit[p])
         continue;
       size = next_grant_size[p];
       if (size > stream_length[p] - granted_to_engine[p])
         size = stream_length[p] - granted_to_engine[p];
+      if (size > grant_limit[p] - granted_to_engine[p])
+        size = grant_limit[p] - granted_to_engine[p];
       outstanding = granted_to_engine[p] - received_by_peer[p];
       if (outstanding + size > window(p))
         continue;
@@ -573,6 +621,7 @@ module transport_peers (
       account_driven_grant();
     if (trn_rx_tvalid && trn_rx_tready) begin
       receive_busy++;
+      receive_edge = edge_count;
       accept_receive();
     end
     if (trn_rx_credit_valid)
