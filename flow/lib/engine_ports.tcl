@@ -21,18 +21,29 @@ proc pin_centre {port} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The port's register and the cells between it and the pin: up to three cells that serve only
-# this port, such as an inverter behind a flop's QN or a handshake output's reset gate.
+# The port's register and the cells between it and the pin: up to four cells, through nets of
+# at most four loads, such as a port buffer, an inverter behind a flop's QN or a handshake
+# output's reset gate. Wider nets, such as a reset, are shared logic and are not followed, but a
+# register is always taken, since its output may also feed its own enable or a scan chain.
 proc port_register_group {port} {
   set net [$port getNet]
   if {$net eq "NULL"} {
     return {}
   }
-  set found [port_path_cells $net [expr {[$port getIoType] eq "INPUT"}] 3]
+  set found [port_path_cells $net [expr {[$port getIoType] eq "INPUT"}] 4]
   if {![llength [lsearch -all -inline -exact [lmap inst $found {is_register $inst}] 1]]} {
     return {}
   }
   return $found
+}
+
+proc driven_by_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc port_path_cells {net forward depth} {
@@ -61,10 +72,11 @@ proc port_path_cells {net forward depth} {
       if {$other_net eq "NULL" || $other_net eq $net} {
         continue
       }
-      if {$forward && [$other isOutputSignal] && [llength [$other_net getITerms]] <= 2} {
+      set narrow [expr {[llength [$other_net getITerms]] <= 5}]
+      if {$forward && [$other isOutputSignal] && $narrow} {
         lappend path {*}[port_path_cells $other_net 1 [expr {$depth - 1}]]
       }
-      if {!$forward && [$other isInputSignal] && [llength [$other_net getITerms]] == 2} {
+      if {!$forward && [$other isInputSignal] && ($narrow || [driven_by_register $other_net])} {
         lappend path {*}[port_path_cells $other_net 0 [expr {$depth - 1}]]
       }
     }

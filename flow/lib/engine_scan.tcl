@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] scan.tcl]
 
 # The port that clocks inst, traced back from its CLK pin through clock gates, buffers and
-# inverters; an empty string when the trace ends elsewhere.
+# inverters, or an empty string when the trace ends elsewhere.
 proc clock_port {inst} {
   set iterm [$inst findITerm CLK]
   for {set step 0} {$step < 32} {incr step} {
@@ -91,7 +91,7 @@ proc swap_engine_scan_flops {enable_port skip} {
 
 # Stitches the scan flops that clock_name clocks into the chains listed, by location: the flops
 # are cut into one vertical band a chain, and each band is walked in rows of row_step um, in
-# alternating directions. Patterns take the chain number; an output port without a buffer of
+# alternating directions. Patterns take the chain number, and an output port without a buffer of
 # its own gets one of buffer_cell.
 proc stitch_clock_chains {clock_name chains max_length input_pattern output_pattern buffer_cell {row_step 5.0}} {
   set block [ord::get_db_block]

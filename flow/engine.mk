@@ -1,0 +1,55 @@
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+ENGINE_WORK ?= $(ENGINE_ROOT)/build/engine
+ENGINE_THREADS ?= 4
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/engine/base
+
+# DFFHQx4 has no scan twin, so it may not be mapped. The platform sets DONT_USE_CELLS itself,
+# which only the command line overrides.
+ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# The slice flow's own abstract when it is there, else the provisional one below
+ENGINE_SLICE_HANDOFF = $(ENGINE_ROOT)/build/slice/base/abstract
+ENGINE_SLICE_VIEWS ?= $(if $(wildcard $(ENGINE_SLICE_HANDOFF)/reduction_slice.lef),$(ENGINE_SLICE_HANDOFF),$(ENGINE_WORK)/slice_abstract)
+
+ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk WORK_HOME=$(ENGINE_WORK) \
+  NUM_CORES=$(ENGINE_THREADS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' ENGINE_SLICE_VIEWS=$(ENGINE_SLICE_VIEWS)
+
+ENGINE_CHECK = ENGINE_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk \
+  openroad -exit -no_splash -threads $(ENGINE_THREADS) $(ENGINE_ROOT)/scripts/engine_check_floorplan.tcl
+
+# STAGES
+.PHONY: engine-synth engine-floorplan engine-place
+engine-synth: $(ENGINE_SLICE_VIEWS)/reduction_slice.lef
+	$(ENGINE_ORFS) synth
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report_synth.tcl RUN_LOG_NAME_STEM=engine_synth_report
+
+engine-floorplan: engine-synth
+	$(ENGINE_ORFS) floorplan
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/power_sources.tcl RUN_LOG_NAME_STEM=engine_power_sources
+	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_CHECK)
+
+engine-place: engine-floorplan
+	$(ENGINE_ORFS) 3_3_place_gp
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/check_place.tcl RUN_LOG_NAME_STEM=engine_check_place
+	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/3_3_place_gp.odb $(ENGINE_CHECK)
+
+# PROVISIONAL SLICE VIEWS
+# Written from the placed slice until the slice flow hands over its abstract: a LEF and a
+# Liberty view for each corner, each corner in a session of its own.
+ENGINE_SLICE_DB ?= $(ENGINE_ROOT)/build/slice/base/placed.odb
+ENGINE_PROVISIONAL_VIEWS = $(ENGINE_WORK)/slice_abstract
+ENGINE_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ENGINE_ROOT)/flow/slice/config.mk WORK_HOME=$(ENGINE_WORK)/slice_views \
+  NUM_CORES=$(ENGINE_THREADS) RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/slice_abstract.tcl \
+  ENGINE_SLICE_DB=$(ENGINE_SLICE_DB) ENGINE_SLICE_VIEWS=$(ENGINE_PROVISIONAL_VIEWS) \
+  ENGINE_SLICE_SDC=$(ENGINE_ROOT)/flow/slice/slice.sdc
+
+.PHONY: engine-slice-abstract
+engine-slice-abstract: $(ENGINE_PROVISIONAL_VIEWS)/reduction_slice.lef
+
+$(ENGINE_PROVISIONAL_VIEWS)/reduction_slice.lef: $(ENGINE_SLICE_DB)
+	$(ENGINE_SLICE_ORFS) run CORNER=WC ENGINE_SLICE_CORNER=slow RUN_LOG_NAME_STEM=slice_view_slow
+	$(ENGINE_SLICE_ORFS) run CORNER=BC ENGINE_SLICE_CORNER=fast RUN_LOG_NAME_STEM=slice_view_fast
+	$(ENGINE_SLICE_ORFS) run CORNER=TC ENGINE_SLICE_CORNER=typ RUN_LOG_NAME_STEM=slice_view_typ

@@ -1,0 +1,92 @@
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ENGINE_FLOW := $(ENGINE_ROOT)/flow/engine
+ENGINE_LIB := $(ENGINE_ROOT)/flow/lib
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = allreduce_engine
+export DESIGN_NICKNAME = engine
+ENGINE_DESIGN_JSON ?= $(ENGINE_ROOT)/designs/engine.json
+ifeq ($(origin ENGINE_RTL),undefined)
+  ifeq ($(wildcard $(ENGINE_DESIGN_JSON)),)
+    $(error $(ENGINE_DESIGN_JSON) is missing: give the RTL files in ENGINE_RTL)
+  endif
+  ENGINE_RTL := $(addprefix $(ENGINE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN_JSON)))
+endif
+# The slice enters the top's synthesis through its Liberty view alone, as a macro.
+export VERILOG_FILES = $(filter-out %/reduction_slice.sv,$(ENGINE_RTL))
+export SDC_FILE = $(ENGINE_FLOW)/engine.sdc
+export ENGINE_SDC = $(ENGINE_FLOW)/engine.sdc
+export ENGINE_FLOW_DIR = $(ENGINE_FLOW)
+export ENGINE_LIB_DIR = $(ENGINE_LIB)
+
+# SLICE VIEWS
+# The slice is a hardened partition and is read through its abstract, one LEF and a Liberty
+# view for each corner. The slice flow's own abstract is taken when it is there, else the
+# provisional one that flow/engine.mk writes from the placed slice.
+ENGINE_SLICE_HANDOFF = $(ENGINE_ROOT)/build/slice/base/abstract
+ENGINE_SLICE_VIEWS ?= $(if $(wildcard $(ENGINE_SLICE_HANDOFF)/reduction_slice.lef),$(ENGINE_SLICE_HANDOFF),$(ENGINE_ROOT)/build/engine/slice_abstract)
+export ENGINE_SLICE_LEF = $(ENGINE_SLICE_VIEWS)/reduction_slice.lef
+export ADDITIONAL_LEFS = $(ENGINE_SLICE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/reduction_slice_slow.lib
+
+# The slice's own submodules stay in the file list, unused. Slang still resolves every module
+# that they name, so synthesis also reads the SRAM's Liberty view.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_SLICE_VIEWS)/reduction_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_SLICE_VIEWS)/reduction_slice_fast.lib
+
+# SYNTHESIS
+# LVT first, so that flops and clock buffers are LVT. The kit's full and half adder cells are
+# slow at this period, so the adder map is left empty and the coarse pass runs without ABC.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# The eight-entry host-write FIFO, 4,264 bits, is built from flops on purpose
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+# die.tcl sizes the die from the slice, with four columns and channels of at most 12 um between
+# them, a port strip on either side and the spine between the two rows, about 3:1 in all.
+export ENGINE_STRIP = 20
+export ENGINE_CHANNEL = 11.5
+export ENGINE_SPINE = 80
+export ENGINE_CORE_MARGIN = 1.08
+export ENGINE_STRIP_MIN = 18
+export ENGINE_PORT_REACH = 20
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/die.tcl
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+
+# The NIC's M8 straps alternate VDD and VSS, 40 um apart, and feed the block where they cross
+# its M7 straps. Offsets count from the die's south edge.
+export ENGINE_NIC_STRAP_PITCH = 40
+export ENGINE_NIC_VDD_OFFSET = 20
+
+# ROUTING LAYERS
+# Slices own M1 to M6 under their outline, and the top crosses them on M7 only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The routability mode of global placement estimates wiring over each net's bounding box. Nets
+# from the strips to the spine have boxes that cover the slices, where only M7 is free, so the
+# estimate overflows over the slices and the placer inflates cells without end. Congestion is
+# judged at global routing instead.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place_done.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,52 @@
+source $::env(ENGINE_LIB_DIR)/engine_ports.tcl
+
+# PORT REGISTERS
+# Each transport and DMA port has a register beside its pin, transport in the west strip and
+# DMA in the east strip. They are placed here, nearest their pins first, on the rows that the
+# slice halos leave, and held in place through global placement, so that the placer can't pull
+# them towards the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+set regions [dict create \
+  trn_ [list [$core xMin] [$core yMin] $west_edge [$core yMax]] \
+  dma_ [list $east_edge [$core yMin] [$core xMax] [$core yMax]]]
+
+set reach [expr {round($::env(ENGINE_PORT_REACH) * $dbu)}]
+set placed 0
+dict for {prefix region} $regions {
+  set rows [free_row_spans $region]
+  set missing {}
+  foreach port [ports_by_position $prefix] {
+    set group [port_register_group $port]
+    if {![llength $group]} {
+      lappend missing [$port getName]
+      continue
+    }
+    lassign [pin_centre $port] x y
+    foreach inst $group {
+      if {[$inst isFixed]} {
+        continue
+      }
+      if {![place_near rows $inst $x $y $reach]} {
+        utl::error FLW 951 "no room within $::env(ENGINE_PORT_REACH) um of [$port getName] for [$inst getName]"
+      }
+      $inst setPlacementStatus FIRM
+      incr placed
+    }
+  }
+
+  if {[llength $missing]} {
+    utl::warn FLW 953 "[llength $missing] $prefix ports have no register within four cells: [join [lrange $missing 0 9] {, }]"
+  }
+}
+utl::info FLW 952 "Placed $placed port register cells beside their pins."
