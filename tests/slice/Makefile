@@ -30,11 +30,13 @@ $(BUILD)/adder_vectors.txt $(BUILD)/slice_vectors.txt &: make_vectors.py
 
 $(BUILD)/adder/Vfp_add_dual_tb: fp_add_dual_tb.sv $(RTL)
 	@test -f $(KIT_CELLS) || { echo "missing kit cell models $(KIT_CELLS)"; false; }
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module fp_add_dual_tb -Mdir $(BUILD)/adder \
 	  fp_add_dual_tb.sv $(RTL) $(KIT_CELLS) > $(BUILD)/adder_build.log 2>&1 || (tail -20 $(BUILD)/adder_build.log; false)
 
 $(BUILD)/slice/Vreduction_slice_tb: reduction_slice_tb.sv $(RTL)
 	@test -f $(KIT_CELLS) || { echo "missing kit cell models $(KIT_CELLS)"; false; }
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module reduction_slice_tb -Mdir $(BUILD)/slice \
 	  reduction_slice_tb.sv $(RTL) $(KIT_CELLS) > $(BUILD)/slice_build.log 2>&1 || (tail -20 $(BUILD)/slice_build.log; false)
 
