@@ -22,4 +22,4 @@ function:
 
 early:
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_RESULTS)/1_synth.v
+	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v

@@ -579,7 +579,35 @@ and allows 1.5 times those figures.
 Trial synthesis
 ---------------
 
-The run table in ``runs/`` holds the figures of trial synthesis.
+The run table in ``runs/`` holds the figures of trial synthesis, and its records name the runs. The first runs
+corrected the size estimate as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - trial
+   * - slice, synthesized
+     - 26,000 cells
+     - 19,039 cells, 3,684 flops
+   * - slice, routed
+     -
+     - 24,317 cells, of them 4,693 hold buffers
+   * - top, own synthesized netlist
+     - 16,000 (requirements), 20,000 to 25,000 (our estimate)
+     - 46,419 cells, 14,534 flops
+   * - top, placed
+     -
+     - 53,619 cells
+   * - all levels
+     - about 224,000 cells
+     - about 248,000 cells, before the top's clock tree and repair
+
+We keep ``SLOTS_PER_TREE`` at 16. The slices carry most of the cells and do not depend on it, and the slot tables are
+a small part of the top, so a smaller setting would not bring the total near the estimate. The
+top is larger than planned because every one of its 14,534 flops is a scan flop, and the SDFH cells' inverted
+outputs bring about 9,200 inverters.
 
 Late changes
 ------------

@@ -53,3 +53,15 @@ $(ENGINE_PROVISIONAL_VIEWS)/reduction_slice.lef: $(ENGINE_SLICE_DB)
 	$(ENGINE_SLICE_ORFS) run CORNER=WC ENGINE_SLICE_CORNER=slow RUN_LOG_NAME_STEM=slice_view_slow
 	$(ENGINE_SLICE_ORFS) run CORNER=BC ENGINE_SLICE_CORNER=fast RUN_LOG_NAME_STEM=slice_view_fast
 	$(ENGINE_SLICE_ORFS) run CORNER=TC ENGINE_SLICE_CORNER=typ RUN_LOG_NAME_STEM=slice_view_typ
+
+# PICTURE
+ENGINE_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=800 openroad -exit -no_splash \
+  -threads $(ENGINE_THREADS) flow/lib/picture.tcl
+
+.PHONY: engine-picture
+engine-picture: | $(ENGINE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(ENGINE_ROOT)/runs/pictures
+	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_RESULTS)/3_3_place_gp.odb \
+	  PICTURE=runs/pictures/engine_placed.png $(ENGINE_PICTURE)
+	@test $$(stat -c %s $(ENGINE_ROOT)/runs/pictures/engine_placed.png) -lt 153600 || \
+	  { echo "FAIL engine_placed.png is over 150 KB"; exit 1; }

@@ -115,15 +115,15 @@ slice-abstract: | $(SLICE_RESULTS)/6_final.odb
 $(SLICE_RESULTS)/6_final.odb:
 	$(MAKE) -f $(SLICE_ROOT)/flow/slice.mk slice-final
 
-SLICE_PICTURE = QT_QPA_PLATFORM=offscreen SLICE_PICTURE_PIXELS=420 openroad -exit -no_splash \
-	-threads $(SLICE_THREADS) flow/slice/picture.tcl
+SLICE_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=420 openroad -exit -no_splash \
+	-threads $(SLICE_THREADS) flow/lib/picture.tcl
 
 slice-picture: | $(SLICE_RESULTS)/6_final.odb
 	mkdir -p $(SLICE_ROOT)/runs/pictures
-	cd $(SLICE_ROOT) && SLICE_PICTURE_DB=$(SLICE_RESULTS)/3_place.odb \
-		SLICE_PICTURE=runs/pictures/slice_placed.png $(SLICE_PICTURE)
-	cd $(SLICE_ROOT) && SLICE_PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
-		SLICE_PICTURE=runs/pictures/slice_routed.png $(SLICE_PICTURE)
+	cd $(SLICE_ROOT) && PICTURE_DB=$(SLICE_RESULTS)/3_place.odb \
+		PICTURE=runs/pictures/slice_placed.png $(SLICE_PICTURE)
+	cd $(SLICE_ROOT) && PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
+		PICTURE=runs/pictures/slice_routed.png $(SLICE_PICTURE)
 	@for picture in slice_placed slice_routed; do \
 		test $$(stat -c %s $(SLICE_ROOT)/runs/pictures/$$picture.png) -lt 153600 || \
 			{ echo "FAIL $$picture.png is over 150 KB"; exit 1; }; \

@@ -1,4 +1,4 @@
-read_db $::env(SLICE_PICTURE_DB)
+read_db $::env(PICTURE_DB)
 
 # VIEW
 # Supplies, fill and names are hidden so that the cells and signal wires show, which also keeps
@@ -12,4 +12,4 @@ foreach control $hidden {
 }
 
 # IMAGE
-save_image -width $::env(SLICE_PICTURE_PIXELS) {*}$options $::env(SLICE_PICTURE)
+save_image -width $::env(PICTURE_PIXELS) {*}$options $::env(PICTURE)

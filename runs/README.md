@@ -1,0 +1,15 @@
+# Runs
+
+One row for each run that decided something. Setup at SS, hold at FF, in ps. A record of each is beside this file.
+
+| run | commit | stage reached | WNS | TNS | hold | overflow | DRC | area | record |
+|---|---|---|---|---|---|---|---|---|---|
+| slice trial | 44a5898 | detailed placement | +57.8 | 0 | -12.1 (ideal clock, before repair) | not routed | not routed | 19,039 synthesized cells, 5,247 um2, 44.5% | [slice_trial_place.rst](slice_trial_place.rst) |
+| slice route 1 | b644d8e (flow before its hold margin change) | detailed route | +16.0 | 0 | +3.7 | 0 | 0 | 3,509 hold buffers | [slice_route.rst](slice_route.rst) |
+| slice route 2 | b644d8e | GDS and abstract | +12.7 | 0 | +9.6 | 0 | 0 | 24,317 cells, 49.3% | [slice_route.rst](slice_route.rst) |
+| slice sign-off 1 | b644d8e | full sign-off, FAIL on clock slew | +19.2 | 0 | +9.6 | 0 | 0 | 3,354 um2 cells, die 13,174 um2 | [slice_signoff_1.rst](slice_signoff_1.rst) |
+| engine trial | ce1bcf9 | global placement | -199.5 (func), -412.8 (flow) | -2.87 ns (func) | not judged | not judged | not routed | 46,419 own synthesized cells, 53,619 placed | [engine_trial_place.rst](engine_trial_place.rst) |
+| core workload | d6d0f98 | RTL bench | | | | | | 2.40 to 2.15 cycles a flit | [core_host_write_window.rst](core_host_write_window.rst) |
+| message model | 58f46ba | Murphi | | | | | | deadlock found and fixed | [model_kept_grants.rst](model_kept_grants.rst) |
+
+`signoff.csv` holds the figures that `signoff run --record` wrote for the slice at b644d8e.
