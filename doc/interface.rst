@@ -287,7 +287,8 @@ Host streams
 The engine requests host chunk ``c`` with tag ``{message, c}`` once it has reserved the slot that will hold it,
 interior and leaf chunks in the order of reservation. The DMA engine answers requests in order, with ``n(c)`` flits
 and ``tlast`` on the last. A flit is written when its tag equals the oldest open request and ``tlast`` agrees with the
-word number. A flit whose message differs from the running message is dropped and counted as ``STALE_DMA``. Any other
+word number. A flit that arrives while no message runs, or whose message differs from the running message, is dropped and
+counted as ``STALE_DMA``. Any other
 flit that does not match is dropped and counted as ``DMA_MISMATCH``. ``dma_rd_tready`` is 1 out of reset, and falls
 for some cycles when the engine's four-flit host operand buffer fills, which happens when receive writes take the
 banks that host writes need. The DMA engine must honour it.
