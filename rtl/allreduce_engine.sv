@@ -118,6 +118,27 @@ module allreduce_engine #(
     .event_stale_dma       (event_stale_dma)
   );
 
+  // PORT STRIP RESETS
+  // Each port strip gates its handshake outputs with a reset synchronizer of its own, beside its
+  // pins. A strip may leave reset a cycle before or after the engine, so the strips' handshake logic
+  // reads the gated outputs.
+  logic        west_reset_n;
+  logic        east_reset_n;
+
+  reset_sync u_west_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (west_reset_n)
+  );
+
+  reset_sync u_east_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (east_reset_n)
+  );
+
   // RUNNING MESSAGE
   logic        running;
   logic [3:0]  message;
@@ -168,6 +189,7 @@ module allreduce_engine #(
   transport_ports u_transport_ports (
     .clk                   (clk),
     .reset_n               (engine_reset_n),
+    .port_reset_n          (west_reset_n),
     .trn_rx_tvalid         (trn_rx_tvalid),
     .trn_rx_tready         (trn_rx_tready),
     .trn_rx_tdata          (trn_rx_tdata),
@@ -463,6 +485,7 @@ module allreduce_engine #(
   host_operand_buffer u_host_buffer (
     .clk             (clk),
     .reset_n         (engine_reset_n),
+    .port_reset_n    (east_reset_n),
     .scan_en         (scan_en),
     .dma_rd_tvalid   (dma_rd_tvalid),
     .dma_rd_tready   (dma_rd_tready),
@@ -496,6 +519,7 @@ module allreduce_engine #(
   host_read_requester u_requester (
     .clk              (clk),
     .reset_n          (engine_reset_n),
+    .port_reset_n     (east_reset_n),
     .scan_en          (scan_en),
     .start            (start_accept),
     .running          (running),
@@ -554,6 +578,7 @@ module allreduce_engine #(
   grant_queue u_grants (
     .clk                   (clk),
     .reset_n               (engine_reset_n),
+    .port_reset_n          (west_reset_n),
     .message               (message),
     .push                  (grant_push),
     .push_tree             (grant_push_tree),
@@ -728,6 +753,7 @@ module allreduce_engine #(
   transmit_assembly u_transmit (
     .clk              (clk),
     .reset_n          (engine_reset_n),
+    .port_reset_n     (west_reset_n),
     .scan_en          (scan_en),
     .message          (message),
     .pick_valid       (pick_tx_valid),
@@ -747,6 +773,7 @@ module allreduce_engine #(
   host_write_assembly u_host_write (
     .clk           (clk),
     .reset_n       (engine_reset_n),
+    .port_reset_n  (east_reset_n),
     .scan_en       (scan_en),
     .message       (message),
     .pick_valid    (pick_hw_valid),

@@ -2,6 +2,7 @@
 module grant_queue (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       port_reset_n,    // the strip's reset synchronizer, for the handshake gating
   input  logic [3:0] message,
 
   // RESERVATIONS
@@ -62,7 +63,7 @@ module grant_queue (
   end
 
   // PORT REGISTER
-  assign trn_rx_credit_valid = valid & reset_n;
+  assign trn_rx_credit_valid = valid & port_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -85,6 +86,13 @@ module grant_queue (
   always_ff @(posedge clk) begin
     if (reset_n)
       assert (!push || room);
+  end
+
+  // The strip leaves reset within a cycle of the engine, before this register can be loaded, so the
+  // handshake logic may read it ungated
+  always_ff @(posedge clk) begin
+    if (reset_n)
+      assert (!valid || port_reset_n);
   end
 
 endmodule

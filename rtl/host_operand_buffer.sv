@@ -2,6 +2,7 @@
 module host_operand_buffer (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,    // the strip's reset synchronizer, for the handshake gating
   input  logic         scan_en,
 
   // DMA READ DATA PINS
@@ -39,13 +40,13 @@ module host_operand_buffer (
   logic         ready;
   logic [511:0] port_data;
 
-  assign dma_rd_tready = ready & reset_n;
+  assign dma_rd_tready = ready & port_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       port_valid <= 1'b0;
     else
-      port_valid <= dma_rd_tvalid & ready;
+      port_valid <= dma_rd_tvalid & dma_rd_tready;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module host_read_requester (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,    // the strip's reset synchronizer, for the handshake gating
   input  logic        scan_en,
 
   // MESSAGE
@@ -84,24 +85,49 @@ module host_read_requester (
   end
 
   // REQUEST PORT REGISTER
-  logic request_valid;
-  logic load;
-  logic taken;
+  // dma_rd_req_ready only steers the port register and its skid register. A request loads while the
+  // skid register is empty, and a request that meets a stalled port waits there.
+  logic        request_valid;
+  logic        skid_valid;
+  logic [19:0] skid_tag;
+  logic [19:0] next_tag;
+  logic        load;
+  logic        taken;
+  logic        taken_seen;   // a request was taken at the last edge
+  logic        port_free;
 
-  assign dma_rd_req_valid = request_valid & reset_n;
-  assign taken = request_valid & dma_rd_req_ready;
-  assign load  = (issue_pointer != write_pointer) & (!request_valid | dma_rd_req_ready);
+  assign dma_rd_req_valid = request_valid & port_reset_n;
+  assign taken     = request_valid & dma_rd_req_ready;
+  assign port_free = !request_valid | dma_rd_req_ready;
+  assign load      = (issue_pointer != write_pointer) & !skid_valid;
+  assign next_tag  = {message, entry_chunk[issue_pointer[3:0]]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
+      skid_valid <= 1'b0;
       dma_rd_req_tag <= 20'd0;
+      skid_tag <= 20'd0;
+    end else if (port_free) begin
+      request_valid <= skid_valid | load;
+      skid_valid <= 1'b0;
+      if (skid_valid)
+        dma_rd_req_tag <= skid_tag;
+      else if (load)
+        dma_rd_req_tag <= next_tag;
     end else if (load) begin
-      request_valid <= 1'b1;
-      dma_rd_req_tag <= {message, entry_chunk[issue_pointer[3:0]]};
-    end else if (dma_rd_req_ready) begin
-      request_valid <= 1'b0;
+      skid_valid <= 1'b1;
+      skid_tag <= next_tag;
     end
+  end
+
+  // Host data reaches the port register one cycle after its request is taken at the earliest, and is
+  // checked in the cycle after that, so the granted count may follow one cycle late
+  always_ff @(posedge clk) begin
+    if (!reset_n || start)
+      taken_seen <= 1'b0;
+    else
+      taken_seen <= taken;
   end
 
   // OLDEST OPEN REQUEST
@@ -159,7 +185,7 @@ module host_read_requester (
         write_pointer <= write_pointer + 5'd1;
       if (load)
         issue_pointer <= issue_pointer + 5'd1;
-      if (taken)
+      if (taken_seen)
         granted_pointer <= granted_pointer + 5'd1;
       if (complete) begin
         data_pointer <= data_pointer + 5'd1;
@@ -184,6 +210,13 @@ module host_read_requester (
   always_ff @(posedge clk) begin
     if (reset_n)
       assert (!push || (write_pointer - data_pointer) != 5'(DEPTH));
+  end
+
+  // The strip leaves reset within a cycle of the engine, before this register can be loaded, so the
+  // handshake logic may read it ungated
+  always_ff @(posedge clk) begin
+    if (reset_n)
+      assert (!request_valid || port_reset_n);
   end
 
 endmodule

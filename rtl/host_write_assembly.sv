@@ -2,6 +2,7 @@
 module host_write_assembly (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,    // the strip's reset synchronizer, for the handshake gating
   input  logic         scan_en,
   input  logic [3:0]   message,
 
@@ -120,7 +121,7 @@ module host_write_assembly (
   // PORT REGISTER
   logic data_clk;
 
-  assign dma_wr_tvalid = valid & reset_n;
+  assign dma_wr_tvalid = valid & port_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -162,6 +163,13 @@ module host_write_assembly (
   always_ff @(posedge clk) begin
     if (reset_n)
       assert (!write || !filled[stage_slot[STAGES-1]]);
+  end
+
+  // The strip leaves reset within a cycle of the engine, before this register can be loaded, so the
+  // handshake logic may read it ungated
+  always_ff @(posedge clk) begin
+    if (reset_n)
+      assert (!valid || port_reset_n);
   end
 
 endmodule

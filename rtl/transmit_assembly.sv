@@ -2,6 +2,7 @@
 module transmit_assembly (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,    // the strip's reset synchronizer, for the handshake gating
   input  logic         scan_en,
   input  logic [3:0]   message,
 
@@ -63,7 +64,7 @@ module transmit_assembly (
   logic valid;
   logic data_clk;
 
-  assign trn_tx_tvalid = valid & reset_n;
+  assign trn_tx_tvalid = valid & port_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -91,5 +92,12 @@ module transmit_assembly (
   end
 
   assign empty = !pick_valid & !stage_valid[0] & !stage_valid[1] & !stage_valid[2] & !stage_valid[3] & !stage_valid[4];
+
+  // The strip leaves reset within a cycle of the engine, before this register can be loaded, so the
+  // handshake logic may read it ungated
+  always_ff @(posedge clk) begin
+    if (reset_n)
+      assert (!valid || port_reset_n);
+  end
 
 endmodule

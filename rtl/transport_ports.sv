@@ -2,6 +2,7 @@
 module transport_ports (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,    // the strip's reset synchronizer, for the handshake gating
 
   // RECEIVE PINS
   input  logic         trn_rx_tvalid,
@@ -34,7 +35,7 @@ module transport_ports (
   logic ready;
 
   // Gated by the asynchronously asserted reset, so no flit is taken at the first edge of a reset
-  assign trn_rx_tready = ready & reset_n;
+  assign trn_rx_tready = ready & port_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -43,7 +44,7 @@ module transport_ports (
       grant_valid <= 1'b0;
     end else begin
       ready <= 1'b1;
-      rx_valid <= trn_rx_tvalid & ready;
+      rx_valid <= trn_rx_tvalid & trn_rx_tready;
       grant_valid <= trn_tx_credit_valid;
     end
   end
