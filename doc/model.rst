@@ -43,7 +43,7 @@ mismatches. It also checks that chunks on ``dma_wr`` never interleave. ``random_
 share of special values, and ``receive_drop`` gives the counter for the receive dispatch cases that do not depend
 on slot timing.
 
-``python3 -m pytest model`` runs 25 tests in about 15 s. FP32 addition is compared with numpy ``float32`` on one
+``python3 -m pytest model`` runs 26 tests in about 15 s. FP32 addition is compared with numpy ``float32`` on one
 million random pairs drawn from random encodings, small values, values near one and special values. NaN results
 are compared by class, since the host's NaN rules differ. BF16 addition is compared with exact rational
 arithmetic on 200,000 random pairs and on every finite BF16 value added to ``1.0``. Numpy is not used for BF16, because
@@ -54,7 +54,7 @@ Vector files
 ~~~~~~~~~~~~
 
 ``python3 model/gen_vectors.py`` writes ``tests/cases/fp_vectors.hex``, and with ``--canonical-nan`` it writes
-``tests/cases/fp_vectors_qnan.hex`` for the ``qnan`` revision. Each holds 270 lines that ``$readmemh`` reads into a
+``tests/cases/fp_vectors_qnan.hex`` for the ``qnan`` revision. Each holds 294 lines that ``$readmemh`` reads into a
 ``logic [159:0]`` memory. A line is five 32-bit fields, most significant first, separated by underscores, with the
 case named in a trailing comment.
 

@@ -22,7 +22,8 @@ The model in ``model/`` is written in Python and is bit exact.
   host-write stream of each tree.
 - ``model/gen_vectors.py`` writes ``tests/cases/fp_vectors.hex``, a few hundred FP32 and BF16 operand triples with
   their sums, covering every special class. The ``special`` run reads it, which ties the testbench's own FP
-  reference to the Python model.
+  reference to the Python model. Sixteen FP32 cases at exponents from 21 up have the host cancel all but the last
+  few bits of the children's sum, so that in every lane the second adder's left shift meets its stop at exponent 1.
 - The pytest suite (``make model-test``) runs in CI and includes a case in which the checker is seen to fail on a
   wrong result.
 

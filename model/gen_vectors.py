@@ -152,6 +152,30 @@ def cases(fmt, rng):
     for _ in range(40):
         yield ("random bits", *(rng.getrandbits(fmt.width) for _ in range(3)))
 
+    # cancellation in the host add
+    # The host leaves one to seven units in the last place of the children's sum, or half a unit one binade
+    # down, so that the normalizer shifts left by more than the fraction width. Exponents from 21 up put its stop
+    # at exponent 1 beside those last bits. Each of the sixteen cases does so and none draws a random number, so
+    # every FP32 lane of the vector flits gets one and the cases above keep their lanes.
+    fractions = (0, x & fmt.fraction_mask >> 1, y & fmt.fraction_mask >> 1, fmt.fraction_mask - 7)
+    for i, exponent in enumerate((21, 22, 23, 24, 25, 26, 27, 28, 21, 29, 64, 127, 127, 150, 200, 254)):
+        if i % 5 == 4:
+            larger = encode(fmt, 0, exponent, 0)
+            smaller = encode(fmt, 0, exponent - 1, fmt.fraction_mask)
+        else:
+            smaller = encode(fmt, 0, exponent, fractions[i % 4])
+            larger = smaller + i % 7 + 1
+        children, host = (smaller, larger) if i & 2 else (larger, smaller)
+        if i & 1:
+            children = negate(fmt, children)
+        else:
+            host = negate(fmt, host)
+        zero = neg_zero if i & 4 else pos_zero
+        if i % 3 == 0:
+            yield ("cancel to last bits in host add", zero, children, host)
+        else:
+            yield ("cancel to last bits in host add", children, zero, host)
+
 
 # FILE
 

@@ -7,7 +7,7 @@ import pytest
 
 import allreduce_model as model
 import gen_vectors
-from float_add import BF16, FP32, add, element_sum, flit_sum, is_nan, join_flit, split_flit
+from float_add import BF16, FP32, add, element_sum, flit_sum, is_nan, join_flit, split_flit, to_units
 
 ROOT = gen_vectors.ROOT
 
@@ -198,6 +198,32 @@ def test_vector_file_covers_every_class():
                   "nan operand 1", "nan operand 2", "cancel", "tie"):
         assert label in comments["fp32"]
         assert label in comments["bf16"]
+
+
+# Counts FP32 cases whose host add keeps under eight units in the last place of the children's sum, at a
+# children's exponent of 21 or more, where the normalizer's left shift meets its stop at exponent 1.
+def host_add_cancellations(path):
+    count = 0
+    for _, fmt_code, child0, child1, host, expected in gen_vectors.parse(path):
+        partial = add(FP32, child0, child1)
+        exponent = partial >> FP32.fraction_bits & FP32.exponent_max
+        if fmt_code != 0 or not 21 <= exponent < FP32.exponent_max or is_nan(FP32, host):
+            continue
+        if (expected >> FP32.fraction_bits & FP32.exponent_max) == FP32.exponent_max:
+            continue
+        if 0 < abs(to_units(FP32, expected)) < 8 << (exponent - 1):
+            count += 1
+    return count
+
+
+def test_vector_files_cancel_in_host_add(tmp_path):
+    for committed in gen_vectors.OUTPUTS.values():
+        assert host_add_cancellations(committed) >= 16
+
+    lines = gen_vectors.OUTPUTS[False].read_text().splitlines()
+    broken = tmp_path / "broken.hex"
+    broken.write_text("\n".join(line for line in lines if "cancel to last bits" not in line) + "\n")
+    assert host_add_cancellations(broken) == 0
 
 
 # NODE MODEL
