@@ -241,6 +241,9 @@ Host-write pick
   A word goes straight from the receive lane when the dispatched flit is exactly the stream's next word, else from
   SRAM when it is present and its bank is free. The pick holds one credit per entry of the 8-entry host-write FIFO.
   Credits return over a registered path when ``dma_wr`` accepts a flit, so ``dma_wr_tready`` never stalls the lanes.
+  ``dma_wr_tready`` steers only the port register's load, the FIFO's read index and its fill flags, all in the east
+  strip. ``dma_rd_req_ready`` steers only the request port register and a skid register behind it, which takes the
+  next request while the port is stalled.
 
 Release and reservation
   A reduce set is released when all its sums have started, an interior broadcast slot when both forwards and the host
@@ -397,7 +400,10 @@ with an asynchronous reset.
 
 The output flop of every handshake is ANDed with its domain's asynchronously asserted reset. The output falls as soon
 as the reset is asserted, so no transfer completes at the next edge, although the flop itself clears only at that
-edge.
+edge. The engine's synchronizer sits with the control registers at the south middle, 360 um from the west pins, so
+each port strip has a synchronizer of its own for this gating. A strip may leave reset one cycle before or after the
+engine. Its ready outputs come from flops that the engine's reset clears, and the strip's logic reads them gated, so
+either order is safe. Its valid outputs cannot be 1 so soon after reset, which an assertion in each unit checks.
 
 Both resets have a minimum length of 20 ns, which is 10 ``fclk`` cycles and 21 ``clk`` cycles. It must cover:
 

@@ -9,8 +9,9 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // The only flops of the design with an asynchronous clear, so they stay out of the scan chains
-  always_ff @(posedge clk or negedge reset_in_n) begin
+  // The only flops of the design with an asynchronous clear, so they stay out of the scan chains.
+  // Kept, or synthesis merges the port strips' copies into one.
+  (* keep *) always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
