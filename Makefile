@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 include $(ROOT)/model.mk
 include $(ROOT)/flow/slice.mk
 include $(ROOT)/flow/engine.mk
+include $(ROOT)/checks.mk
 
 .PHONY: ci unit function early
 
