@@ -31,9 +31,37 @@ engine-floorplan: engine-synth
 	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_CHECK)
 
 engine-place: engine-floorplan
-	$(ENGINE_ORFS) 3_3_place_gp
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/check_place.tcl RUN_LOG_NAME_STEM=engine_check_place
-	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/3_3_place_gp.odb $(ENGINE_CHECK)
+	$(ENGINE_ORFS) place
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/check_place.tcl RUN_LOG_NAME_STEM=engine_check_place \
+	  ENGINE_CHECK_DB=$(ENGINE_RESULTS)/3_place.odb
+	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/3_place.odb $(ENGINE_CHECK)
+	$(ENGINE_REPORT) ENGINE_REPORT_STAGE=place RUN_LOG_NAME_STEM=report_place
+
+# CLOCK TREE TO ROUTED TOP
+.PHONY: engine-cts engine-route engine-final
+ENGINE_REPORT = $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report.tcl
+
+engine-cts: | $(ENGINE_RESULTS)/3_place.odb
+	$(ENGINE_ORFS) cts
+	$(ENGINE_REPORT) ENGINE_REPORT_STAGE=cts RUN_LOG_NAME_STEM=report_cts
+
+# Global routing stops on overflow. Its timing is reported before detailed routing starts.
+engine-route: engine-cts
+	$(ENGINE_ORFS) grt
+	$(ENGINE_REPORT) ENGINE_REPORT_STAGE=grt RUN_LOG_NAME_STEM=report_grt
+	$(ENGINE_ORFS) route
+
+# Sign-off reads the synthesized netlist, the final database and the GDS under build/engine/base.
+engine-final: engine-route
+	$(ENGINE_ORFS) finish
+	$(ENGINE_REPORT) ENGINE_REPORT_STAGE=final RUN_LOG_NAME_STEM=report_final
+	mkdir -p $(ENGINE_WORK)/base
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_WORK)/base/synth.v
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/base/final.odb
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_WORK)/base/final.gds
+
+$(ENGINE_RESULTS)/3_place.odb:
+	$(MAKE) -f $(ENGINE_ROOT)/flow/engine.mk engine-place
 
 # PROVISIONAL SLICE VIEWS
 # Written from the placed slice until the slice flow hands over its abstract: a LEF and a
@@ -59,9 +87,9 @@ ENGINE_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=800 openroad -exit -no
   -threads $(ENGINE_THREADS) flow/lib/picture.tcl
 
 .PHONY: engine-picture
-engine-picture: | $(ENGINE_RESULTS)/3_3_place_gp.odb
+engine-picture: | $(ENGINE_RESULTS)/3_place.odb
 	mkdir -p $(ENGINE_ROOT)/runs/pictures
-	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_RESULTS)/3_3_place_gp.odb \
+	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_RESULTS)/3_place.odb \
 	  PICTURE=runs/pictures/engine_placed.png $(ENGINE_PICTURE)
 	@test $$(stat -c %s $(ENGINE_ROOT)/runs/pictures/engine_placed.png) -lt 153600 || \
 	  { echo "FAIL engine_placed.png is over 150 KB"; exit 1; }

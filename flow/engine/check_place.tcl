@@ -1,7 +1,7 @@
 source $::env(ENGINE_LIB_DIR)/checks.tcl
 
-# DESIGN AFTER GLOBAL PLACEMENT
-set database [expr {[info exists ::env(ENGINE_CHECK_DB)] ? $::env(ENGINE_CHECK_DB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
+# PLACED DESIGN
+set database [expr {[info exists ::env(ENGINE_CHECK_DB)] ? $::env(ENGINE_CHECK_DB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database

@@ -1,7 +1,7 @@
 # CLOCK ROOM
 # clk climbs the centre channel from the middle of the south edge and runs as a trunk along the
-# middle of the spine to both strips and the eight slice clock pins. Until the tree is built,
-# partial blockages keep part of those rows free for the trunk buffers.
+# middle of the spine to both strips and the eight slice clock pins. Partial blockages keep part
+# of the spine's middle rows free for the trunk buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -31,7 +31,13 @@ foreach slice $south_slices {
   set channel_top [expr {max($channel_top, $top)}]
 }
 
+# The centre channel is closed to cells above the rows of the south port buffers. Left partly
+# open, it filled with the control registers that the AHB pins pull south, and detailed placement
+# could not legalize them.
+set buffer_rows 8.0
 create_blockage -region [list [expr {double($channel_left) / $dbu}] 0 [expr {double($channel_right) / $dbu}] \
-  [expr {double($channel_top) / $dbu}]] -max_density $trunk_density
+  $buffer_rows] -max_density $trunk_density
+create_blockage -region [list [expr {double($channel_left) / $dbu}] $buffer_rows \
+  [expr {double($channel_right) / $dbu}] [expr {double($channel_top) / $dbu}]]
 create_blockage -region [list 0 [expr {($die_height - $trunk_band) / 2.0}] $die_width \
   [expr {($die_height + $trunk_band) / 2.0}]] -max_density $trunk_density

@@ -89,4 +89,16 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/place_done.tcl
 export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN = 15      # ps
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the SDC has been read again against the built tree.
+export PRE_CTS_TCL = $(ENGINE_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/clock_repair.tcl
+
+# GDS
+# The slices' own GDS, which holds their SRAMs, is merged under the top.
+export ADDITIONAL_GDS = $(ENGINE_ROOT)/build/slice/base/final.gds

@@ -22,3 +22,10 @@ stitch_clock_chains fclk {55} 1000 "scan_in\[%d\]" "scan_out\[%d\]" BUFx4_ASAP7_
 # SUPPLIES
 # Buffers from timing-driven placement and the scan output buffers join the supply nets here.
 global_connect
+
+# TRUNK ROOM
+# The blockages that kept the channel and the trunk band free steered global placement only. The
+# detailed placer treats every blockage as hard, and it needs those rows for repair buffers.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
