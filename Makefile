@@ -7,8 +7,9 @@ include $(ROOT)/model.mk
 include $(ROOT)/flow/slice.mk
 include $(ROOT)/flow/engine.mk
 include $(ROOT)/checks.mk
+include $(ROOT)/levels.mk
 
-.PHONY: ci unit function early
+.PHONY: ci unit function early signoff signoff-slice signoff-engine
 
 # CI
 ci: model-test unit function slice-place slice-floorplan-test engine-synth early
@@ -18,9 +19,28 @@ unit:
 	bash tests/control/run.sh
 
 function:
-	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,mutants -j 6
-	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench -j 6
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/engine-function
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/slice-function
 
 early:
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v
+
+# SIGN-OFF
+# Every level from RTL to GDS, the command on each, then the project's own checks. The top's run
+# reads the slice's report, so the slice goes first. Outside CI: it takes hours.
+signoff: signoff-engine
+	$(MAKE) -k scan-flush-slice reset-four-state-slice scan-flush-engine reset-four-state-engine \
+		flat-timing level-figures
+	grep -q '^SIGNOFF PASS' build/signoff-slice.log
+	grep -q '^SIGNOFF PASS' build/signoff-engine.log
+
+signoff-slice:
+	$(MAKE) slice-final SLICE_THREADS=8
+	$(MAKE) slice-abstract slice-picture
+	$(SIGNOFF) run signoff/slice.toml -j 8 2>&1 | tee build/signoff-slice.log
+
+signoff-engine: signoff-slice
+	$(MAKE) engine-final ENGINE_THREADS=8
+	$(MAKE) engine-picture
+	$(SIGNOFF) run signoff/engine.toml -j 8 2>&1 | tee build/signoff-engine.log

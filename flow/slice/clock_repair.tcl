@@ -81,23 +81,6 @@ foreach name $::slice_sram_clocks {
 }
 global_connect
 
-# TREE IN PLACE
-# Hold repair fills the rows, and a later legalization moved a leaf buffer 27 um from its flops,
-# which gave 87 ps of clock slew at TT. The tree's buffers and gates are held where they stand,
-# once the SRAM clock buffers above are legal.
-detailed_placement
-set held 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && ![$inst isFixed]} {
-      $inst setPlacementStatus FIRM
-      incr held
-    }
-  }
-}
-utl::info FLW 944 "Held $held clock tree cells in place."
-
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

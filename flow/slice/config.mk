@@ -62,3 +62,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/clock_repair.tcl
+# The builder's own clustering left one leaf buffer 30 um from its flops, which gave 86 ps of clock
+# slew at TT against the 60 ps limit. Leaf clusters are kept smaller.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 20
