@@ -1,15 +1,15 @@
 name,figure,value
 slice-base,bench_allreduce_cycles,4483
 slice-base,bench_allreduce_flits,2048
-slice-base,cell_area_um2,3354.42
+slice-base,cell_area_um2,3348.41
 slice-base,core_area_um2,12653.8
 slice-base,die_area_um2,13173.7
 slice-base,excepted_endpoints,0
 slice-base,exceptions,2
-slice-base,hold_slack_ns,0.009574
+slice-base,hold_slack_ns,0.007273
 slice-base,period_ns,0.943
-slice-base,power_mw,29.5055
-slice-base,setup_slack_ns,0.019161
+slice-base,power_mw,29.4371
+slice-base,setup_slack_ns,0.019322
 slice-base,synth_cells,19035
 slice-base,timed_endpoints,15706
-slice-base,wire_length_um,139831
+slice-base,wire_length_um,139869

@@ -102,3 +102,8 @@ export POST_CTS_TCL = $(ENGINE_FLOW)/clock_repair.tcl
 # GDS
 # The slices' own GDS, which holds their SRAMs, is merged under the top.
 export ADDITIONAL_GDS = $(ENGINE_ROOT)/build/slice/base/final.gds
+
+# GLOBAL ROUTE
+# The repair after global routing would take up hold again and stop on the buffer cap that the
+# clock tree step reached, so it is skipped while the tree leaves hold misses.
+export SKIP_INCREMENTAL_REPAIR = 1
