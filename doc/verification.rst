@@ -147,22 +147,53 @@ Unit tests
 Own scripts
 -----------
 
-Sign-off does not cover these, so we run short scripts of our own:
+Sign-off does not cover these, so we run short scripts of our own. Each exits non-zero on a mismatch, a missing file
+or tool, a crash or a time-out, and each has a scripted test in which it is seen to fail on a broken input.
 
-- a scan shift simulation that shifts a pattern through every chain of the final netlist in ``shift`` mode and checks
-  it at ``scan_out``, allowing for the inversion at each SDFH flop
-- a four-state simulation in Icarus Verilog in which no control output is unknown after reset
-- flat timing of the top with the slices' netlists and parasitics in place of their abstracts
-- ``scripts/check_floorplan.py``, which holds the placed design and the flow settings to the floorplan and scan
-  targets (utilization, keep-outs, pin sides, macro and slice orientation, channels, chains and routing layers), with
-  a bad database kept under ``tests/cases/`` on which it is seen to fail
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - make target
+     - what it checks
+     - checker test
+   * - ``scripts/scan_flush.py``
+     - ``scan-flush-slice``, ``scan-flush-engine``
+     - traces every chain from ``scan_in`` to ``scan_out`` through the slices, then shifts a random pattern of the
+       chain's length plus 64 bits through all chains at once in Icarus with ``scan_en`` and ``test_mode`` at 1, and
+       compares each output stream with the inversion that the SDFH flops give; also that every scan flop is on a
+       chain, one clock to a chain and at most 1,000 flops
+     - ``tests/scan/run.sh``: a tied SI pin, a bypassed flop, a tied SE pin
+   * - ``scripts/reset_four_state.py``
+     - ``reset-four-state-slice``, ``reset-four-state-engine``
+     - starts from all X, asserts both resets for 20 ns with the clocks running, and requires every control output
+       (the slice has none, so its clock-gate enables) to be 0 or 1 from 20 ``clk`` cycles after release
+     - ``tests/reset/run.sh``: a control flop fed from its own output
+   * - ``scripts/flat_timing.py``
+     - ``flat-timing``
+     - both levels' final netlists and SPEF in sta, one session for each mode and corner, with slack, the worst paths
+       across each slice's boundary, and clock arrivals over the registers of both levels; the slices' mean arrival
+       must lie within 60 ps of the top's, a bound of our own
+     - ``tests/levels/run.sh``
+   * - ``scripts/level_figures.py``
+     - ``level-figures``
+     - slice utilization (45% at most), channels (12 um at most), SLVT share (25% at most at each level) and the
+       cells of all levels
+     - ``tests/levels/run.sh``
+   * - ``scripts/check_floorplan.py``
+     - ``slice-check-floorplan``
+     - the placed slice and the flow settings against the floorplan and scan targets (utilization, keep-outs, pin
+       sides, macro orientation, chains and routing layers)
+     - ``slice-floorplan-test``
+
+``make signoff`` runs all of them after both levels' sign-off runs.
 
 Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26 and 14 of them.
 Mutant runs start with the first landing whose testbench passes. A surviving mutant is answered with a better test and
-never with a change to the design. Coverage of 90% of lines and branches is checked from RTL freeze on. The testbench
+never with a change to the design. Coverage of 90% of lines and branches is checked in CI. The testbench
 also runs on the synthesized and the final netlists from three random starts and from all ones.
 
 Sign-off groups
@@ -170,8 +201,7 @@ Sign-off groups
 
 CI runs on every landing and aims at 20 minutes. For each level it runs:
 
-- ``signoff run`` with ``--only lock,design,bench``, joined by ``mutants`` once the testbench passes and by
-  ``coverage`` from RTL freeze on
+- ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 - the model's pytest suite
 - the slice flow through global placement, which fails on an unconstrained endpoint, a constraint that matches
   nothing, an illegal macro or an unconnected supply
