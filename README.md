@@ -12,59 +12,68 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 ![Placed top level](runs/pictures/engine_placed.png)
 
 The placed top: eight slices in two mirrored rows about the spine, transport on the west edge, DMA on the east.
+The routed slice is in [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
 
 ## Status
 
-This is the trial-netlist milestone: the whole design exists at full size, passes its own testbench, and both levels
-are placed. Nothing is signed off yet. The figures below come from commit b644d8e (slice) and ce1bcf9 (top) and the runs named in
-[runs/README.md](runs/README.md).
+The trial-netlist milestone is done: the whole design exists at full size, passes its own testbench, and both levels
+are placed within about 5% of the period. The first full pass is under way. The slice has gone to GDS and is signed
+off (`SIGNOFF PASS slice-base`). The top has a clock tree and is being routed, but its tree leaves large setup and
+hold misses, and it has no sign-off run yet. The figures below name their run in [runs/README.md](runs/README.md);
+the slice's come from commit b3a5742 and the top's from commits 5799538 to 1bbd36e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +19.2 ps routed; top -199.5 ps in func after global placement (open) | slice sign-off 1; engine trial |
-| hold at FF | slack >= 0 | slice +9.6 ps routed; top not yet judged | slice sign-off 1 |
-| clock slew at TT (ASAP7) | 60 ps | slice 87.2 ps on 11 of 3,684 clock pins (open) | slice sign-off 1 |
-| port registers from mean arrival | 25 ps (plan), 30 ps (5%) | slice 16 ps | slice sign-off 1 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +19.3 ps routed; top -3.9 ps placed with ideal clocks, -355.9 ps after its clock tree (open) | slice sign-off 2; engine place 2; engine clock tree 1 |
+| hold, every corner | slack >= 0 | slice +7.3 ps at FF; top -198.6 ps at FF after a capped repair (open) | slice sign-off 2; engine clock tree 1 |
+| clock slew at TT (ASAP7) | 60 ps | slice 45.1 ps | slice sign-off 2 |
+| port registers from mean arrival | 25 ps (plan), 30 ps (5%) | slice 18 ps; top up to 250 ps after its tree (open) | slice sign-off 2; engine clock tree 1 |
+| pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
-| slice utilization | 45% | 44.5% placed, 49.3% after hold repair (open) | slice trial; slice route 2 |
-| top channels | 12 um | 11.48 to 11.53 um | engine trial |
-| SLVT share | 25% | slice 11.3% placed; top 4.0% placed | slice trial; engine trial |
-| static IR drop, slice | 1.0% of the 3% | 0.88% (estimate: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 1 |
-| slice power, workload | | 29.5 mW (estimate, 22.2 mW of it in the SRAMs) | slice sign-off 1 |
-| slice router DRC | 0 | 0 | slice sign-off 1 |
-| top's own cells | 32,000 planned | 46,419 synthesized (open) | engine trial |
-| all placed cells | about 224,000 | about 248,000 (8 x 24,317 routed slices + 53,619 placed top; the top is not yet through its clock tree) | slice route 2; engine trial |
-| coverage (lines, branches) | 90% | 100%, 100% on the slice; the top passes the check | slice sign-off 1 |
-| mutants caught | 85%, 70% | top 47 of 51 (3 survivors listed); slice 96.7%, 100% | mutant check; slice sign-off 1 |
+| slice utilization | 45% | 44.5% placed, 49.2% routed (open) | slice trial; slice sign-off 2 |
+| top channels | 12 um | 11.48 to 11.53 um | engine place 2 |
+| SLVT share | 25% | slice 9.4% routed; top 5.1% placed | slice sign-off 2; engine place 2 |
+| static IR drop, slice | 1.0% of the 3% | 0.88% (estimate: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2 |
+| slice power, workload | | 29.4 mW (estimate, 22.2 mW of it in the SRAMs) | slice sign-off 2 |
+| slice router DRC | 0 | 0 | slice sign-off 2 |
+| top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
+| all placed cells | about 224,000 | about 250,000 (8 x 24,255 routed slices + 54,164 placed top) | slice sign-off 2; engine place 2 |
+| coverage (lines, branches) | 90% | slice 100%, 100%; the top passes the check | slice sign-off 2; CI |
+| mutants caught | 85%, 70% | top 47 of 51 (3 survivors listed); slice 100%, 100% | CI; slice sign-off 2 |
 
 ## Closed and open
 
-Closed in this milestone:
+Closed in the trial-netlist milestone:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`), the design review table with R1 to R14 and the cases C1 to C4
   of a second reading (`doc/design_review.rst`), integration notes and the test plan.
-- Python reference model with bit-exact FP32 and BF16 sums, and the Murphi message and issue models (`make model`),
-  whose findings changed the credit rule and the end of a message.
-- The full RTL of both levels at `SLOTS_PER_TREE` = 16, the nearest setting to the planned total, since the slices
-  carry most of the cells and do not depend on it.
-- The top-level testbench, eleven runs, all passing on the RTL, with mutants in CI.
-- The slice through clock tree, routing, GDS and abstract, and a whole sign-off run of it that fails only on clock
-  slew.
-- The top floorplanned and placed with the slice abstract.
+- Python reference model with bit-exact FP32 and BF16 sums, and the Murphi message and issue models (`make model`).
+- The full RTL of both levels at `SLOTS_PER_TREE` = 16, the nearest setting to the planned total. Each port strip has
+  its own reset synchronizer for the handshake gating, and the DMA readies steer only their port registers.
+- The top-level testbench, eleven runs, all passing on the RTL, with coverage and mutants in CI.
+- Both levels placed within 5% of the period: the slice at +57.8 ps, the top at -3.9 ps, with the pick loop at
+  725 ps.
 
-Open, each listed in `signoff/pending`:
+Done so far in the first full pass:
 
-- Top timing after placement is -199.5 ps in func at SS, far from the milestone's -47 ps. The engine reset gating of
-  `trn_rx_tready` travels 360 um from the synchronizer at the south middle, and `dma_rd_req_ready` and
-  `dma_wr_tready` drive logic before any register.
-- The top's own netlist is 46,419 cells against 32,000 planned.
-- Slice clock slew at TT (87.2 ps on 11 pins) and slice utilization after hold repair (49.3%).
-- Not yet written: the scan shift simulation through every chain, the four-state reset simulation and flat timing
-  across the hierarchy. The top has no clock tree, routing or sign-off run yet.
-- Mutant survivors in the top that no port-level test can see: a counter gate on the inverted clock (a count reaches
-  the registers one `clk` cycle sooner), the interior parent's credit flag (a throughput loss from 4,408 to 4,550
-  cycles, still under the goal) and a reset of a sum pipeline tag that the shortest legal reset flushes anyway. One
-  survivor in the slice adder's normalization (`fp_add_lane.sv` line 212) has no test yet.
+- The slice through clock tree, routing, GDS and abstract, with a whole sign-off run that passes.
+- The scan flush and four-state reset simulations, flat timing across the levels and the all-level figures, each
+  with its checker test. The scan flush and reset simulations pass on the slice's final netlist; the flush also
+  passed on the placed top with all 56 chains. `make signoff` runs every level and check.
+
+Open, each listed in `signoff/pending` where it is a target:
+
+- The top's clock tree. The stock tree builder inserts about 680 ps at SS, spreads the top's flops over 160 ps and
+  clocks some west port registers 250 ps late. Setup after the tree is -355.9 ps (a clock-gating check) and hold
+  -198.6 ps at FF after a repair capped at 6,780 buffers. The plan's trunk along the spine is the next step
+  ([runs/engine_clock_tree.rst](runs/engine_clock_tree.rst)).
+- The top's routing, GDS and sign-off run, flat timing, and the scan flush and reset simulations on the top's final
+  netlist.
+- RTL freeze is not declared, since the top's tree may still call for RTL changes (clock gates per column).
+- The top's own netlist is 46,584 cells against 32,000 planned.
+- Slice utilization after hold repair (49.2% against 45%) and its 4,636 hold buffers against the plan's 1,480.
+- Mutant survivors in the top: a counter gate on the inverted clock, the interior parent's credit flag (a throughput
+  loss only) and a reset of a sum pipeline tag that the shortest legal reset flushes anyway.
 
 ## Layout of the repository
 
@@ -93,10 +102,16 @@ The test command, run by CI, is
 
     make ci
 
-It runs the model's unit tests, the slice and control unit tests, `signoff run --only lock,design,bench,mutants` on
-the top and `--only lock,design,bench` on the slice, the slice flow through global placement with its floorplan and
+It runs the model's unit tests, the slice and control unit tests, `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the slice flow through global placement with its floorplan and
 constraint checks, synthesis of the top, and `signoff run --early` on both levels.
 
-Other targets: `make model` (Murphi models and the model tests, outside CI), `make slice-place`,
-`make slice-cts`, `make slice-route`, `make slice-final`, `make slice-abstract`, `make engine-place`,
-`make engine-picture`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on the slice and then on the
+top, and the project's own checks (`scan-flush-*`, `reset-four-state-*`, `flat-timing`, `level-figures`). It takes
+hours and runs outside CI. The checker tests of the own checks are `make scan-flush-test reset-four-state-test
+levels-test`.
+
+Other targets: `make model` (Murphi models and the model tests, outside CI), `make slice-place`, `make slice-cts`,
+`make slice-route`, `make slice-final`, `make slice-abstract`, `make engine-place`, `make engine-cts`,
+`make engine-route`, `make engine-final`, `make slice-picture`, `make engine-picture`. The flow's stages follow
+OpenROAD-flow-scripts, which redoes a stage when its inputs are newer than its results.
