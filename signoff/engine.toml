@@ -29,3 +29,31 @@ sdc = ["flow/engine/engine.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/engine/engine.sdc"]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_start.acknowledge", "u_control.u_start.request", "u_control.u_status.acknowledge", "u_control.u_status.snapshot_request"]
+reason = "four-phase start and status handshakes, each request and acknowledge through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["frst_n"]
+modes = ["func"]
+reason = "fabric reset, asserted asynchronously and released through its synchronizer in the fclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "engine reset, asserted asynchronously and released through the engine's, both strips' and the fabric side's synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_start.config_length", "u_control.u_start.config_bf16", "u_control.u_start.config_interior_tree", "u_control.u_start.config_message"]
+reason = "configuration shadow, written before the start request rises and held until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status.snapshot_busy", "u_control.u_status.snapshot_count"]
+reason = "status snapshot, written before the snapshot request rises and held until its acknowledge returns"
