@@ -91,7 +91,8 @@ of them together, because the mutant and gate-level checks repeat them many time
        with every grant equal to ``n(c)``
    * - ``starve``
      - children granting 1 to 3 credits at a time, broadcasts returning while sums stream, with the broadcast bound
-       asserted
+       asserted, and a parent that grants only once every operand of a chunk is in, after which the first four sums
+       must leave on consecutive edges
    * - ``dma_stall``
      - a 200-cycle ``dma_wr_tready`` stall in mid-message after which the rate recovers, both trees' broadcasts
        interleaved, random gaps on ``dma_rd``
@@ -195,6 +196,14 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and the
 Mutant runs start with the first landing whose testbench passes. A surviving mutant is answered with a better test and
 never with a change to the design. Coverage of 90% of lines and branches is checked in CI. The testbench
 also runs on the synthesized and the final netlists from three random starts and from all ones.
+
+The late parent grant in the ``starve`` run answers a mutant that kept the sum start from taking the parent's
+credits in two consecutive cycles. Two other mutants cannot change anything that the specification defines, so they
+have no test. One clocks the ``COUNT_STALE_DMA`` counter on the inverted clock, so that each count lands half a ``clk``
+cycle sooner with the same values, saturation and reset, and the specification places no tighter bound on when a
+count is seen than about twenty ``fclk`` cycles. The other leaves the scheduler's sum age tags out of reset. Zero sums
+shift them clear within eight edges, well inside the 21 edges of the shortest legal ``rst_n``, and the drain count
+that reads them is held in reset meanwhile.
 
 Sign-off groups
 ---------------

@@ -86,10 +86,16 @@ $(ENGINE_PROVISIONAL_VIEWS)/reduction_slice.lef: $(ENGINE_SLICE_DB)
 ENGINE_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=800 openroad -exit -no_splash \
   -threads $(ENGINE_THREADS) flow/lib/picture.tcl
 
-.PHONY: engine-picture
+.PHONY: engine-picture engine-routed-picture
 engine-picture: | $(ENGINE_RESULTS)/3_place.odb
 	mkdir -p $(ENGINE_ROOT)/runs/pictures
 	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_RESULTS)/3_place.odb \
 	  PICTURE=runs/pictures/engine_placed.png $(ENGINE_PICTURE)
 	@test $$(stat -c %s $(ENGINE_ROOT)/runs/pictures/engine_placed.png) -lt 153600 || \
 	  { echo "FAIL engine_placed.png is over 150 KB"; exit 1; }
+
+engine-routed-picture: | $(ENGINE_RESULTS)/6_final.odb
+	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_RESULTS)/6_final.odb \
+	  PICTURE=runs/pictures/engine_routed.png $(ENGINE_PICTURE)
+	@test $$(stat -c %s $(ENGINE_ROOT)/runs/pictures/engine_routed.png) -lt 153600 || \
+	  { echo "FAIL engine_routed.png is over 150 KB"; exit 1; }

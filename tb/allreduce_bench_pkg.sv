@@ -165,6 +165,7 @@ package allreduce_bench_pkg;
     int             broadcast_accept[$];   // edge at which interior broadcast word j was accepted
     int             broadcast_grants[$];   // child 0 credits accepted up to that edge
     int             forward_appear[];      // edge at which forward word j to child 0 appeared
+    int             sum_appear[$];         // edge at which each sum to the interior parent appeared
     int             bound_checked;
     int             credit_edge[2][$];     // edge at which each credit of child 0 and child 1 was accepted
 

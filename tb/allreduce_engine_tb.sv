@@ -827,6 +827,8 @@ module allreduce_engine_tb;
   endtask
 
   // CHILDREN SHORT OF CREDIT
+  localparam int QUEUE_DEPTH = 4;
+
   task automatic test_starve();
     message_context message;
     int waited;
@@ -873,6 +875,35 @@ module allreduce_engine_tb;
       $display("forward priority checked at %0d sums after the release of child %0d",
                u_transport.priority_checks - checks, child);
     end
+
+    // SUMS AFTER A LATE PARENT GRANT
+    // The parent grants nothing until every operand of a one-chunk interior message is in the node, so each operand
+    // queue fills with landed words and the sum FIFO stays empty. Its grant then lets a sum start in each of the next
+    // QUEUE_DEPTH cycles, and with no forward or leaf send waiting those sums leave on consecutive edges.
+    message = new_message(32, 0, 0, DATA_NUMERIC);
+    u_transport.limit_grants(2, 0);
+    open_session(message);
+    start_message(message);
+    waited = 0;
+    while (!(u_transport.send_position[0] == 32 && u_transport.send_position[1] == 32 && u_dma.reads_accepted == 32
+             && u_transport.links_idle() && u_dma.read_idle()) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      report_error($sformatf("operands of message %0d not all received", message.number));
+    engine_cycles(40);
+    @(negedge clk);
+    u_transport.limit_grants(2, NEVER);
+    wait_done(5000);
+    for (int i = 1; i < QUEUE_DEPTH; i++)
+      if (u_transport.sum_edge(message.number, i) != u_transport.sum_edge(message.number, 0) + i)
+        report_error($sformatf("sum %0d left at edge %0d, %0d edges after the first, expected %0d", i,
+                               u_transport.sum_edge(message.number, i),
+                               u_transport.sum_edge(message.number, i) - u_transport.sum_edge(message.number, 0),
+                               i));
+    $display("first %0d sums after the late parent grant left at edges %0d to %0d", QUEUE_DEPTH,
+             u_transport.sum_edge(message.number, 0), u_transport.sum_edge(message.number, QUEUE_DEPTH - 1));
     check_counters();
   endtask
 

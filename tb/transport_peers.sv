@@ -214,6 +214,12 @@ module transport_peers (
     grant_limit[peer] = total;
   endfunction
 
+  function automatic int sum_edge(int number, int index);
+    if (records[number] == null || index >= records[number].sum_appear.size())
+      return NEVER;
+    return records[number].sum_appear[index];
+  endfunction
+
   function automatic int broadcast_words(int number);
     return (records[number] == null) ? 0 : records[number].broadcast_accept.size();
   endfunction
@@ -436,6 +442,8 @@ module transport_peers (
     record.position[peer]++;
     if (peer == 0)
       record.forward_appear[position] = edge_count - 1;
+    if (peer == 2)
+      record.sum_appear.push_back(edge_count - 1);
     if (sent == message)
       flit_arrivals.push_back('{peer: peer, value: chunk, session: session, due: edge_count + link_latency});
   endtask
