@@ -39,7 +39,7 @@ the slice's come from commit b3a5742 and the top's from commits 5799538 to 1bbd3
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
 | all placed cells | about 224,000 | about 250,000 (8 x 24,255 routed slices + 54,164 placed top) | slice sign-off 2; engine place 2 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; the top passes the check | slice sign-off 2; CI |
-| mutants caught | 85%, 70% | top 47 of 51 (3 survivors listed); slice 100%, 100% | CI; slice sign-off 2 |
+| mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice 100%, 100% | mutant check at e4e6d43; slice sign-off 2 |
 
 ## Closed and open
 
@@ -72,8 +72,10 @@ Open, each listed in `signoff/pending` where it is a target:
 - RTL freeze is not declared, since the top's tree may still call for RTL changes (clock gates per column).
 - The top's own netlist is 46,584 cells against 32,000 planned.
 - Slice utilization after hold repair (49.2% against 45%) and its 4,636 hold buffers against the plan's 1,480.
-- Mutant survivors in the top: a counter gate on the inverted clock, the interior parent's credit flag (a throughput
-  loss only) and a reset of a sum pipeline tag that the shortest legal reset flushes anyway.
+- Two mutant survivors in the top that change nothing the specification defines, argued in
+  `doc/verification.rst`: a counter gate on the inverted clock (a count lands half a cycle sooner) and a sum pipeline
+  tag without reset, which the shortest legal reset clears anyway. The parent credit flag survivor is now caught by
+  `starve`.
 
 ## Layout of the repository
 
