@@ -3,9 +3,10 @@ LEVELS_BUILD ?= $(LEVELS_ROOT)/build/levels
 LEVELS_THREADS ?= 4
 
 # INPUTS
-# Sign-off's netlists and parasitics of both levels, and the final databases
-LEVELS_TOP_SIGNOFF ?= $(LEVELS_ROOT)/build/signoff/engine-base
-LEVELS_SLICE_SIGNOFF ?= $(LEVELS_ROOT)/build/signoff/slice-base
+# Sign-off's netlists and parasitics of both levels, and the final databases. A whole sign-off run
+# does not keep its SPEF, so a run of its parasitics check alone writes them for flat timing.
+LEVELS_TOP_SIGNOFF ?= $(LEVELS_ROOT)/build/signoff/engine-flat
+LEVELS_SLICE_SIGNOFF ?= $(LEVELS_ROOT)/build/signoff/slice-flat
 LEVELS_TOP_DB ?= $(LEVELS_ROOT)/build/engine/base/final.odb
 LEVELS_SLICE_DB ?= $(LEVELS_ROOT)/build/slice/base/final.odb
 
@@ -14,7 +15,15 @@ LEVELS_TEST_TOP_DB ?= $(LEVELS_ROOT)/build/engine/results/asap7/engine/base/3_pl
 
 .PHONY: flat-timing level-figures levels-test
 
-flat-timing:
+$(LEVELS_ROOT)/build/signoff/engine-flat/parasitics/SS.spef:
+	cd $(LEVELS_ROOT) && signoff run signoff/engine.toml --only lock,parasitics -j $(LEVELS_THREADS) \
+		--out build/signoff/engine-flat
+
+$(LEVELS_ROOT)/build/signoff/slice-flat/parasitics/SS.spef:
+	cd $(LEVELS_ROOT) && signoff run signoff/slice.toml --only lock,parasitics -j $(LEVELS_THREADS) \
+		--out build/signoff/slice-flat
+
+flat-timing: $(LEVELS_TOP_SIGNOFF)/parasitics/SS.spef $(LEVELS_SLICE_SIGNOFF)/parasitics/SS.spef
 	cd $(LEVELS_ROOT) && python3 scripts/flat_timing.py --jobs $(LEVELS_THREADS) --work $(LEVELS_BUILD)/flat \
 		--top-netlist $(LEVELS_TOP_SIGNOFF)/layout/final.v \
 		--top-spef-slow $(LEVELS_TOP_SIGNOFF)/parasitics/SS.spef \

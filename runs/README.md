@@ -8,6 +8,7 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | slice route 1 | b644d8e (flow before its hold margin change) | detailed route | +16.0 | 0 | +3.7 | 0 | 0 | 3,509 hold buffers | [slice_route.rst](slice_route.rst) |
 | slice route 2 | b644d8e | GDS and abstract | +12.7 | 0 | +9.6 | 0 | 0 | 24,317 cells, 49.3% | [slice_route.rst](slice_route.rst) |
 | slice sign-off 1 | b644d8e | full sign-off, FAIL on clock slew | +19.2 | 0 | +9.6 | 0 | 0 | 3,354 um2 cells, die 13,174 um2 | [slice_signoff_1.rst](slice_signoff_1.rst) |
+| engine route 1 | 1bbd36e | GDS, whole sign-off run, FAIL | -386.6 (func) | -80.6 ns | -326.0 (SS) | 0 | 0 | 63,779 cells, 10,238 um2, die 720.8 x 246.0 um | [engine_route_1.rst](engine_route_1.rst) |
 | slice sign-off 2 | b3a5742 | full sign-off, PASS | +19.3 | 0 | +7.3 | 0 | 0 | 24,255 cells, 3,348 um2, 49.2% | [slice_signoff_2.rst](slice_signoff_2.rst) |
 | engine clock tree 1 | b3a5742 | clock tree, capped hold repair | -355.9 (func) | -71.8 ns | -198.6 | not judged | not routed | 6,780 hold buffers, 63,779 cells | [engine_clock_tree.rst](engine_clock_tree.rst) |
 | engine trial | ce1bcf9 | global placement | -199.5 (func), -412.8 (flow) | -2.87 ns (func) | not judged | not judged | not routed | 46,419 own synthesized cells, 53,619 placed | [engine_trial_place.rst](engine_trial_place.rst) |
