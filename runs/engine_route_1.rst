@@ -45,7 +45,7 @@ Own checks on the routed top
 check                                  verdict    figures
 =====================================  =========  ==============================================================
 reset four-state, top final netlist    PASS       all nine control outputs known from cycle 1 or 2 of the run
-scan flush, top and slice netlists     see below  all 44,014 scan flops are on the 56 chains
+scan flush, top and slice netlists     PASS       all 56 chains shift, all 44,014 scan flops on them
 flat timing, func SS                   FAIL       setup -386.6 ps, hold -356.4 ps, six slice boundary paths miss
 flat timing, func FF                   FAIL       setup -84.1 ps, hold -294.2 ps
 slice clock offset from the top's      FAIL       u_slice_3 -67.7 ps and u_slice_6 -61.8 ps at SS (bound 60 ps)

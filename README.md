@@ -12,32 +12,36 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 ![Placed top level](runs/pictures/engine_placed.png)
 
 The placed top: eight slices in two mirrored rows about the spine, transport on the west edge, DMA on the east.
-The routed slice is in [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
+The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) and
+[runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
 
 ## Status
 
 The trial-netlist milestone is done: the whole design exists at full size, passes its own testbench, and both levels
-are placed within about 5% of the period. The first full pass is under way. The slice has gone to GDS and is signed
-off (`SIGNOFF PASS slice-base`). The top has a clock tree and is being routed, but its tree leaves large setup and
-hold misses, and it has no sign-off run yet. The figures below name their run in [runs/README.md](runs/README.md);
-the slice's come from commit b3a5742 and the top's from commits 5799538 to 1bbd36e.
+are placed within about 5% of the period. The first full pass has taken both levels to GDS. The slice is signed off
+(`SIGNOFF PASS slice-base`). The top is routed with no router violation and has had a whole sign-off run, which
+fails on its clock tree and what follows from it (slack, clocks, electrical) and on unlisted structure items. RTL
+freeze is not declared. The figures below name their run in [runs/README.md](runs/README.md); the slice's come from
+commit b3a5742, the top's from commits 5799538 to 1bbd36e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +19.3 ps routed; top -3.9 ps placed with ideal clocks, -355.9 ps after its clock tree (open) | slice sign-off 2; engine place 2; engine clock tree 1 |
-| hold, every corner | slack >= 0 | slice +7.3 ps at FF; top -198.6 ps at FF after a capped repair (open) | slice sign-off 2; engine clock tree 1 |
-| clock slew at TT (ASAP7) | 60 ps | slice 45.1 ps | slice sign-off 2 |
-| port registers from mean arrival | 25 ps (plan), 30 ps (5%) | slice 18 ps; top up to 250 ps after its tree (open) | slice sign-off 2; engine clock tree 1 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +19.3 ps routed; top -3.9 ps placed with ideal clocks, -386.6 ps routed (open) | slice sign-off 2; engine place 2; engine route 1 |
+| hold, every corner | slack >= 0 | slice +7.3 ps at FF; top -326.0 ps at SS routed, after a capped repair (open) | slice sign-off 2; engine route 1 |
+| clock slew at TT (ASAP7) | 60 ps | slice 45.1 ps; top 261.9 ps on 92 pins (open) | slice sign-off 2; engine route 1 |
+| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 18 ps; top 283.6 ps at SS (open) | slice sign-off 2; engine route 1 |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
 | slice utilization | 45% | 44.5% placed, 49.2% routed (open) | slice trial; slice sign-off 2 |
-| top channels | 12 um | 11.48 to 11.53 um | engine place 2 |
-| SLVT share | 25% | slice 9.4% routed; top 5.1% placed | slice sign-off 2; engine place 2 |
+| top channels | 12 um | 11.48 to 11.53 um | engine route 1 |
+| SLVT share | 25% | slice 9.4%, top 5.1%, routed | slice sign-off 2; engine route 1 |
 | static IR drop, slice | 1.0% of the 3% | 0.88% (estimate: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2 |
 | slice power, workload | | 29.4 mW (estimate, 22.2 mW of it in the SRAMs) | slice sign-off 2 |
-| slice router DRC | 0 | 0 | slice sign-off 2 |
+| router violations, LVS | 0, clean | slice 0, pass; top 0, pass | slice sign-off 2; engine route 1 |
+| flat timing, both levels | slack >= 0 | setup -386.6 ps, hold -356.4 ps at SS (open) | engine route 1 |
+| scan flush, four-state reset | pass | both pass on both levels' final netlists (56 chains at the top) | engine route 1 |
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
-| all placed cells | about 224,000 | about 250,000 (8 x 24,255 routed slices + 54,164 placed top) | slice sign-off 2; engine place 2 |
+| all placed cells | about 224,000 | 257,842 (8 x 24,255 slices + 63,802 top, routed) | engine route 1 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; the top passes the check | slice sign-off 2; CI |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice 100%, 100% | mutant check at e4e6d43; slice sign-off 2 |
 
@@ -56,19 +60,20 @@ Closed in the trial-netlist milestone:
 
 Done so far in the first full pass:
 
-- The slice through clock tree, routing, GDS and abstract, with a whole sign-off run that passes.
+- Both levels through clock tree, routing and GDS, and the slice's abstract with one Liberty view per corner.
+- A whole sign-off run of each level: the slice passes, the top's misses stand in `signoff/pending` with figures.
 - The scan flush and four-state reset simulations, flat timing across the levels and the all-level figures, each
-  with its checker test. The scan flush and reset simulations pass on the slice's final netlist; the flush also
-  passed on the placed top with all 56 chains. `make signoff` runs every level and check.
+  with its checker test. The scan flush and reset simulations pass on both levels' final netlists.
+- Coverage in CI, and `make signoff`, which runs every level and check.
 
-Open, each listed in `signoff/pending` where it is a target:
+Open, each listed in `signoff/pending`:
 
 - The top's clock tree. The stock tree builder inserts about 680 ps at SS, spreads the top's flops over 160 ps and
-  clocks some west port registers 250 ps late. Setup after the tree is -355.9 ps (a clock-gating check) and hold
-  -198.6 ps at FF after a repair capped at 6,780 buffers. The plan's trunk along the spine is the next step
-  ([runs/engine_clock_tree.rst](runs/engine_clock_tree.rst)).
-- The top's routing, GDS and sign-off run, flat timing, and the scan flush and reset simulations on the top's final
-  netlist.
+  clocks some west port registers 284 ps after the mean. It gives the routed top's setup of -386.6 ps, hold of
+  -326.0 ps, port skew and clock slew faults. Repair after the capped hold repair left 553 nets with slow slew. The
+  plan's trunk along the spine is the next step ([runs/engine_clock_tree.rst](runs/engine_clock_tree.rst),
+  [runs/engine_route_1.rst](runs/engine_route_1.rst)).
+- Constant outputs and unread inputs of the AHB port, which are true of the design and not yet listed.
 - RTL freeze is not declared, since the top's tree may still call for RTL changes (clock gates per column).
 - The top's own netlist is 46,584 cells against 32,000 planned.
 - Slice utilization after hold repair (49.2% against 45%) and its 4,636 hold buffers against the plan's 1,480.
