@@ -31,12 +31,26 @@ slack               FAIL      setup -386.6 ps at SS (735 endpoints), hold -326.0
                               recovery -63.8 ps at ``u_east_reset_sync``
 clocks              FAIL      port skew 283.6 ps at SS (limit 47.2 ps, 617 of 2,268 port registers), clock slew
                               261.9 ps at TT on 92 pins
-every other check   PASS      see the list below the table
+record              ERROR     ``runs/signoff.csv`` has no row for the top, since the run was not started with
+                              ``--record``
 ==================  ========  ==============================================================================
 
 Passed: lock, size, placement, design, grid, crossings, macros, bench, equiv, parasitics, corners, coverage, power,
-lvs, gatesim, ir, routing, exceptions, constrained and sdc. The final verdict and the checks still running when this
-record was written are in the README's closing table.
+lvs, gatesim, ir, routing, exceptions, constrained, sdc, mutants, rtl, drc, levels and goals. The verdict is
+``SIGNOFF FAIL engine-base (not signed off): 25 passed; failed: structure, slack, clocks, electrical, record``.
+
+.. code-block:: text
+
+   figures: synth_cells=46584 die_area_um2=1.7729e+05 cell_area_um2=10239 power_mw=286.94 period_ns=0.943
+            setup_slack_ns=-0.38661 hold_slack_ns=-0.32601 cycles_per_flit=2.189
+   ir_drop_pct 1.67 (limit 2.0), clock_latency_ns 0.636, clock_skew_ns 0.380, utilisation_pct 66.2
+   PASS  drc          3 of 3 items passed, 2621 s
+           note: the deck ran on 365 of the die's 1825 windows; --seed draws others
+           note: 115977 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Power (287 mW, 235 mW of it in the slices' own runs) and IR drop rest on the SRAM's typical-only view and the 2.5 mW
+a macro that the specification assumes, so they are estimates. The DRC deck ran on a fifth of the die's windows, as
+sign-off chooses.
 
 Own checks on the routed top
 ----------------------------

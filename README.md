@@ -20,7 +20,8 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 The trial-netlist milestone is done: the whole design exists at full size, passes its own testbench, and both levels
 are placed within about 5% of the period. The first full pass has taken both levels to GDS. The slice is signed off
 (`SIGNOFF PASS slice-base`). The top is routed with no router violation and has had a whole sign-off run, which
-fails on its clock tree and what follows from it (slack, clocks, electrical) and on unlisted structure items. RTL
+fails on its clock tree and what follows from it (slack, clocks, electrical), on unlisted structure items and on
+the missing record row; its other 25 checks pass, DRC and LVS among them. RTL
 freeze is not declared. The figures below name their run in [runs/README.md](runs/README.md); the slice's come from
 commit b3a5742, the top's from commits 5799538 to 1bbd36e.
 
@@ -35,9 +36,9 @@ commit b3a5742, the top's from commits 5799538 to 1bbd36e.
 | slice utilization | 45% | 44.5% placed, 49.2% routed (open) | slice trial; slice sign-off 2 |
 | top channels | 12 um | 11.48 to 11.53 um | engine route 1 |
 | SLVT share | 25% | slice 9.4%, top 5.1%, routed | slice sign-off 2; engine route 1 |
-| static IR drop, slice | 1.0% of the 3% | 0.88% (estimate: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2 |
-| slice power, workload | | 29.4 mW (estimate, 22.2 mW of it in the SRAMs) | slice sign-off 2 |
-| router violations, LVS | 0, clean | slice 0, pass; top 0, pass | slice sign-off 2; engine route 1 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.88%, top 1.67% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2; engine route 1 |
+| power, workload | | slice 29.4 mW, whole engine 287 mW (estimates) | slice sign-off 2; engine route 1 |
+| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass at both levels | slice sign-off 2; engine route 1 |
 | flat timing, both levels | slack >= 0 | setup -386.6 ps, hold -356.4 ps at SS (open) | engine route 1 |
 | scan flush, four-state reset | pass | both pass on both levels' final netlists (56 chains at the top) | engine route 1 |
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
