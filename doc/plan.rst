@@ -364,6 +364,27 @@ Clocking
   entries, the lane holding registers, the FIFO and queue entries, each adder stage and the slice output registers.
 - The SRAM clock pins join the register tree after CTS.
 
+The trunk is built by script ahead of the tree builder (``flow/engine/clock_trunk.tcl``). Two buffers take ``clk``
+up the centre channel to a root at the middle of the spine. From there a balanced binary trunk runs west and east to
+one node at each column centre, level with the slices' clock pins. Each column node drives its two slices and two
+taps, one a quarter column either side of the centre, and the outer column nodes also drive a tap in their port
+strip. Every register and clock gate of ``clk`` hangs on the tap nearest to it, and the tree builder builds only the
+local trees below the taps.
+
+A clock gate that drives a wide group of registers is clocked early by the depth of its own tree, and the enable's
+setup check pays for that. The wide gates of the host-write FIFO, the host operand buffer and the lane registers
+span up to 500 um of the spine, so we clone every gate until each copy drives at most 16 registers within 15 um,
+and every copy is an ``ICGx5`` that drives its registers directly. Each copy has the original's enable and test
+enable.
+
+The taps differ in load, and within a tap the tree builder does not balance gated registers against free ones. A
+second script (``flow/engine/clock_balance.tcl``) therefore treats every load of a tap, and every slice, as a
+branch. It measures each branch's mean arrival at the slow corner (for a slice, the arrival at its pin plus the
+slice's own 231 ps) and delays the early branches with chains of trunk buffers until all meet the latest. The
+input registers in the port strips are the one exception. An input's hold check meets the register's late arrival
+against the mean register's early one, 5% derates on either side, so these registers are clocked 20 ps ahead of
+the rest.
+
 With 28 ps of setup uncertainty and before derating, the budgets leave the following inside the block at each
 port.
 

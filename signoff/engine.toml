@@ -57,3 +57,19 @@ reason = "configuration shadow, written before the start request rises and held 
 scheme = "qualified"
 from = ["u_control.u_status.snapshot_busy", "u_control.u_status.snapshot_count"]
 reason = "status snapshot, written before the snapshot request rises and held until its acknowledge returns"
+
+# STRUCTURE
+# Only the identification register (0x4152_0001) reaches read-data bits 21 to 31, and it sets bits
+# 22, 24 and 30 alone, so the other eight read as zero in every register.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "reserved register bits, read as zero in every register of the map"
+
+# Every register is a 32-bit word. The slave decodes word addresses, takes every transfer as a
+# word, tells a transfer from IDLE and BUSY by htrans[1] alone, and has no writable bit above
+# bit 20 (the 21-bit length).
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "byte-address bits, transfer size and the SEQ bit of a word-only register slave, and write-data bits above the widest register"

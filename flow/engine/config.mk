@@ -91,13 +91,29 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/place_done.tcl
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN = 15      # ps
+export HOLD_SLACK_MARGIN = 10      # ps
 
 # CLOCK TREE
-# Timing is repaired in the hook, once the SDC has been read again against the built tree.
-export PRE_CTS_TCL = $(ENGINE_FLOW)/clock_tree.tcl
+# clock_trunk.tcl builds the plan's trunk along the spine, with taps beside each slice column and
+# in both port strips, clones wide clock gates next to their registers, and lets the tree builder
+# build only the local trees below the taps and gates. clock_balance.tcl then delays the early
+# branches with chains of trunk buffers. Timing is repaired in the hook, once the SDC has been
+# read again against the built tree.
+export PRE_CTS_TCL = $(ENGINE_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/clock_repair.tcl
+export ENGINE_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export ENGINE_TRUNK_STAGE_PS = 25
+export ENGINE_GATE_SINKS = 16
+export ENGINE_GATE_SPAN = 15
+export ENGINE_GATE_CELL = ICGx5_ASAP7_75t_R
+# Leaf clusters as in the slice, whose clock slew they brought from 87 to 45 ps
+export ENGINE_CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20
+# The slice's own insertion delay from its clock pin to its registers, from slice sign-off 2
+# (clock_arrival_clk_func_SS_ns 0.231 and _FF_ns 0.140)
+export ENGINE_SLICE_LATENCY_PS = 231
+export ENGINE_SLICE_FAST_LATENCY_PS = 140
+export ENGINE_INPUT_LEAD_PS = 20
 
 # GDS
 # The slices' own GDS, which holds their SRAMs, is merged under the top.
