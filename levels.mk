@@ -15,11 +15,11 @@ LEVELS_TEST_TOP_DB ?= $(LEVELS_ROOT)/build/engine/results/asap7/engine/base/3_pl
 
 .PHONY: flat-timing level-figures levels-test
 
-$(LEVELS_ROOT)/build/signoff/engine-flat/parasitics/SS.spef:
+$(LEVELS_ROOT)/build/signoff/engine-flat/parasitics/SS.spef: $(LEVELS_TOP_DB)
 	cd $(LEVELS_ROOT) && signoff run signoff/engine.toml --only lock,parasitics -j $(LEVELS_THREADS) \
 		--out build/signoff/engine-flat
 
-$(LEVELS_ROOT)/build/signoff/slice-flat/parasitics/SS.spef:
+$(LEVELS_ROOT)/build/signoff/slice-flat/parasitics/SS.spef: $(LEVELS_SLICE_DB)
 	cd $(LEVELS_ROOT) && signoff run signoff/slice.toml --only lock,parasitics -j $(LEVELS_THREADS) \
 		--out build/signoff/slice-flat
 

@@ -658,5 +658,9 @@ clock-gate leaf and scan chain.
 RTL freeze
 ----------
 
-RTL freeze is not yet declared. At freeze the floorplan outline is added to the locked limits and coverage joins the
-checks in CI. The two revisions above start later, from the frozen netlist and its routed database.
+The RTL is frozen as of commit f4ee2a4, the last commit that changed ``rtl/``. The first full pass took both levels
+to GDS with it, and what its reports asked for was met in the flow (the clock trunk, the gate copies and the scan
+port buffers) rather than in the RTL. From here an RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it. The floorplan outlines are fixed at 161.0 x 81.8 um for the slice and
+720.8 x 246.0 um for the top, and coverage runs in CI. The two revisions above start from the frozen netlist and its
+routed database, which ``make signoff`` rebuilds.

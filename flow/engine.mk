@@ -60,6 +60,30 @@ engine-final: engine-route
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/base/final.odb
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_WORK)/base/final.gds
 
+# TIMING ECO
+# The routed top's last misses are repaired by eco.tcl into the eco variant, which then gets its
+# own final report and GDS. Sign-off reads the eco variant's database and GDS under
+# build/engine/base.
+ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/engine/eco
+ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco
+
+.PHONY: engine-eco
+engine-eco: | $(ENGINE_RESULTS)/6_final.odb
+	mkdir -p $(ENGINE_ECO_RESULTS)
+	rm -f $(ENGINE_ECO_RESULTS)/6_*
+	$(ENGINE_ECO) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ENGINE_ECO_SOURCE=$(ENGINE_RESULTS) ENGINE_ECO_HOLD_MARGIN=2
+	$(ENGINE_ECO) do-6_report do-gds
+	$(ENGINE_ECO) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+	  RUN_LOG_NAME_STEM=report_eco
+	mkdir -p $(ENGINE_WORK)/base
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_WORK)/base/synth.v
+	cp $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_WORK)/base/final.odb
+	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_WORK)/base/final.gds
+
+$(ENGINE_RESULTS)/6_final.odb:
+	$(MAKE) -f $(ENGINE_ROOT)/flow/engine.mk engine-final
+
 $(ENGINE_RESULTS)/3_place.odb:
 	$(MAKE) -f $(ENGINE_ROOT)/flow/engine.mk engine-place
 
@@ -95,7 +119,7 @@ engine-picture: | $(ENGINE_RESULTS)/3_place.odb
 	  { echo "FAIL engine_placed.png is over 150 KB"; exit 1; }
 
 engine-routed-picture: | $(ENGINE_RESULTS)/6_final.odb
-	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_RESULTS)/6_final.odb \
+	cd $(ENGINE_ROOT) && PICTURE_DB=$(ENGINE_WORK)/base/final.odb \
 	  PICTURE=runs/pictures/engine_routed.png $(ENGINE_PICTURE)
 	@test $$(stat -c %s $(ENGINE_ROOT)/runs/pictures/engine_routed.png) -lt 153600 || \
 	  { echo "FAIL engine_routed.png is over 150 KB"; exit 1; }

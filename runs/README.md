@@ -13,6 +13,8 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine clock tree 1 | b3a5742 | clock tree, capped hold repair | -355.9 (func) | -71.8 ns | -198.6 | not judged | not routed | 6,780 hold buffers, 63,779 cells | [engine_clock_tree.rst](engine_clock_tree.rst) |
 | engine trial | ce1bcf9 | global placement | -199.5 (func), -412.8 (flow) | -2.87 ns (func) | not judged | not judged | not routed | 46,419 own synthesized cells, 53,619 placed | [engine_trial_place.rst](engine_trial_place.rst) |
 | engine place 2 | 5799538 to b3a5742 | detailed placement with setup repair | -3.9 (func) | -11.0 (func) | -16.7 before repair | not judged | not routed | 46,584 own synthesized cells, 54,164 placed | [engine_place_2.rst](engine_place_2.rst) |
+| engine clock trunk | d99114a | clock tree, seven flow runs and six diagnostic runs | -110.9 (func, cts 7) | -2.06 ns | -20.6 (cts 7) | not judged | not routed | 7,362 hold buffers, 64,793 cells | [engine_clock_trunk.rst](engine_clock_trunk.rst) |
+| engine route 2 | d99114a | GDS, sign-off run of the routed database, FAIL | -271.2 (func) | -11.95 ns | -27.2 | 0 | 0 | 64,793 cells, 10,681 um2 | [engine_route_2.rst](engine_route_2.rst) |
 | core workload | d6d0f98 | RTL bench | | | | | | 2.40 to 2.15 cycles a flit | [core_host_write_window.rst](core_host_write_window.rst) |
 | message model | 58f46ba | Murphi | | | | | | deadlock found and fixed | [model_kept_grants.rst](model_kept_grants.rst) |
 
