@@ -17,71 +17,65 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 ## Status
 
-The trial-netlist milestone is done: the whole design exists at full size, passes its own testbench, and both levels
-are placed within about 5% of the period. The first full pass has taken both levels to GDS. The slice is signed off
-(`SIGNOFF PASS slice-base`). The top is routed with no router violation and has had a whole sign-off run, which
-fails on its clock tree and what follows from it (slack, clocks, electrical), on unlisted structure items and on
-the missing record row; its other 25 checks pass, DRC and LVS among them. RTL
-freeze is not declared. The figures below name their run in [runs/README.md](runs/README.md); the slice's come from
-commit b3a5742, the top's from commits 5799538 to 1bbd36e.
+The first full pass is nearly done. Both levels go from RTL to GDS, the slice is signed off
+(`SIGNOFF PASS slice-base`), and the top now has the plan's clock trunk along the spine. A sign-off run of the
+routed top fails only on slack, clocks and electrical, by much smaller margins than the stock tree's, and the
+timing ECO stage that follows routing is in `make signoff`. The RTL is frozen as of commit f4ee2a4. The figures
+below name their run in [runs/README.md](runs/README.md). The slice's come from commit b3a5742 and the top's from
+commits d99114a and fa5efcf (this README's figures were written at fa5efcf).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +19.3 ps routed; top -3.9 ps placed with ideal clocks, -386.6 ps routed (open) | slice sign-off 2; engine place 2; engine route 1 |
-| hold, every corner | slack >= 0 | slice +7.3 ps at FF; top -326.0 ps at SS routed, after a capped repair (open) | slice sign-off 2; engine route 1 |
-| clock slew at TT (ASAP7) | 60 ps | slice 45.1 ps; top 261.9 ps on 92 pins (open) | slice sign-off 2; engine route 1 |
-| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 18 ps; top 283.6 ps at SS (open) | slice sign-off 2; engine route 1 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +19.3 ps; top -271.2 ps routed, +0.05 ps after the ECO's repair (open) | slice sign-off 2; engine route 2 |
+| hold, every corner | slack >= 0 | slice +7.3 ps at FF; top -27.2 ps at FF routed (receive data inputs), +2.0 ps after the ECO's repair (open) | slice sign-off 2; engine route 2 |
+| clock slew at TT (ASAP7) | 60 ps | slice 45.1 ps; top 61.2 ps on 2 of 14,560 pins (open) | slice sign-off 2; engine route 2 |
+| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 18 ps; top 53.7 ps at SS, east input registers (open) | slice sign-off 2; engine route 2 |
+| top clock branches at SS | | 25 branches within 577.8 to 603.0 ps, placement parasitics | engine clock trunk, cts 7 |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
 | slice utilization | 45% | 44.5% placed, 49.2% routed (open) | slice trial; slice sign-off 2 |
 | top channels | 12 um | 11.48 to 11.53 um | engine route 1 |
-| SLVT share | 25% | slice 9.4%, top 5.1%, routed | slice sign-off 2; engine route 1 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.88%, top 1.67% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2; engine route 1 |
-| power, workload | | slice 29.4 mW, whole engine 287 mW (estimates) | slice sign-off 2; engine route 1 |
-| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass at both levels | slice sign-off 2; engine route 1 |
-| flat timing, both levels | slack >= 0 | setup -386.6 ps, hold -356.4 ps at SS (open) | engine route 1 |
-| scan flush, four-state reset | pass | both pass on both levels' final netlists (56 chains at the top) | engine route 1 |
+| SLVT share | 25% | slice 9.4%, top 4.6% | slice sign-off 2; engine route 2 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.88%; top passes (estimates: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2; engine route 2 |
+| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0 routed, LVS pass | slice sign-off 2; engine route 2 |
+| scan flush, four-state reset | pass | both pass on the slice; the top's 56 chains and 44,014 flops pass the flush | slice sign-off 2; engine route 2 |
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
-| all placed cells | about 224,000 | 257,842 (8 x 24,255 slices + 63,802 top, routed) | engine route 1 |
+| all placed cells | about 224,000 | 258,833 (8 x 24,255 slices + 64,793 top, routed) | engine route 2 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; the top passes the check | slice sign-off 2; CI |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice 100%, 100% | mutant check at e4e6d43; slice sign-off 2 |
 
 ## Closed and open
 
-Closed in the trial-netlist milestone:
+Closed in the trial-netlist milestone: the specification and plan, the design review with its cases, the reference
+and protocol models, the full RTL of both levels at `SLOTS_PER_TREE` = 16, the testbench with coverage and mutants
+in CI, and both levels placed within 5% of the period.
 
-- Specification (`doc/interface.rst`, `doc/plan.rst`), the design review table with R1 to R14 and the cases C1 to C4
-  of a second reading (`doc/design_review.rst`), integration notes and the test plan.
-- Python reference model with bit-exact FP32 and BF16 sums, and the Murphi message and issue models (`make model`).
-- The full RTL of both levels at `SLOTS_PER_TREE` = 16, the nearest setting to the planned total. Each port strip has
-  its own reset synchronizer for the handshake gating, and the DMA readies steer only their port registers.
-- The top-level testbench, eleven runs, all passing on the RTL, with coverage and mutants in CI.
-- Both levels placed within 5% of the period: the slice at +57.8 ps, the top at -3.9 ps, with the pick loop at
-  725 ps.
+Done in the first full pass:
 
-Done so far in the first full pass:
-
-- Both levels through clock tree, routing and GDS, and the slice's abstract with one Liberty view per corner.
-- A whole sign-off run of each level: the slice passes, the top's misses stand in `signoff/pending` with figures.
-- The scan flush and four-state reset simulations, flat timing across the levels and the all-level figures, each
-  with its checker test. The scan flush and reset simulations pass on both levels' final netlists.
-- Coverage in CI, and `make signoff`, which runs every level and check.
+- Both levels through clock tree, routing and GDS, and the slice's abstract with one Liberty view per corner, each
+  written in a session of its own.
+- The top's clock trunk as the plan sets it: two buffers up the centre channel, a balanced trunk along the spine to
+  the four column nodes, which drive the slices and nine taps, clock gates cloned beside their registers, and every
+  branch balanced at SS ([runs/engine_clock_trunk.rst](runs/engine_clock_trunk.rst)).
+- Scan port buffers at their pins, and a timing ECO stage on the routed database (`make engine-eco`).
+- Sign-off runs of both levels: the slice passes; the routed top passes structure, equiv, gatesim, crossings, LVS,
+  IR, routing and the rest, and fails slack, clocks and electrical ([runs/engine_route_2.rst](runs/engine_route_2.rst)).
+- The project's own checks with their checker tests: scan flush, four-state reset, flat timing, level figures.
+- RTL freeze at commit f4ee2a4, written into `doc/plan.rst`.
 
 Open, each listed in `signoff/pending`:
 
-- The top's clock tree. The stock tree builder inserts about 680 ps at SS, spreads the top's flops over 160 ps and
-  clocks some west port registers 284 ps after the mean. It gives the routed top's setup of -386.6 ps, hold of
-  -326.0 ps, port skew and clock slew faults. Repair after the capped hold repair left 553 nets with slow slew. The
-  plan's trunk along the spine is the next step ([runs/engine_clock_tree.rst](runs/engine_clock_tree.rst),
-  [runs/engine_route_1.rst](runs/engine_route_1.rst)).
-- Constant outputs and unread inputs of the AHB port, which are true of the design and not yet listed.
-- RTL freeze is not declared, since the top's tree may still call for RTL changes (clock gates per column).
+- The routed top's timing: setup -271.2 ps at SS on 254 endpoints and hold -27.2 ps at FF on receive inputs. The
+  ECO stage repairs both on the routed database; its routed result has not yet been signed off.
+- Port skew of 53.7 ps: the balance clocks the strips' input registers 20 ps early, and the strip tree adds 25 ps.
+  With the ECO meeting input hold, the lead goes to 0 in the next tree run.
+- Clock slew of 61.2 ps on two receive register pins, and slew on 777 pins from long routed nets, which the ECO's
+  design repair addresses.
+- Flat timing across both levels and the four-state reset simulation on the new top are still to be run.
 - The top's own netlist is 46,584 cells against 32,000 planned.
 - Slice utilization after hold repair (49.2% against 45%) and its 4,636 hold buffers against the plan's 1,480.
 - Two mutant survivors in the top that change nothing the specification defines, argued in
-  `doc/verification.rst`: a counter gate on the inverted clock (a count lands half a cycle sooner) and a sum pipeline
-  tag without reset, which the shortest legal reset clears anyway. The parent credit flag survivor is now caught by
-  `starve`.
+  `doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -121,5 +115,5 @@ levels-test`.
 
 Other targets: `make model` (Murphi models and the model tests, outside CI), `make slice-place`, `make slice-cts`,
 `make slice-route`, `make slice-final`, `make slice-abstract`, `make engine-place`, `make engine-cts`,
-`make engine-route`, `make engine-final`, `make slice-picture`, `make engine-picture`. The flow's stages follow
+`make engine-route`, `make engine-final`, `make engine-eco`, `make slice-picture`, `make engine-picture`. The flow's stages follow
 OpenROAD-flow-scripts, which redoes a stage when its inputs are newer than its results.
