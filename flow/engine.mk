@@ -62,8 +62,8 @@ engine-final: engine-route
 
 # TIMING ECO
 # The routed top's last misses are repaired by eco.tcl into the eco variant, which then gets its
-# own final report and GDS. Sign-off reads the eco variant's database and GDS under
-# build/engine/base.
+# own final report and GDS, copied to build/engine/base for sign-off. make signoff leaves this
+# stage out until one of its runs has routed clean.
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/engine/eco
 ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco
 

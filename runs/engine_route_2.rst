@@ -57,6 +57,11 @@ electrical             slew on 553 pins                            slew on 777 p
            fail port_skew/func/SS/clk: 0.05373 ns (at most 0.04715), u_host_buffer.port_data[407]$_DFF_P_/CLK at 0.4624, mean 0.5162; 104 of 2268 port registers over
            fail slew/func/TT: 61.189 ps (at most 60), u_transport_ports.rx_data[4]$_DFF_P_/CLK; 2 of 14560 pins over
 
+The verdict was ``SIGNOFF FAIL engine-base (not signed off): 26 passed; failed: slack, clocks, electrical, record``.
+DRC (0 violations, 3,807 s), LVS, equiv, gatesim, crossings, structure and IR drop (1.67% against 2.0%) pass.
+Setup is met at FF (+26.2 ps) and misses by 73.2 ps at TT, and shift meets setup at every corner (+53.2 ps at SS).
+The run was made from a scratch configuration, so it wrote no record row.
+
 The port registers over the limit are the east strip's input registers, clocked 54 ps ahead of the mean. The
 balance clocked them 20 ps early on purpose, for input hold, and the strip's own tree spreads its registers by about
 25 ps more. The ECO below meets input hold with buffers, so the lead is not needed: the next tree run sets it to 0.
@@ -75,8 +80,17 @@ Timing ECO
    [INFO RSZ-0032] Inserted 285 hold buffers.
    [INFO FLW-0990] ECO changed or added 767 cells; 1517 nets are routed again.
 
-Two first attempts stopped: buffer removal in the setup repair crashed OpenROAD with a segmentation fault in
-``UnbufferMove``, so it is skipped, and ``detailed_route`` no longer takes layer options. On 5_1_grt.odb a trial of
+The repair itself converged, but no ECO run has yet reached GDS, and none has been signed off. Three attempts
+stopped. Buffer removal in the setup repair crashed OpenROAD with a segmentation fault in
+``UnbufferMove``, so it is skipped. ``detailed_route`` no longer takes layer options. The third attempt routed for 50 minutes and
+stopped on a net it had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_column\[3\].u_column.hw_return\[41\]$_DFF_P_/D does not have access point
+
+The ECO now also routes again every net of the cells within 2 um of a changed cell. That run was started at the end
+of this session and is not part of these figures. On 5_1_grt.odb a trial of
 the same repair with the kit's delay cells left hold at -20.6 ps, since a delay cell gives 42 ps at FF for 106 ps at
 SS and the receive inputs have about 80 ps of setup slack at SS. With buffers and a margin of 0 it met hold with 462
 buffers.

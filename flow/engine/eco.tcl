@@ -59,6 +59,16 @@ foreach inst $locked {
 }
 
 # WIRES TO REDO
+# Nets of new, resized and moved cells, and of the cells within 2 um of them: a routed database's
+# detailed routing stopped with DRT-1231 (a pin without an access point) on a neighbour of a new
+# hold buffer whose net had kept its wires.
+set bin [expr {5 * $dbu}]
+set grid {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set halo [expr {2 * $dbu}]
 set changed 0
 set nets {}
 foreach inst [$block getInsts] {
@@ -67,10 +77,27 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  set box [$inst getBBox]
+  set x0 [expr {([$box xMin] - $halo) / $bin - 1}]
+  set x1 [expr {([$box xMax] + $halo) / $bin}]
+  set y0 [expr {([$box yMin] - $halo) / $bin - 1}]
+  set y1 [expr {([$box yMax] + $halo) / $bin}]
+  for {set x $x0} {$x <= $x1} {incr x} {
+    for {set y $y0} {$y <= $y1} {incr y} {
+      if {![dict exists $grid "$x,$y"]} {
+        continue
+      }
+      foreach near [dict get $grid "$x,$y"] {
+        if {[[$near getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$near getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
     }
   }
 }
@@ -80,7 +107,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 990 "ECO changed or added $changed cells; [dict size $nets] nets are routed again."
+utl::info FLW 990 "ECO changed or added $changed cells; [dict size $nets] nets near them are routed again."
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

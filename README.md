@@ -19,8 +19,10 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 The first full pass is nearly done. Both levels go from RTL to GDS, the slice is signed off
 (`SIGNOFF PASS slice-base`), and the top now has the plan's clock trunk along the spine. A sign-off run of the
-routed top fails only on slack, clocks and electrical, by much smaller margins than the stock tree's, and the
-timing ECO stage that follows routing is in `make signoff`. The RTL is frozen as of commit f4ee2a4. The figures
+routed top passes 26 checks, DRC and LVS among them, and fails slack, clocks and electrical by much smaller margins
+than the stock tree's (`SIGNOFF FAIL`, engine route 2). A timing ECO stage on the routed database (`make
+engine-eco`) repairs the remaining setup and hold misses, but its routing has not yet finished clean, so
+`make signoff` leaves it out for now. The RTL is frozen as of commit f4ee2a4. The figures
 below name their run in [runs/README.md](runs/README.md). The slice's come from commit b3a5742 and the top's from
 commits d99114a and fa5efcf (this README's figures were written at fa5efcf).
 
@@ -36,9 +38,11 @@ commits d99114a and fa5efcf (this README's figures were written at fa5efcf).
 | slice utilization | 45% | 44.5% placed, 49.2% routed (open) | slice trial; slice sign-off 2 |
 | top channels | 12 um | 11.48 to 11.53 um | engine route 1 |
 | SLVT share | 25% | slice 9.4%, top 4.6% | slice sign-off 2; engine route 2 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.88%; top passes (estimates: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2; engine route 2 |
-| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0 routed, LVS pass | slice sign-off 2; engine route 2 |
-| scan flush, four-state reset | pass | both pass on the slice; the top's 56 chains and 44,014 flops pass the flush | slice sign-off 2; engine route 2 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.88%, top 1.67% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice sign-off 2; engine route 2 |
+| power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice sign-off 2; engine route 2 |
+| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass at both levels | slice sign-off 2; engine route 2 |
+| top die, utilization | | 720.8 x 246.0 um, 10,682 um2 of top cells, 66.4% with the slices | engine route 2 |
+| scan flush, four-state reset | pass | both pass on both levels' final netlists (56 chains and 44,014 flops at the top) | slice sign-off 2; engine route 2 |
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
 | all placed cells | about 224,000 | 258,833 (8 x 24,255 slices + 64,793 top, routed) | engine route 2 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; the top passes the check | slice sign-off 2; CI |
@@ -66,12 +70,12 @@ Done in the first full pass:
 Open, each listed in `signoff/pending`:
 
 - The routed top's timing: setup -271.2 ps at SS on 254 endpoints and hold -27.2 ps at FF on receive inputs. The
-  ECO stage repairs both on the routed database; its routed result has not yet been signed off.
+  ECO stage repairs both on the routed database (+0.05 ps setup and +2.0 ps hold before its routing), but its
+  detailed routing stopped once on DRT-1231, a pin without an access point, and its fixed run is not done.
 - Port skew of 53.7 ps: the balance clocks the strips' input registers 20 ps early, and the strip tree adds 25 ps.
   With the ECO meeting input hold, the lead goes to 0 in the next tree run.
 - Clock slew of 61.2 ps on two receive register pins, and slew on 777 pins from long routed nets, which the ECO's
   design repair addresses.
-- Flat timing across both levels and the four-state reset simulation on the new top are still to be run.
 - The top's own netlist is 46,584 cells against 32,000 planned.
 - Slice utilization after hold repair (49.2% against 45%) and its 4,636 hold buffers against the plan's 1,480.
 - Two mutant survivors in the top that change nothing the specification defines, argued in
