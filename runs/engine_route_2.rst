@@ -66,6 +66,25 @@ The port registers over the limit are the east strip's input registers, clocked 
 balance clocked them 20 ps early on purpose, for input hold, and the strip's own tree spreads its registers by about
 25 ps more. The ECO below meets input hold with buffers, so the lead is not needed: the next tree run sets it to 0.
 
+Flat timing
+-----------
+
+``make flat-timing`` on both levels' final netlists and sign-off's SPEF, every slice instance, both modes, SS and FF:
+
+.. code-block:: text
+
+   func fast (262 s)
+     worst hold -23.7 ps trn_rx_tdata[471] (top) to u_transport_ports.rx_data[471]$_DFF_P_/D (top)
+     worst hold across a slice -12.5 ps (u_slice_6 out) u_slice_6/tx_word[2]$_DFF_P_/QN to g_column[6].u_column.tx_return[2]$_DFF_P_/D
+     FAIL hold across u_slice_2 (out) -5.7 ps from u_slice_2/tx_word[2]$_DFF_P_/QN to g_column[2].u_column.tx_return[2]$_DFF_P_/D
+     FAIL hold across u_slice_5 (out) -0.1 ps from u_slice_5/tx_word[38]$_DFF_P_/QN to g_column[5].u_column.tx_return[38]$_DFF_P_/D
+
+Setup (-271.2 ps) and the top's own hold misses agree with sign-off. The slices' registers sit between 7 ps
+ahead of and 35 ps after the top's at SS, inside the 60 ps bound, against 68 ps ahead with the stock tree. Three
+hold paths from slice outputs into the top's ``tx_return`` registers miss at FF, by up to 12.5 ps, which the
+top's sign-off does not see through the slice's Liberty view. The ECO on the top reads the same view, so these need
+a hold margin on the slices' output paths in the top, or hold buffers placed from flat timing.
+
 Timing ECO
 ----------
 

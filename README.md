@@ -42,6 +42,7 @@ commits d99114a and fa5efcf (this README's figures were written at fa5efcf).
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice sign-off 2; engine route 2 |
 | router violations, DRC, LVS | 0, clean, clean | 0, pass, pass at both levels | slice sign-off 2; engine route 2 |
 | top die, utilization | | 720.8 x 246.0 um, 10,682 um2 of top cells, 66.4% with the slices | engine route 2 |
+| flat timing, both levels | slack >= 0; slices within 60 ps (own bound) | setup -271.2 ps at SS; hold -6.7 ps at SS, -23.7 ps at FF, and -12.5 ps at FF from slice 6's outputs, which its abstract hides (open); slices +35 to -7 ps from the top's flops | engine route 2 |
 | scan flush, four-state reset | pass | both pass on both levels' final netlists (56 chains and 44,014 flops at the top) | slice sign-off 2; engine route 2 |
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
 | all placed cells | about 224,000 | 258,833 (8 x 24,255 slices + 64,793 top, routed) | engine route 2 |
