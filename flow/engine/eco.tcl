@@ -62,6 +62,7 @@ foreach inst $locked {
 # Nets of new, resized and moved cells, and of the cells within 2 um of them: a routed database's
 # detailed routing stopped with DRT-1231 (a pin without an access point) on a neighbour of a new
 # hold buffer whose net had kept its wires.
+set dbu [$block getDbUnitsPerMicron]
 set bin [expr {5 * $dbu}]
 set grid {}
 foreach inst [$block getInsts] {

@@ -45,7 +45,7 @@ commits d99114a and fa5efcf (this README's figures were written at fa5efcf).
 | flat timing, both levels | slack >= 0; slices within 60 ps (own bound) | setup -271.2 ps at SS; hold -6.7 ps at SS, -23.7 ps at FF, and -12.5 ps at FF from slice 6's outputs, which its abstract hides (open); slices +35 to -7 ps from the top's flops | engine route 2 |
 | scan flush, four-state reset | pass | both pass on both levels' final netlists (56 chains and 44,014 flops at the top) | slice sign-off 2; engine route 2 |
 | top's own cells | 32,000 planned, 48,000 by the size check | 46,584 synthesized (open against the plan) | engine place 2 |
-| all placed cells | about 224,000 | 258,833 (8 x 24,255 slices + 64,793 top, routed) | engine route 2 |
+| all placed cells | about 224,000 | 258,856 (8 x 24,255 slices + 64,816 top, routed) | engine route 2 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; the top passes the check | slice sign-off 2; CI |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice 100%, 100% | mutant check at e4e6d43; slice sign-off 2 |
 
