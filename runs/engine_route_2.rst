@@ -108,8 +108,19 @@ stopped on a net it had not touched:
 
    [ERROR DRT-1231] Pin g_column\[3\].u_column.hw_return\[41\]$_DFF_P_/D does not have access point
 
-The ECO now also routes again every net of the cells within 2 um of a changed cell. That run was started at the end
-of this session and is not part of these figures. On 5_1_grt.odb a trial of
+The ECO now also routes again every net of the cells within 2 um of a changed cell. With that, the fourth attempt
+routed clean (0 violations after the last iteration) and reached GDS, but its own final report is worse than the
+database it started from: setup -441.9 ps at SS and -92.9 ps at FF, hold -1.3 ps at FF, 7,647 hold buffers. The
+rerouted neighbour nets lost what the repair gained. It has not been signed off, and the cause is not yet read.
+
+Sign-off with record
+--------------------
+
+``signoff run signoff/engine.toml -j 4 --record`` on the routed database of this run (copied to
+``build/engine/base`` by ``make engine-final``) wrote the top's rows to ``runs/signoff.csv``. Its only unlisted
+failure was the pending row for the missing record itself, which is now removed:
+``SIGNOFF FAIL engine-base (not signed off): 26 passed; failed: record; open: slack, clocks, electrical``. DRC took
+6,037 s at four jobs. On 5_1_grt.odb a trial of
 the same repair with the kit's delay cells left hold at -20.6 ps, since a delay cell gives 42 ps at FF for 106 ps at
 SS and the receive inputs have about 80 ps of setup slack at SS. With buffers and a margin of 0 it met hold with 462
 buffers.

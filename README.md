@@ -19,8 +19,9 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 The first full pass is nearly done. Both levels go from RTL to GDS, the slice is signed off
 (`SIGNOFF PASS slice-base`), and the top now has the plan's clock trunk along the spine. A sign-off run of the
-routed top passes 26 checks, DRC and LVS among them, and fails slack, clocks and electrical by much smaller margins
-than the stock tree's (`SIGNOFF FAIL`, engine route 2). A timing ECO stage on the routed database (`make
+routed top passes 26 checks, DRC and LVS among them, and its remaining misses (slack, clocks, electrical) are all
+in `signoff/pending`, by much smaller margins than the stock tree's (engine route 2; with the record row now written,
+the next run reads `SIGNOFF OPEN`). A timing ECO stage on the routed database (`make
 engine-eco`) repairs the remaining setup and hold misses, but its routing has not yet finished clean, so
 `make signoff` leaves it out for now. The RTL is frozen as of commit f4ee2a4. The figures
 below name their run in [runs/README.md](runs/README.md). The slice's come from commit b3a5742 and the top's from
@@ -71,8 +72,9 @@ Done in the first full pass:
 Open, each listed in `signoff/pending`:
 
 - The routed top's timing: setup -271.2 ps at SS on 254 endpoints and hold -27.2 ps at FF on receive inputs. The
-  ECO stage repairs both on the routed database (+0.05 ps setup and +2.0 ps hold before its routing), but its
-  detailed routing stopped once on DRT-1231, a pin without an access point, and its fixed run is not done.
+  ECO stage repairs both on the routed database (+0.05 ps setup and +2.0 ps hold before its routing). After a fix
+  for DRT-1231 it routes clean, but rerouting the changed cells' neighbours left setup at -441.9 ps, so it is not
+  yet part of `make signoff`.
 - Port skew of 53.7 ps: the balance clocks the strips' input registers 20 ps early, and the strip tree adds 25 ps.
   With the ECO meeting input hold, the lead goes to 0 in the next tree run.
 - Clock slew of 61.2 ps on two receive register pins, and slew on 777 pins from long routed nets, which the ECO's
