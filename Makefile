@@ -8,6 +8,7 @@ include $(ROOT)/flow/slice.mk
 include $(ROOT)/flow/engine.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/levels.mk
+include $(ROOT)/eco.mk
 
 .PHONY: ci unit function early signoff signoff-slice signoff-engine
 

@@ -157,3 +157,17 @@ the `model notes <model.html>`__.
      - the DMA write checker in every bench run, sign-off ``mutants``, and five hand-made faults in the copies
        (lost reset, wrong reset value, stuck or inverted select bit, enable stuck on), each failing a bench run
        (``reset_both`` for the lost reset)
+   * - Q1
+     - In the ``qnan`` revision an FP32 sum (``0x3F5A5A5A + 0xBFAD2D2D + 0x40169696``, which is ``0x3FED2D2C``)
+       follows a BF16 sum with a NaN in its lower lane. The lower BF16 lane of an adder is clocked only for BF16
+       sums, so its NaN flag still reads 1. A canonical NaN select that takes that flag for the lower half in either
+       format gives ``0x3FED0000``, and one that takes the upper lane's flag for the whole word replaces the sum
+       in a BF16 lane beside a NaN.
+     - serious
+     - Only the second adders select the canonical NaN, from the NaN flags of their stage 3 registers, ahead of the
+       stage 4 register, so no flop is added. An FP32 sum takes both halves from the upper lane's flag, and a BF16
+       sum takes each lane's own flag. The change is ``eco/qnan/adders.patch``.
+     - ``make eco-qnan-test``: 45 directed vectors through the slice in file order and then in reverse, of which
+       the base fails 40 and the revision none, and the ``special`` run with ``+canonical_nan`` on both; six
+       hand-made faults in the select (lower flag in FP32, upper flag for the word, lower FP32 half ``0x7FC0``,
+       sign kept, first adders instead of second, one second adder left out), each failing the directed vectors

@@ -332,6 +332,34 @@ infinity of its sign. An exact zero result is ``+0``, except that ``(-0) + (-0)`
 Leaf sends and broadcasts never pass through an adder, so ``-0`` and NaN payloads arrive unchanged at the parent, the
 children and the host.
 
+NaN results in the ``qnan`` revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices come in two revisions, which differ only in the result of a sum with a NaN operand. The base revision
+follows the table above. In the ``qnan`` revision, a sum with a NaN in any of its three operands gives the
+canonical quiet NaN of its format, whatever the sign and payload of that NaN. The two BF16 lanes of a 32-bit word
+are decided apart, so a NaN in one lane leaves the sum in the other lane as it is.
+
+.. list-table:: NaN results by revision
+   :header-rows: 1
+
+   * - operands
+     - base
+     - ``qnan``
+   * - a NaN operand
+     - that NaN with its quiet bit set
+     - ``0x7FC00000``, or ``0x7FC0`` in a BF16 lane
+   * - NaNs in more than one operand
+     - the first in the order child 0, child 1, host, with its quiet bit set
+     - ``0x7FC00000``, or ``0x7FC0`` in a BF16 lane
+   * - infinities of opposite sign, no NaN
+     - ``0x7FC00000``, or ``0x7FC0`` in a BF16 lane
+     - the same
+
+Every other sum, leaf send and broadcast is the same in both revisions. The reference model gives the ``qnan``
+results when ``element_sum`` and ``flit_sum`` in ``model/float_add.py`` are called with ``canonical_nan=True``, and
+the testbench when it runs with ``+canonical_nan``.
+
 Registers
 ---------
 

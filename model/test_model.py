@@ -172,6 +172,20 @@ def test_vector_files_are_current(tmp_path):
         assert gen_vectors.check(committed, canonical_nan) == []
 
 
+def test_directed_vectors_tell_the_revisions_apart(tmp_path):
+    committed = gen_vectors.DIRECTED_OUTPUT
+    fresh = tmp_path / committed.name
+    gen_vectors.main(["--canonical-nan", "--directed", "--output", str(fresh)])
+    assert fresh.read_text() == committed.read_text()
+    assert gen_vectors.check(committed, canonical_nan=True) == []
+
+    # Every line with a NaN operand differs under the base rule, and no other line does.
+    lines = committed.read_text().splitlines()
+    differing = {int(error.split(":")[1]) for error in gen_vectors.check(committed, canonical_nan=False)}
+    with_nan = {number for number, line in enumerate(lines, 1) if not line.startswith("//") and "nan" in line}
+    assert differing == with_nan and len(with_nan) >= 30
+
+
 def test_vector_check_fails_on_a_wrong_result(tmp_path):
     lines = gen_vectors.OUTPUTS[False].read_text().splitlines()
     index = next(i for i, line in enumerate(lines) if "nan host after infinity difference" in line)

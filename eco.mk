@@ -1,0 +1,95 @@
+# QNAN REVISION OF THE SLICE
+# The frozen RTL and bench are never edited. The revision is a copy of the checkout under build/eco/qnan/tree
+# with the patches of eco/qnan applied, and every run of the revision reads that copy.
+QNAN_BUILD     := $(ROOT)/build/eco/qnan
+QNAN_TREE      := $(QNAN_BUILD)/tree
+QNAN_PATCHES   := $(sort $(wildcard $(ROOT)/eco/qnan/*.patch))
+QNAN_VECTORS   := tests/cases/fp_vectors_qnan_directed.hex
+QNAN_THREADS   := 2
+QNAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+QNAN_SOURCES   := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tb/models/*.sv $(ROOT)/designs/*.json \
+                    $(ROOT)/signoff/*.toml $(ROOT)/tests/cases/*)
+QNAN_BENCH_SOURCES := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tb/models/*.sv) $(ROOT)/designs/slice.json
+QNAN_VERILATOR := verilator --binary --timing -j $(QNAN_THREADS) -Wno-fatal --timescale 1ns/1ps
+
+.PHONY: eco-qnan-tree eco-qnan-vectors eco-qnan-test eco-qnan-check-test eco-qnan-function
+
+eco-qnan-vectors:
+	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --canonical-nan --directed
+
+# PATCHED COPY
+# The copy is remade when a patch or a copied source changes, so that its benches rebuild only then.
+$(QNAN_TREE)/.patched: $(QNAN_PATCHES) $(QNAN_SOURCES)
+	@test -n "$(QNAN_PATCHES)" || { echo "no patches in eco/qnan"; false; }
+	rm -rf $(QNAN_TREE)
+	mkdir -p $(QNAN_TREE)
+	cd $(ROOT) && git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(QNAN_TREE)
+	for patch in $(QNAN_PATCHES); do patch -p1 --batch --fuzz=0 -s -d $(QNAN_TREE) -i $$patch || exit 1; done
+	touch $@
+
+eco-qnan-tree:
+	rm -f $(QNAN_TREE)/.patched
+	$(MAKE) -f $(ROOT)/Makefile $(QNAN_TREE)/.patched
+
+# BENCHES
+# Each revision gets the directed slice bench and the engine bench that the slice's sign-off runs.
+#   $(1) revision, $(2) root of its sources, $(3) what the build waits for
+define qnan_benches
+$(QNAN_BUILD)/$(1)/slice/Vslice_vector_tb: $(ROOT)/eco/qnan/slice_vector_tb.sv $(3)
+	@test -f $(QNAN_KIT_CELLS) || { echo "missing kit cell models $(QNAN_KIT_CELLS)"; false; }
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(QNAN_VERILATOR) -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module slice_vector_tb \
+	  -Mdir $$(@D) $$< $$(addprefix $(2)/rtl/,clock_gate.sv fp_leading_zeros.sv fp_add_lane.sv fp_add_dual.sv \
+	  sram_256x64.sv reduction_slice.sv) $(2)/tb/models/fakeram_256x64.sv $(QNAN_KIT_CELLS) \
+	  > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; false; }
+
+$(QNAN_BUILD)/$(1)/engine/engine_tb: $(3)
+	@test -f $(QNAN_KIT_CELLS) || { echo "missing kit cell models $(QNAN_KIT_CELLS)"; false; }
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cd $(2) && $(QNAN_VERILATOR) --top-module allreduce_engine_tb -Mdir $$(@D) -o engine_tb \
+	  $$$$($(PYTHON) -c 'import json; d = json.load(open("designs/slice.json")); print(*d["files"], *d["bench"]["files"])') \
+	  tb/models/fakeram_256x64.sv $(QNAN_KIT_CELLS) > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; false; }
+endef
+
+$(eval $(call qnan_benches,base,$(ROOT),$(QNAN_BENCH_SOURCES)))
+$(eval $(call qnan_benches,qnan,$(QNAN_TREE),$(QNAN_TREE)/.patched))
+
+# DIRECTED VECTORS ON BOTH REVISIONS
+# The vectors expect the canonical NaN, so the base must fail on its NaN payloads and the revision must pass. A run
+# that ends without its verdict, or with a crash, fails the target.
+eco-qnan-test: $(foreach revision,base qnan,$(QNAN_BUILD)/$(revision)/slice/Vslice_vector_tb \
+                 $(QNAN_BUILD)/$(revision)/engine/engine_tb)
+	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --canonical-nan --directed --output $(QNAN_BUILD)/directed.hex
+	cmp $(QNAN_BUILD)/directed.hex $(ROOT)/$(QNAN_VECTORS)
+	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --canonical-nan --check $(QNAN_VECTORS)
+	for revision in base qnan; do \
+	  timeout 60 $(QNAN_BUILD)/$$revision/slice/Vslice_vector_tb +vectors=$(ROOT)/$(QNAN_VECTORS) \
+	    > $(QNAN_BUILD)/$$revision/slice_directed.log 2>&1 || { echo "$$revision: slice bench exit $$?"; exit 1; }; \
+	  cd $(ROOT) && timeout 120 $(QNAN_BUILD)/$$revision/engine/engine_tb +test=special +canonical_nan \
+	    +vectors=$(QNAN_VECTORS) +period_ns=0.943 > $(QNAN_BUILD)/$$revision/engine_special.log 2>&1 \
+	    || { echo "$$revision: engine bench exit $$?"; exit 1; }; \
+	done
+	cd $(ROOT) && $(PYTHON) eco/qnan/check_directed.py --vectors $(QNAN_VECTORS) \
+	  --base $(QNAN_BUILD)/base/slice_directed.log --revision $(QNAN_BUILD)/qnan/slice_directed.log \
+	  --engine-base $(QNAN_BUILD)/base/engine_special.log --engine-revision $(QNAN_BUILD)/qnan/engine_special.log
+	$(MAKE) -f $(ROOT)/Makefile eco-qnan-check-test
+
+# The judge must fail when the two revisions' logs are swapped.
+eco-qnan-check-test:
+	cd $(ROOT) && ! $(PYTHON) eco/qnan/check_directed.py --vectors $(QNAN_VECTORS) \
+	  --base $(QNAN_BUILD)/qnan/slice_directed.log --revision $(QNAN_BUILD)/base/slice_directed.log \
+	  --engine-base $(QNAN_BUILD)/qnan/engine_special.log --engine-revision $(QNAN_BUILD)/base/engine_special.log \
+	  > $(QNAN_BUILD)/check_test.log 2>&1
+	grep -q "^eco-qnan: FAIL" $(QNAN_BUILD)/check_test.log
+	@echo "eco-qnan-check-test: the judge fails on swapped logs"
+
+# FUNCTION CHECKS OF THE REVISION
+# Sign-off reads the copy as its project, so its bench and mutants see the patched RTL. The lock is judged from the
+# checkout, whose limits files the copy shares.
+eco-qnan-function: $(QNAN_TREE)/.patched
+	cd $(ROOT) && $(SIGNOFF) run signoff/slice.toml -D variant=qnan --only lock -j $(QNAN_THREADS) \
+	  --out $(QNAN_BUILD)/signoff-lock
+	cd $(QNAN_TREE) && $(SIGNOFF) run signoff/slice.toml -D variant=qnan --only design,bench,coverage,mutants \
+	  -j $(QNAN_THREADS) --out $(QNAN_BUILD)/signoff-function
