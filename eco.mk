@@ -93,3 +93,53 @@ eco-qnan-function: $(QNAN_TREE)/.patched
 	  --out $(QNAN_BUILD)/signoff-lock
 	cd $(QNAN_TREE) && $(SIGNOFF) run signoff/slice.toml -D variant=qnan --only design,bench,coverage,mutants \
 	  -j $(QNAN_THREADS) --out $(QNAN_BUILD)/signoff-function
+
+# YIELD REVISION OF THE TOP
+# The patches of eco/yield are applied to a copy of the checkout under build/eco/yield/tree, as for qnan.
+YIELD_BUILD   := $(ROOT)/build/eco/yield
+YIELD_TREE    := $(YIELD_BUILD)/tree
+YIELD_PATCHES := $(sort $(wildcard $(ROOT)/eco/yield/*.patch))
+YIELD_SOURCES := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tb/models/*.sv $(ROOT)/designs/*.json \
+                   $(ROOT)/signoff/*.toml $(ROOT)/tests/cases/* $(ROOT)/flow/engine/*)
+YIELD_CELL_LIMIT := 48000
+
+.PHONY: eco-yield-tree eco-yield-test eco-yield-synth
+
+$(YIELD_TREE)/.patched: $(YIELD_PATCHES) $(YIELD_SOURCES)
+	@test -n "$(YIELD_PATCHES)" || { echo "no patches in eco/yield"; false; }
+	rm -rf $(YIELD_TREE)
+	mkdir -p $(YIELD_TREE)
+	cd $(ROOT) && git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(YIELD_TREE)
+	for patch in $(YIELD_PATCHES); do patch -p1 --batch --fuzz=0 -s -d $(YIELD_TREE) -i $$patch || exit 1; done
+	touch $@
+
+eco-yield-tree:
+	rm -f $(YIELD_TREE)/.patched
+	$(MAKE) -f $(ROOT)/Makefile $(YIELD_TREE)/.patched
+
+# Directed pick cases on both revisions (the base must fail every case against the revision's picks and pass
+# against its own), then every run of the engine bench on the revision with the workload's ratio
+eco-yield-test: $(YIELD_TREE)/.patched
+	bash $(ROOT)/eco/yield/run.sh $(YIELD_TREE)
+
+# Both revisions' tops through synthesis, for the size check and the pick loop's slack without wires
+YIELD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=1 DONT_USE_CELLS='$(ENGINE_DONT_USE)' \
+  ENGINE_SLICE_VIEWS=$(ENGINE_SLICE_VIEWS)
+YIELD_ORFS_BASE = $(YIELD_ORFS) DESIGN_CONFIG=$(ROOT)/flow/engine/config.mk WORK_HOME=$(YIELD_BUILD)/engine_base
+YIELD_ORFS_REVISION = $(YIELD_ORFS) DESIGN_CONFIG=$(YIELD_TREE)/flow/engine/config.mk WORK_HOME=$(YIELD_BUILD)/engine
+YIELD_REPORTS = reports/asap7/engine/base
+
+eco-yield-synth: $(YIELD_TREE)/.patched
+	$(YIELD_ORFS_BASE) synth > $(YIELD_BUILD)/synth_base.log 2>&1 & \
+	  $(YIELD_ORFS_REVISION) synth > $(YIELD_BUILD)/synth_yield.log 2>&1; revision=$$?; \
+	  wait $$!; base=$$?; test $$base -eq 0 && test $$revision -eq 0 || { echo "synthesis failed, see $(YIELD_BUILD)"; false; }
+	$(YIELD_ORFS_BASE) run RUN_SCRIPT=$(ROOT)/flow/engine/report_synth.tcl RUN_LOG_NAME_STEM=engine_synth_report > /dev/null
+	$(YIELD_ORFS_REVISION) run RUN_SCRIPT=$(ROOT)/flow/engine/report_synth.tcl RUN_LOG_NAME_STEM=engine_synth_report > /dev/null
+	$(YIELD_ORFS_BASE) run RUN_SCRIPT=$(ROOT)/eco/yield/scheduler_slack.tcl RUN_LOG_NAME_STEM=scheduler_slack > /dev/null
+	$(YIELD_ORFS_REVISION) run RUN_SCRIPT=$(ROOT)/eco/yield/scheduler_slack.tcl RUN_LOG_NAME_STEM=scheduler_slack > /dev/null
+	@for name in engine_base engine; do \
+	  echo "$$name: $$(tr '\n' ' ' < $(YIELD_BUILD)/$$name/$(YIELD_REPORTS)/engine_synth_cells.txt)"; \
+	  sed 's/^/  slack ps /' $(YIELD_BUILD)/$$name/$(YIELD_REPORTS)/scheduler_slack.txt; \
+	done
+	@cells=$$(sed -n 's/^top_cells //p' $(YIELD_BUILD)/engine/$(YIELD_REPORTS)/engine_synth_cells.txt); \
+	  echo "yield top: $$cells cells, limit $(YIELD_CELL_LIMIT)"; test -n "$$cells" && test $$cells -lt $(YIELD_CELL_LIMIT)

@@ -310,6 +310,33 @@ the message), child 0's grants accepted up to edge ``k`` exceed ``j`` in total, 
 appeared on ``trn_tx`` no later than edge ``k + 7``, then the flit appears on ``trn_tx`` to child 0 no later than
 edge ``k + 9``. The engine reaches it at ``k + 8``. Otherwise the flit goes from the buffer later, still in order.
 
+Pick between the trees in the ``yield`` revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each cycle the engine picks at most one flit for ``trn_tx``. The straight forward to child 0 goes first. Otherwise
+each tree offers its next flit, which for the interior tree is a forward (child 0 and child 1 in turn) ahead of a sum,
+and for the leaf tree its next leaf send. A forward or leaf send is offered only while its destination has a credit.
+When one tree offers a flit, that flit is sent. When both do, the two revisions of the top differ only in the case
+below.
+
+.. list-table:: Pick when both trees offer a flit
+   :header-rows: 1
+
+   * - credits of the two destinations
+     - base
+     - ``yield``
+   * - both 4 or more, or both fewer than 4
+     - the trees alternate
+     - the trees alternate
+   * - one fewer than 4, the other 4 or more
+     - the trees alternate
+     - the tree whose destination has 4 or more is sent, and the other keeps its turn
+
+A destination's credits are its counter (see Credits) at the cycle of the pick. For a sum the counter is the
+parent's, which no longer includes the credits that sums already started have taken. The straight forward to child 0
+never yields, so the broadcast bound above holds in both revisions. The reference model gives the ``yield`` pick
+with ``transmit_pick(..., yield_rule=True)`` in ``model/allreduce_model.py``.
+
 Sums and special values
 -----------------------
 

@@ -338,3 +338,70 @@ def receive_drop(config, running, tuser):
     if fields["chunk"] >= chunk_count(config.length) or tree_of(fields["chunk"]) != fields["tree"]:
         return "RX_MISMATCH"
     return None
+
+
+# TRANSMIT PICK
+# One cycle of the scheduler's pick between the trees. Credits are the four counters that the pick reads.
+
+INTERIOR_CHILD0 = 0
+INTERIOR_CHILD1 = 1
+INTERIOR_PARENT = 2
+LEAF_PARENT = 3
+YIELD_CREDITS = 4
+
+PICK_COUNTER = {"bypass": INTERIOR_CHILD0, "forward0": INTERIOR_CHILD0, "forward1": INTERIOR_CHILD1,
+                "drain": INTERIOR_PARENT, "send": LEAF_PARENT}
+
+
+@dataclass
+class PickState:
+    interior_turn: bool = True      # as after a start
+    child_turn: bool = False
+
+
+def transmit_pick(state, credits, bypass=False, forwards=(False, False), drain=False, send=False,
+                  yield_rule=False):
+    """Return the flit picked this cycle ('bypass', 'forward0', 'forward1', 'drain', 'send' or None).
+
+    The flags say which candidates hold a flit. Each also needs a credit of its destination, except a drain, whose
+    sum took its credit at the start. With yield_rule (the yield revision) a tree whose candidate's destination has
+    fewer than YIELD_CREDITS credits gives its turn to a tree whose destination has more. A drain reads the parent's
+    counter. The bypass never yields. The turn flags in state are updated as the scheduler's are.
+    """
+    bypass = bypass and credits[INTERIOR_CHILD0] > 0
+    forward_ready = [forwards[0] and credits[INTERIOR_CHILD0] > 0, forwards[1] and credits[INTERIOR_CHILD1] > 0]
+    send_ready = send and credits[LEAF_PARENT] > 0
+    interior_ready = any(forward_ready) or drain
+
+    if forward_ready[1] and (not forward_ready[0] or state.child_turn):
+        candidate = "forward1"
+    elif forward_ready[0]:
+        candidate = "forward0"
+    else:
+        candidate = "drain"
+
+    prefer_interior = state.interior_turn
+    if yield_rule:
+        interior_low = credits[PICK_COUNTER[candidate]] < YIELD_CREDITS
+        leaf_low = credits[LEAF_PARENT] < YIELD_CREDITS
+        if interior_low != leaf_low:
+            prefer_interior = leaf_low
+
+    if bypass:
+        pick = "bypass"
+    elif interior_ready and (not send_ready or prefer_interior):
+        pick = candidate
+    elif send_ready:
+        pick = "send"
+    else:
+        pick = None
+
+    if pick == "send":
+        state.interior_turn = True
+    elif pick is not None:
+        state.interior_turn = False
+    if pick == "forward1":
+        state.child_turn = False
+    elif pick in ("bypass", "forward0"):
+        state.child_turn = True
+    return pick
