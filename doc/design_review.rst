@@ -171,3 +171,23 @@ the `model notes <model.html>`__.
        the base fails 40 and the revision none, and the ``special`` run with ``+canonical_nan`` on both; six
        hand-made faults in the select (lower flag in FP32, upper flag for the word, lower FP32 half ``0x7FC0``,
        sign kept, first adders instead of second, one second adder left out), each failing the directed vectors
+   * - Y1
+     - In the ``yield`` revision child 1 holds exactly 4 credits and the leaf parent 32, both trees offer a flit and
+       the interior tree has the turn. A flag set at 4 credits or fewer yields here, and the leaf send leaves first.
+       A flag that lags its counter by a cycle misses the cycle in which a take or a grant crosses 4. A compare on
+       the 9-bit counters in the pick would instead sit behind the counter update inside the one-cycle pick loop.
+     - minor
+     - The credit counters keep a registered flag for each counter that the pick reads (interior child 0, child 1
+       and parent, leaf parent), set when the counter's next value is below 4 and written at the same edge as the
+       counter and its ``available`` flag. The pick chooses the interior candidate's flag with the candidate's own
+       select and compares two flags, so no counter bit enters the loop. In the ECO the four flops join the clock
+       leaf and scan chain of the ``available`` flops. The change is ``eco/yield/*.patch``. Synthesized
+       (``make eco-yield-synth`` at commit 6292d4b), the top has 47,110 cells and 14,588 flops against 47,191 and
+       14,584, and the worst path into the scheduler's registers has 284.5 ps of slack against 333.2 ps (no
+       wires), so it uses 48.7 ps of the 189 ps that the plan leaves.
+     - ``make eco-yield-test`` at commit 6292d4b: five directed pick cases, each failing on the base and passing on
+       the revision, the base passing its own picks, an assertion in every run that each flag equals ``live < 4``,
+       and sign-off's bench group on the revision (every run passes, ``workload`` 4,483 cycles for 2,048 flits as
+       on the base, 2.19 a flit); five hand-made faults run by hand (flag at 4, a flag one cycle late, a yielding
+       bypass, child 0's flag for every interior candidate, a low tree yielding while both are low), each failing a
+       directed case or the assertion
