@@ -109,6 +109,10 @@ for {set chain 0} {$chain < $::env(SLICE_SCAN_CHAINS)} {incr chain} {
 }
 restitch_chains_by_arrival $chain_ports
 
+# SCAN ENABLE
+# Loads of the enable are grouped by location under buffers of their own before repair.
+source $::env(SLICE_FLOW_DIR)/scan_enable.tcl
+
 # REPAIR
 # The kit's delay cells serve hold better than chains of buffers.
 estimate_parasitics -placement
