@@ -64,8 +64,11 @@ estimate_parasitics -placement
 # DESIGN RULES AND SETUP
 # Cloned clock gates share their enable nets, which now need buffer trees. Setup is repaired with
 # scan_en held at 0, as in func: the scan enable reaches every scan flop and gate, and its shift
-# paths are timed at 10 ns.
+# paths are timed at 10 ns. The resizer leaves nets that case analysis holds constant alone, so
+# test_mode, which runs to the reset bypass at both ends of the core, is freed for the design repair.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]

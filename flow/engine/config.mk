@@ -92,8 +92,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/port_registers.tcl
-# The host-write FIFO's entries are held within ENGINE_FIFO_REACH of the spine's east end
-export ENGINE_FIFO_REACH = 80
+# The host-write FIFO's entries and read multiplexers are held in blocks at the spine's east end,
+# filling ENGINE_FIFO_FILL of the rows there
+export ENGINE_FIFO_FILL = 0.6
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/place_done.tcl
 export SKIP_REPORT_METRICS = 1

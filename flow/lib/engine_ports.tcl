@@ -143,7 +143,8 @@ proc occupy {row from to} {
 
 # Places inst on the free site nearest (x, y), at most reach away (Manhattan, cell centre), and
 # takes that site from the rows. Returns 0 when nothing fits within reach.
-proc place_near {rows_name inst x y reach} {
+# A spacing (database units) leaves that much of the row free to the cell's right.
+proc place_near {rows_name inst x y reach {spacing 0}} {
   upvar 1 $rows_name rows
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -158,7 +159,7 @@ proc place_near {rows_name inst x y reach} {
       foreach span $spans {
         lassign $span a b
         set first [expr {int(ceil(double($a - $origin) / $site))}]
-        set last [expr {int(floor(double($b - $width - $origin) / $site))}]
+        set last [expr {int(floor(double($b - $width - $spacing - $origin) / $site))}]
         if {$first > $last} {
           continue
         }
@@ -180,6 +181,6 @@ proc place_near {rows_name inst x y reach} {
   lassign $best index position row_y orient
   $inst setOrient $orient
   $inst setLocation $position $row_y
-  lset rows $index [occupy [lindex $rows $index] $position [expr {$position + $width}]]
+  lset rows $index [occupy [lindex $rows $index] $position [expr {$position + $width + $spacing}]]
   return 1
 }
