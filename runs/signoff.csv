@@ -17,15 +17,15 @@ engine-base,timed_endpoints,67924
 engine-base,wire_length_um,1.30721e+06
 slice-base,bench_allreduce_cycles,4483
 slice-base,bench_allreduce_flits,2048
-slice-base,cell_area_um2,3095.48
+slice-base,cell_area_um2,3113.5
 slice-base,core_area_um2,13266.7
 slice-base,die_area_um2,13798.9
 slice-base,excepted_endpoints,0
 slice-base,exceptions,2
-slice-base,hold_slack_ns,0.001403
+slice-base,hold_slack_ns,0.001917
 slice-base,period_ns,0.943
-slice-base,power_mw,29.4235
-slice-base,setup_slack_ns,0.016611
+slice-base,power_mw,29.4263
+slice-base,setup_slack_ns,0.018651
 slice-base,synth_cells,19035
 slice-base,timed_endpoints,15706
-slice-base,wire_length_um,145275
+slice-base,wire_length_um,146418

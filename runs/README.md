@@ -24,6 +24,7 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | slice route 5 | 647a903 | GDS, whole sign-off run, FAIL on scan enable slew | +18.7 | 0 | +2.5 | 0 | 0 | 653 hold buffers, 44.9%, die 13,799 um2 | [slice_route_3.rst](slice_route_3.rst) |
 | slice route 6 | 647a903 and SLEW_MARGIN 20 | GDS, whole sign-off run, FAIL on scan enable slew | +14.3 | 0 | +3.4 | 0 | 0 | 660 hold buffers, 44.9% | [slice_route_3.rst](slice_route_3.rst) |
 | slice route 7 | 765c548 | GDS, whole sign-off run, FAIL on scan enable slew only | +16.6 | 0 | +1.4 | 0 | 0 | 652 hold buffers, 45.0%, die 13,799 um2 | [slice_route_3.rst](slice_route_3.rst) |
+| slice route 8 | b1de1c5 | GDS, whole sign-off run, PASS (28 checks) | +18.7 | 0 | +1.9 | 0 | 0 | 643 hold buffers, 45.2%, die 13,799 um2 | [slice_route_4.rst](slice_route_4.rst) |
 | engine route 5 | 765c548 | clock tree; global route stopped with overflow over slices 3 and 7 | -48.4 (tree) | -0.89 ns | +4.1 (tree) | over 20,000 cells | not routed | 2,854 hold cells, 61,464 cells | [engine_route_3.rst](engine_route_3.rst) |
 | engine route 6 | 765c548, FIFO reach 160 um | clock tree | -100.6 | -13.34 ns | -11.1 | not judged | not routed | 3,367 hold cells | [engine_route_3.rst](engine_route_3.rst) |
 | engine route 7 | 765c548, both strips 30 um | global route stopped, overflow as route 5 | -56.9 (tree) | -2.25 ns | -5.3 (tree) | 4,758 cells at iteration 20 | not routed | 3,397 hold cells | [engine_route_3.rst](engine_route_3.rst) |
