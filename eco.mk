@@ -143,3 +143,51 @@ eco-yield-synth: $(YIELD_TREE)/.patched
 	done
 	@cells=$$(sed -n 's/^top_cells //p' $(YIELD_BUILD)/engine/$(YIELD_REPORTS)/engine_synth_cells.txt); \
 	  echo "yield top: $$cells cells, limit $(YIELD_CELL_LIMIT)"; test -n "$$cells" && test $$cells -lt $(YIELD_CELL_LIMIT)
+
+# QNAN SLICE AS A LAYOUT ECO
+# The revision is synthesized from the patched copy with the slice flow's own settings, and eco_qnan.tcl
+# patches its new stage 4 cones into the routed base as the qnan variant. Sign-off reads build/slice/qnan.
+QNAN_SLICE_WORK    ?= $(QNAN_BUILD)/slice
+QNAN_SLICE_FILES   ?= $(ROOT)/build/slice/qnan
+QNAN_SLICE_THREADS ?= 4
+QNAN_SLICE_RESULTS  = $(QNAN_SLICE_WORK)/results/asap7/slice/qnan
+QNAN_SLICE_RTL      = $(patsubst $(ROOT)/%,$(QNAN_TREE)/%,$(sort $(wildcard \
+                        $(addprefix $(ROOT)/rtl/,reduction_slice.sv fp_*.sv sram_256x64.sv clock_gate.sv))))
+QNAN_SLICE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk \
+                        WORK_HOME=$(QNAN_SLICE_WORK) FLOW_VARIANT=qnan NUM_CORES=$(QNAN_SLICE_THREADS) \
+                        DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_RTL='$(QNAN_SLICE_RTL)'
+
+.PHONY: eco-qnan-slice eco-qnan-slice-synth eco-qnan-slice-route eco-qnan-slice-abstract
+
+eco-qnan-slice: eco-qnan-slice-route eco-qnan-slice-abstract
+
+eco-qnan-slice-synth: $(QNAN_TREE)/.patched
+	$(QNAN_SLICE_ORFS) synth
+	mkdir -p $(QNAN_SLICE_FILES)
+	cp $(QNAN_SLICE_RESULTS)/1_2_yosys.v $(QNAN_SLICE_FILES)/synth.v
+
+# ORFS copies 6_final.sdc from the route stage, which the variant does not have. The base's own final
+# report is taken again in this work folder, for the figures before the ECO.
+eco-qnan-slice-route: eco-qnan-slice-synth | $(SLICE_RESULTS)/6_final.odb
+	rm -f $(QNAN_SLICE_RESULTS)/6_*
+	$(QNAN_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/eco_qnan.tcl RUN_LOG_NAME_STEM=eco_qnan \
+	  SLICE_ECO_SOURCE=$(SLICE_RESULTS) SLICE_ECO_BASE_NETLIST=$(SLICE_BUILD)/base/synth.v \
+	  SLICE_ECO_NETLIST=$(QNAN_SLICE_FILES)/synth.v
+	test -f $(QNAN_SLICE_RESULTS)/6_1_fill.odb
+	$(QNAN_SLICE_ORFS) do-6_report do-gds
+	cp $(QNAN_SLICE_RESULTS)/6_1_fill.sdc $(QNAN_SLICE_RESULTS)/6_final.sdc
+	$(QNAN_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/report.tcl SLICE_REPORT_STAGE=final \
+	  RUN_LOG_NAME_STEM=report_final
+	$(QNAN_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/report.tcl SLICE_REPORT_STAGE=final \
+	  RESULTS_DIR=$(SLICE_RESULTS) RUN_LOG_NAME_STEM=report_base
+	cp $(QNAN_SLICE_RESULTS)/6_final.odb $(QNAN_SLICE_FILES)/final.odb
+	cp $(QNAN_SLICE_RESULTS)/6_final.gds $(QNAN_SLICE_FILES)/final.gds
+
+# One session a corner, as for the base
+QNAN_SLICE_ABSTRACT = $(QNAN_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/abstract.tcl CORNERS= \
+  SLICE_ABSTRACT_DIR=$(QNAN_SLICE_FILES)/abstract
+
+eco-qnan-slice-abstract: eco-qnan-slice-route
+	$(QNAN_SLICE_ABSTRACT) CORNER=WC SLICE_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(QNAN_SLICE_ABSTRACT) CORNER=TC SLICE_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(QNAN_SLICE_ABSTRACT) CORNER=BC SLICE_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
