@@ -28,6 +28,78 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# SCAN ENABLE CLUSTERS
+# The repair on the global routes holds scan_en at 0, so the resizer leaves its nets alone, and
+# after routing 600 SE pins on about 20 of them were slower than 0.32 ns. Every enable net with
+# more than 24 loads is split by location into groups of at most 24, each driven by a buffer at its
+# centre, as in the slice.
+proc split_loads {loads parts} {
+  if {$parts == 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $loads] * $first_parts / $parts}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+set enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend enable_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set enable_added 0
+foreach net $enable_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] <= 24} {
+    continue
+  }
+  foreach cluster [split_loads $loads [expr {([llength $loads] + 23) / 24}]] {
+    incr enable_added
+    set buffer [odb::dbInst_create $block $enable_buffer eco_scan_enable_buffer_$enable_added]
+    set output [odb::dbNet_create $block eco_scan_enable_net_$enable_added]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach load $cluster {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $cluster] - [$enable_buffer getWidth] / 2}] \
+      [expr {$sum_y / [llength $cluster] - [$enable_buffer getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+utl::info FLW 993 "Scan enable: $enable_added cluster buffers on [llength $enable_nets] nets."
+
 # REPAIR
 # Setup with scan_en held at 0, as in func, then hold in both modes. Nets that the repair creates
 # have no wire parasitics until they are routed, so setup is repaired by sizing alone and hold by
