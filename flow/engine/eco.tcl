@@ -111,10 +111,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_
 unset_case_analysis [get_ports scan_en]
 
 # Input budgets count from the mean arrival, which the extracted tree moves by a few ps, so input
-# misses are delayed at their registers first, as in the tree stage.
+# misses are delayed at their registers first, as in the tree stage. Sign-off measures a budget from
+# the register nearest the mean, which stood up to 10 ps from the flow's mean in engine route 9, so
+# inputs get a margin of their own.
 source $::env(ENGINE_FLOW_DIR)/input_hold.tcl
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_input_hold $::env(ENGINE_ECO_HOLD_MARGIN)
+repair_input_hold $::env(ENGINE_ECO_INPUT_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 # PLACEMENT
