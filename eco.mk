@@ -191,3 +191,38 @@ eco-qnan-slice-abstract: eco-qnan-slice-route
 	$(QNAN_SLICE_ABSTRACT) CORNER=WC SLICE_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(QNAN_SLICE_ABSTRACT) CORNER=TC SLICE_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 	$(QNAN_SLICE_ABSTRACT) CORNER=BC SLICE_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+
+# YIELD TOP AS A LAYOUT ECO
+# The revision is synthesized from the patched copy with the top flow's own settings, and
+# eco_yield.tcl patches its changed cones and the four low-credit flags into the routed base as the
+# yield variant. Sign-off reads build/engine/yield.
+YIELD_ENGINE_WORK    ?= $(YIELD_BUILD)/engine_eco
+YIELD_ENGINE_FILES   ?= $(ROOT)/build/engine/yield
+YIELD_ENGINE_SOURCE  ?= $(ENGINE_RESULTS)
+YIELD_ENGINE_THREADS ?= 4
+YIELD_ENGINE_RESULTS  = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield
+YIELD_ENGINE_RTL      = $(addprefix $(YIELD_TREE)/,$(shell python3 -c 'import json, sys; \
+                          print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/engine.json))
+YIELD_ENGINE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/engine/config.mk \
+                          WORK_HOME=$(YIELD_ENGINE_WORK) FLOW_VARIANT=yield NUM_CORES=$(YIELD_ENGINE_THREADS) \
+                          DONT_USE_CELLS='$(ENGINE_DONT_USE)' ENGINE_SLICE_VIEWS=$(ENGINE_SLICE_VIEWS) \
+                          ENGINE_RTL='$(YIELD_ENGINE_RTL)'
+
+.PHONY: eco-yield-engine eco-yield-engine-synth
+
+eco-yield-engine-synth: $(YIELD_TREE)/.patched
+	$(YIELD_ENGINE_ORFS) synth
+	mkdir -p $(YIELD_ENGINE_FILES)
+	cp $(YIELD_ENGINE_RESULTS)/1_2_yosys.v $(YIELD_ENGINE_FILES)/synth.v
+
+# The run's log ends in an error when no patch is found or routing stops, and then there is no fill stage.
+eco-yield-engine: eco-yield-engine-synth | $(YIELD_ENGINE_SOURCE)/6_final.odb
+	rm -f $(YIELD_ENGINE_RESULTS)/6_*
+	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield.tcl RUN_LOG_NAME_STEM=eco_yield \
+	  ENGINE_YIELD_SOURCE=$(YIELD_ENGINE_SOURCE)/6_final.odb \
+	  ENGINE_YIELD_BASE_NETLIST=$(YIELD_ENGINE_SOURCE)/1_2_yosys.v \
+	  ENGINE_YIELD_NETLIST=$(YIELD_ENGINE_FILES)/synth.v
+	test -f $(YIELD_ENGINE_RESULTS)/6_1_fill.odb
+	$(YIELD_ENGINE_ORFS) do-6_report do-gds
+	cp $(YIELD_ENGINE_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb
+	cp $(YIELD_ENGINE_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds

@@ -1,0 +1,996 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ENGINE_LIB_DIR)/scan.tcl
+read_db $::env(ENGINE_YIELD_SOURCE)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set ::clock_tree_built 1
+source $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# NAMES
+# The netlists give names as Verilog has them, and the database escapes their brackets.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc netlist_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+proc register_name {name} {
+  return [regsub {\$_[A-Z0-9_]+_$} $name {}]
+}
+proc cell_function {master} {
+  if {[regexp {^(.*?)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> function]} {
+    return $function
+  }
+  return $master
+}
+
+# Boundary cells end a cone: flops, latches, clock gates and macros. Tie cells are constants.
+proc cell_kind {master_name} {
+  if {[info exists ::kind($master_name)]} {
+    return $::kind($master_name)
+  }
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 970 "netlist cell $master_name is not in the database's libraries"
+  }
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master_name]} {
+    set kind boundary
+  } elseif {[string match TIEHI* $master_name]} {
+    set kind one
+  } elseif {[string match TIELO* $master_name]} {
+    set kind zero
+  } elseif {[cell_function $master_name] eq "BUF"} {
+    set kind buffer
+  } else {
+    set kind gate
+  }
+  foreach mterm [$master getMTerms] {
+    set ::direction($master_name,[$mterm getName]) [$mterm getIoType]
+  }
+  set ::kind($master_name) $kind
+  return $kind
+}
+
+# NETLIST READER
+# Reads a flat Yosys netlist into arrays named after prefix: master and pins of each instance,
+# driver and loads of each net, and the ports.
+proc read_netlist {file prefix} {
+  upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_driver driver ${prefix}_loads loads \
+    ${prefix}_inputs inputs ${prefix}_outputs outputs
+  set inputs {}
+  set outputs {}
+  set channel [open $file]
+  set inst ""
+  while {[gets $channel line] >= 0} {
+    if {$inst ne ""} {
+      if {[regexp {^\s*\.(\w+)\((.*)\),?\s*$} $line -> pin expression]} {
+        set expression [string trim $expression]
+        if {$expression eq ""} {
+          continue
+        }
+        if {[string index $expression 0] eq "\{" || [regexp {^[^\\].*\[\d+:\d+\]$} $expression]} {
+          set bits {}
+          foreach bit [split [string trim $expression "{} "] ,] {
+            set bit [string trimleft [string trim $bit] \\]
+            if {[regexp {^(.*)\[(\d+):(\d+)\]$} $bit -> vector high low]} {
+              for {set index $high} {$index >= $low} {incr index -1} {
+                lappend bits "$vector\[$index\]"
+              }
+            } else {
+              lappend bits $bit
+            }
+          }
+          set width [llength $bits]
+          for {set index 0} {$index < $width} {incr index} {
+            dict set pins($inst) "$pin\[[expr {$width - 1 - $index}]\]" [lindex $bits $index]
+          }
+        } else {
+          dict set pins($inst) $pin [string trimleft $expression \\]
+        }
+      } elseif {[regexp {^\s*\);} $line]} {
+        set inst ""
+      }
+      continue
+    }
+    if {[regexp {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction range high low port]} {
+      if {$range eq ""} {
+        lappend ${direction}s $port
+      } else {
+        for {set bit $low} {$bit <= $high} {incr bit} {
+          lappend ${direction}s "$port\[$bit\]"
+        }
+      }
+    } elseif {[regexp {^\s*assign\s} $line]} {
+      utl::error FLW 971 "$file has assign statements, which the reader does not take"
+    } elseif {[regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\S*)\s+\($} $line -> cell name]} {
+      if {$cell ni {module wire reg}} {
+        set inst [string trimleft $name \\]
+        set master($inst) $cell
+        set pins($inst) {}
+      }
+    }
+  }
+  close $channel
+
+  foreach inst [array names master] {
+    set cell $master($inst)
+    cell_kind $cell
+    dict for {pin net} $pins($inst) {
+      if {![info exists ::direction($cell,$pin)]} {
+        utl::error FLW 972 "$cell has no pin $pin ($inst)"
+      }
+      if {$::direction($cell,$pin) eq "OUTPUT"} {
+        set driver($net) [list $inst $pin]
+      } else {
+        lappend loads($net) [list $inst $pin]
+      }
+    }
+  }
+  foreach port $outputs {
+    lappend loads($port) [list PORT $port]
+  }
+  utl::info FLW 973 "$file: [array size master] cells."
+}
+
+# Synthesis names the kit's clock gates and a few flops anew in each run. A gate is known by the
+# first register that it clocks. Such a flop is known by the named registers that it reaches and,
+# among flops that reach the same ones, by its place in the netlist, which both runs keep.
+proc boundary_key {prefix inst} {
+  upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_key key
+  if {[info exists key($inst)]} {
+    return $key($inst)
+  }
+  set key($inst) [register_name $inst]
+  if {[regexp {^_[0-9]+_$} $inst] && ![dict exists $pins($inst) GCLK]} {
+    set key($inst) "flop $::unnamed($prefix,$inst)"
+  }
+  if {[regexp {^_[0-9]+_$} $inst] && [dict exists $pins($inst) GCLK]} {
+    set registers {}
+    foreach sink [net_sinks $prefix [dict get $pins($inst) GCLK]] {
+      set sink_inst [lindex $sink 0]
+      if {![regexp {^_[0-9]+_$} $sink_inst]} {
+        lappend registers [register_name $sink_inst]
+      }
+    }
+    if {[llength $registers]} {
+      set key($inst) "clock_gate [lindex [lsort $registers] 0]"
+    }
+  }
+  return $key($inst)
+}
+
+# SIMULATION
+# Every net gets its values under 1024 random patterns, from the same values at registers, ports
+# and macro pins in both netlists. Nets with equal values are taken as one function, which the
+# equivalence check of sign-off then proves.
+set width 1024
+set mask [expr {(1 << $width) - 1}]
+expr {srand(7)}
+proc leaf_value {key} {
+  if {![info exists ::leaf($key)]} {
+    set value 0
+    for {set word 0} {$word < $::width / 32} {incr word} {
+      set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+    }
+    set ::leaf($key) $value
+  }
+  return $::leaf($key)
+}
+
+# A procedure for each cell output, from its Liberty function
+proc cell_evaluator {cell pin} {
+  set name "::evaluate_${cell}_$pin"
+  if {[info commands $name] ne ""} {
+    return [list $name $::evaluator_inputs($name)]
+  }
+  set port [lindex [get_lib_pins */$cell/$pin] 0]
+  set function [$port function]
+  set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+  set body [string map {! ~ * & + |} [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $function {$\1}]]
+  proc $name $inputs "expr {($body) & \$::mask}"
+  set ::evaluator_inputs($name) $inputs
+  return [list $name $inputs]
+}
+
+proc net_key {prefix net} {
+  upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_driver driver
+  if {[regexp {^1'[hb]([01])$} $net -> value]} {
+    return [list constant $value]
+  }
+  if {![info exists driver($net)]} {
+    return [list port $net]
+  }
+  lassign $driver($net) inst pin
+  set cell $master($inst)
+  switch $::kind($cell) {
+    boundary {return [list register [boundary_key $prefix $inst] $pin]}
+    one {return [list constant 1]}
+    zero {return [list constant 0]}
+    buffer {return [list same [dict get $pins($inst) A]]}
+  }
+  return [list gate $inst $pin]
+}
+
+# Values and logic levels of every net
+proc simulate {prefix} {
+  upvar #0 ${prefix}_driver driver ${prefix}_loads loads ${prefix}_pins pins ${prefix}_master master \
+    ${prefix}_value value ${prefix}_level level
+  set nets [lsort -unique [concat [array names driver] [array names loads]]]
+  foreach start $nets {
+    if {[info exists value($start)]} {
+      continue
+    }
+    set stack [list $start]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      if {[info exists value($net)]} {
+        set stack [lrange $stack 0 end-1]
+        continue
+      }
+      set key [net_key $prefix $net]
+      switch [lindex $key 0] {
+        constant {
+          set value($net) [expr {[lindex $key 1] ? $::mask : 0}]
+          set level($net) 0
+        }
+        port - register {
+          set value($net) [leaf_value $key]
+          set level($net) 0
+        }
+        same {
+          set input [lindex $key 1]
+          if {![info exists value($input)]} {
+            lappend stack $input
+            continue
+          }
+          set value($net) $value($input)
+          set level($net) [expr {$level($input) + 1}]
+        }
+        gate {
+          lassign $key - inst pin
+          lassign [cell_evaluator $master($inst) $pin] evaluator inputs
+          set missing 0
+          set arguments {}
+          set deepest 0
+          foreach input $inputs {
+            set input_net [dict get $pins($inst) $input]
+            if {[info exists value($input_net)]} {
+              lappend arguments $value($input_net)
+              set deepest [expr {max($deepest, $level($input_net))}]
+            } else {
+              lappend stack $input_net
+              incr missing
+            }
+          }
+          if {$missing} {
+            continue
+          }
+          set value($net) [$evaluator {*}$arguments]
+          set level($net) [expr {$deepest + 1}]
+        }
+      }
+      set stack [lrange $stack 0 end-1]
+    }
+  }
+}
+
+proc popcount {value} {
+  return [string length [string map {0 "" 1 . 2 . 4 . 8 . 3 .. 5 .. 6 .. 9 .. a .. c .. 7 ... b ... d ... e ... f ....} \
+    [format %llx $value]]]
+}
+
+# Inputs of every boundary cell and every output port, by register name and pin
+proc endpoints {prefix} {
+  upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_outputs outputs
+  set result {}
+  foreach inst [array names master] {
+    set cell $master($inst)
+    if {$::kind($cell) ne "boundary"} {
+      continue
+    }
+    dict for {pin net} $pins($inst) {
+      if {$::direction($cell,$pin) ne "OUTPUT"} {
+        dict set result [list [boundary_key $prefix $inst] $pin] [list $inst $pin $net]
+      }
+    }
+  }
+  foreach port $outputs {
+    dict set result [list PORT $port] [list PORT $port $port]
+  }
+  return $result
+}
+
+# Loads of a net past any buffers
+proc net_sinks {prefix net} {
+  upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_loads loads
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![info exists loads($net)]} {
+      continue
+    }
+    foreach load $loads($net) {
+      lassign $load inst pin
+      if {$inst ne "PORT" && $::kind($master($inst)) eq "buffer"} {
+        lappend queue [dict get $pins($inst) Y]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  return $sinks
+}
+
+# READ BOTH NETLISTS
+read_netlist $::env(ENGINE_YIELD_BASE_NETLIST) base
+read_netlist $::env(ENGINE_YIELD_NETLIST) yield
+proc reached_registers {prefix net} {
+  upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_loads loads
+  set queue [list $net]
+  set registers {}
+  for {set index 0} {$index < [llength $queue] && $index < 4000} {incr index} {
+    set current [lindex $queue $index]
+    if {![info exists loads($current)]} {
+      continue
+    }
+    foreach load $loads($current) {
+      set inst [lindex $load 0]
+      if {$inst eq "PORT"} {
+        continue
+      }
+      if {$::kind($master($inst)) in {gate buffer}} {
+        dict for {pin output} $pins($inst) {
+          if {$::direction($master($inst),$pin) eq "OUTPUT" && ![info exists seen($output)]} {
+            set seen($output) 1
+            lappend queue $output
+          }
+        }
+      } elseif {![regexp {^_[0-9]+_$} $inst]} {
+        dict set registers [register_name $inst] 1
+      }
+    }
+  }
+  return [lsort [dict keys $registers]]
+}
+foreach prefix {base yield} {
+  set groups {}
+  foreach inst [array names ${prefix}_master] {
+    if {[regexp {^_([0-9]+)_$} $inst -> number] && $kind([set ${prefix}_master($inst)]) eq "boundary"
+        && [dict exists [set ${prefix}_pins($inst)] QN]} {
+      dict lappend groups [reached_registers $prefix [dict get [set ${prefix}_pins($inst)] QN]] $number
+    }
+  }
+  dict for {reached numbers} $groups {
+    set rank 0
+    foreach number [lsort -integer $numbers] {
+      set unnamed($prefix,_${number}_) [list [incr rank] {*}$reached]
+    }
+  }
+}
+simulate base
+simulate yield
+set base_endpoints [endpoints base]
+set yield_endpoints [endpoints yield]
+
+# CHANGED ENDPOINTS
+set added {}
+dict for {endpoint entry} $yield_endpoints {
+  if {![dict exists $base_endpoints $endpoint]} {
+    lappend added $endpoint
+  }
+}
+dict for {endpoint entry} $base_endpoints {
+  if {![dict exists $yield_endpoints $endpoint]} {
+    utl::error FLW 974 "[join $endpoint /] is not in the revision's netlist"
+  }
+}
+set new_registers [lsort -unique [lmap endpoint $added {lindex [dict get $yield_endpoints $endpoint] 0}]]
+proc endpoint_right {endpoint} {
+  return [expr {$::base_value([lindex [dict get $::base_endpoints $endpoint] 2])
+    == $::yield_value([lindex [dict get $::yield_endpoints $endpoint] 2])}]
+}
+set wrong {}
+dict for {endpoint entry} $base_endpoints {
+  if {![endpoint_right $endpoint]} {
+    dict set wrong $endpoint 1
+  }
+}
+foreach endpoint [dict keys $wrong] {
+  utl::info FLW 975 "changed cone: [join $endpoint /]"
+}
+utl::info FLW 976 "[dict size $wrong] endpoints change function, new registers: [join $new_registers {, }]"
+
+# Database loads of a net past buffers and hold cells, with clock gate clones under their own names
+proc database_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks [list [regsub {_clone[0-9]+$} [netlist_name [$inst getName]] {}] [[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend sinks [list PORT [$bterm getName]]
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+# A base net can take a new driver when the database has it with the same loads.
+proc replaceable {base_net} {
+  if {![info exists ::replaceable_cache($base_net)]} {
+    set net [$::block findNet [db_name $base_net]]
+    set ::replaceable_cache($base_net) [expr {$net ne "NULL"
+      && [database_sinks $net] eq [lsort -unique [net_sinks base $base_net]]}]
+  }
+  return $::replaceable_cache($base_net)
+}
+
+# Base nets past a net, by level, down to the endpoints
+proc fanout_cone {net} {
+  set cone [list $net]
+  set seen($net) 1
+  for {set index 0} {$index < [llength $cone]} {incr index} {
+    set current [lindex $cone $index]
+    if {![info exists ::base_loads($current)]} {
+      continue
+    }
+    foreach load $::base_loads($current) {
+      lassign $load inst pin
+      if {$inst eq "PORT" || $::kind($::base_master($inst)) eq "boundary"} {
+        continue
+      }
+      dict for {output output_net} $::base_pins($inst) {
+        if {$::direction($::base_master($inst),$output) eq "OUTPUT" && ![info exists seen($output_net)]} {
+          set seen($output_net) 1
+          lappend cone $output_net
+        }
+      }
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {$::base_level($a) - $::base_level($b)}}}} $cone]
+}
+
+# Base values with one net forced, down its fanout. Returns the old values, and leaves the
+# endpoints of the fanout in ::reached.
+proc force_value {net value} {
+  set saved {}
+  set cone [fanout_cone $net]
+  set ::reached {}
+  foreach current $cone {
+    if {![info exists ::base_loads($current)]} {
+      continue
+    }
+    foreach load $::base_loads($current) {
+      lassign $load inst pin
+      if {$inst eq "PORT"} {
+        dict set ::reached [list PORT $pin] $current
+      } elseif {$::kind($::base_master($inst)) eq "boundary"} {
+        dict set ::reached [list [boundary_key base $inst] $pin] $current
+      }
+    }
+  }
+  dict set saved $net $::base_value($net)
+  set ::base_value($net) $value
+  foreach current [lrange $cone 1 end] {
+    lassign $::base_driver($current) inst pin
+    dict set saved $current $::base_value($current)
+    if {$::kind($::base_master($inst)) eq "buffer"} {
+      set ::base_value($current) $::base_value([dict get $::base_pins($inst) A])
+      continue
+    }
+    lassign [cell_evaluator $::base_master($inst) $pin] evaluator inputs
+    set ::base_value($current) [$evaluator {*}[lmap input $inputs {set ::base_value([dict get $::base_pins($inst) $input])}]]
+  }
+  return $saved
+}
+
+# PATCH POINTS
+# Base nets whose function the revision no longer has are stale. Starting from the shallowest, a
+# stale net is given the revision net closest to it in value, and the change is kept when fewer
+# endpoints are wrong and no right one turns wrong.
+foreach net [array names yield_value] {
+  set yield_has($yield_value($net)) $net
+}
+# Gate outputs in the revision's cones of a set of endpoints
+proc revision_cone {endpoints} {
+  set cone {}
+  set queue [lmap endpoint $endpoints {lindex [dict get $::yield_endpoints $endpoint] 2}]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[info exists seen($net)] || ![info exists ::yield_driver($net)]} {
+      continue
+    }
+    set seen($net) 1
+    set inst [lindex $::yield_driver($net) 0]
+    set kind $::kind($::yield_master($inst))
+    if {$kind ni {gate buffer}} {
+      continue
+    }
+    if {$kind eq "gate"} {
+      lappend cone $net
+    }
+    dict for {pin input} $::yield_pins($inst) {
+      if {$::direction($::yield_master($inst),$pin) ne "OUTPUT"} {
+        lappend queue $input
+      }
+    }
+  }
+  return $cone
+}
+array set failed {}
+set patches {}
+for {set round 0} {$round < 200 && [dict size $wrong]} {incr round} {
+  array unset base_has
+  foreach net [array names base_value] {
+    set base_has($base_value($net)) 1
+  }
+  set candidates [lmap net [revision_cone [dict keys $wrong]] {
+    expr {[info exists base_has($yield_value($net))] ? [continue] : $net}
+  }]
+
+  # Stale nets in the cones of wrong endpoints, the shallowest first
+  set stale {}
+  set queue [lmap endpoint [dict keys $wrong] {lindex [dict get $base_endpoints $endpoint] 2}]
+  array unset seen
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[info exists seen($net)] || ![info exists base_driver($net)]} {
+      continue
+    }
+    set seen($net) 1
+    set inst [lindex $base_driver($net) 0]
+    if {$kind($base_master($inst)) ni {gate buffer}} {
+      continue
+    }
+    if {$kind($base_master($inst)) eq "gate" && ![info exists yield_has($base_value($net))]} {
+      lappend stale $net
+    }
+    dict for {pin input} $base_pins($inst) {
+      if {$direction($base_master($inst),$pin) ne "OUTPUT"} {
+        lappend queue $input
+      }
+    }
+  }
+  set stale [lsort -command {apply {{a b} {expr {$::base_level($a) - $::base_level($b)}}}} $stale]
+
+  set accepted 0
+  foreach net $stale {
+    if {[info exists failed($net)] && $failed($net) == $base_value($net) || ![replaceable $net]} {
+      continue
+    }
+    set ranked {}
+    foreach candidate $candidates {
+      lappend ranked [list [popcount [expr {$base_value($net) ^ $yield_value($candidate)}]] $candidate]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 2] {
+      set candidate [lindex $entry 1]
+      set saved [force_value $net $yield_value($candidate)]
+      set worse 0
+      set fixed {}
+      foreach endpoint [dict keys $reached] {
+        if {[endpoint_right $endpoint]} {
+          if {[dict exists $wrong $endpoint]} {
+            lappend fixed $endpoint
+          }
+        } elseif {![dict exists $wrong $endpoint]} {
+          set worse 1
+        }
+      }
+      if {!$worse && [llength $fixed]} {
+        lappend patches [list $net $candidate]
+        foreach endpoint $fixed {
+          dict unset wrong $endpoint
+        }
+        utl::info FLW 977 "patch: base $net takes revision $candidate, [dict size $wrong] endpoints left wrong"
+        set accepted 1
+        break
+      }
+      dict for {restored value} $saved {
+        set base_value($restored) $value
+      }
+    }
+    if {$accepted} {
+      break
+    }
+    set failed($net) $base_value($net)
+  }
+  if {!$accepted} {
+    break
+  }
+}
+if {[dict size $wrong]} {
+  utl::error FLW 978 "no patch found for [dict size $wrong] endpoints, [join [lrange [dict keys $wrong] 0 9] {, }]"
+}
+utl::info FLW 979 "[llength $patches] patch points."
+
+# Nets whose values feed a patch may not be taken from its own fanout, or the patch would loop.
+array set forbidden {}
+foreach patch $patches {
+  foreach net [fanout_cone [lindex $patch 0]] {
+    set forbidden($net) 1
+  }
+}
+foreach net [array names base_value] {
+  if {[info exists base_driver($net)] && $kind($base_master([lindex $base_driver($net) 0])) eq "buffer"} {
+    continue
+  }
+  if {$base_value($net) == 0 || $base_value($net) == $mask} {
+    continue
+  }
+  if {![info exists forbidden($net)]} {
+    set reusable($base_value($net)) $net
+  }
+  set reusable_anywhere($base_value($net)) $net
+}
+
+
+# EDITS
+set created {}
+set touched {}
+set sweep {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    lappend ::sweep [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+set eco_count 0
+proc new_net {} {
+  return [odb::dbNet_create $::block "yield_net_[incr ::eco_count]"]
+}
+
+# The database net with a revision net's function, built from the revision's gates where the
+# database has none. A patch takes base nets outside every patch's fanout, and a new flop's data
+# input any base net.
+proc build {yield_net table} {
+  if {[info exists ::built($table,$yield_net)]} {
+    return $::built($table,$yield_net)
+  }
+  set value $::yield_value($yield_net)
+  set net ""
+  if {[info exists ::${table}($value)]} {
+    set net [$::block findNet [db_name [set ::${table}($value)]]]
+    if {$net eq "NULL"} {
+      set net ""
+    }
+  }
+  if {$net eq ""} {
+    set key [net_key yield $yield_net]
+    switch [lindex $key 0] {
+      same {
+        set net [build [lindex $key 1] $table]
+      }
+      register {
+        lassign $key - register pin
+        set inst [register_inst $register]
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+          set net [new_net]
+          [$inst findITerm $pin] connect $net
+        }
+      }
+      port {
+        set net [port_net [lindex $key 1]]
+      }
+      constant {
+        set master [expr {[lindex $key 1] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+        set inst [odb::dbInst_create $::block [$::db findMaster $master] "yield_cell_[incr ::eco_count]"]
+        lappend ::created [$inst getName]
+        set net [new_net]
+        [$inst findITerm [expr {[lindex $key 1] ? "H" : "L"}]] connect $net
+      }
+      gate {
+        lassign $::yield_driver($yield_net) yield_inst yield_pin
+        set net [make_gate $yield_inst $yield_pin $table]
+      }
+    }
+  }
+  set ::built($table,$yield_net) $net
+  return $net
+}
+proc make_gate {yield_inst output_pin table} {
+  set master [$::db findMaster $::yield_master($yield_inst)]
+  set inst [odb::dbInst_create $::block $master "yield_cell_[incr ::eco_count]"]
+  lappend ::created [$inst getName]
+  set net [new_net]
+  [$inst findITerm $output_pin] connect $net
+  dict for {pin input} $::yield_pins($yield_inst) {
+    if {$pin ne $output_pin} {
+      [$inst findITerm $pin] connect [build $input $table]
+    }
+  }
+  touch $net
+  return $net
+}
+proc register_inst {register} {
+  if {[info exists ::register_cache($register)]} {
+    return $::register_cache($register)
+  }
+  if {[regexp {^(clock_gate|flop) } $register]} {
+    foreach inst [array names ::base_key] {
+      if {$::base_key($inst) eq $register} {
+        set ::register_cache($register) [$::block findInst [db_name $inst]]
+        return $::register_cache($register)
+      }
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set ::register_cache([register_name [netlist_name [$inst getName]]]) $inst
+  }
+  if {![info exists ::register_cache($register)]} {
+    utl::error FLW 980 "register $register is not in the database"
+  }
+  return $::register_cache($register)
+}
+
+# STATE BEFORE
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# NEW FLAGS
+# Each flag is placed on its counter's available flop, on that flop's clock net and scan enable,
+# and enters the scan chain just ahead of it.
+foreach register $new_registers {
+  set name [register_name $register]
+  set neighbour [register_inst [regsub {\.low\[} $name {.available[}]]
+  set master [$db findMaster [scan_twin $yield_master($register)]]
+  set flop [odb::dbInst_create $block $master [db_name $register]]
+  lappend created [$flop getName]
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    touch [[$neighbour findITerm $pin] getNet]
+  }
+  set scan_in [$neighbour findITerm SI]
+  [$flop findITerm SI] connect [$scan_in getNet]
+  set output [new_net]
+  [$flop findITerm QN] connect $output
+  reconnect $scan_in $output
+  $flop setOrient [$neighbour getOrient]
+  $flop setLocation {*}[$neighbour getLocation]
+  set register_cache($name) $flop
+  utl::info FLW 981 "[$flop getName] beside [$neighbour getName] on [[[$flop findITerm CLK] getNet] getName]"
+}
+
+# PATCHES
+# Each patched net keeps its buffers and loads and gets the revision's cone as its driver. The
+# patches go in ahead of the new flags' data inputs, which may then share their gates.
+foreach patch $patches {
+  lassign $patch base_net yield_net
+  set net [$block findNet [db_name $base_net]]
+  set new [make_gate {*}$yield_driver($yield_net) reusable]
+  foreach iterm [$new getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set dead [new_net]
+      $iterm disconnect
+      $iterm connect $dead
+      lappend sweep [$dead getName]
+    }
+  }
+  $driver disconnect
+  $driver connect $net
+  dict unset touched [$new getName]
+  odb::dbNet_destroy $new
+  set built(reusable,$yield_net) $net
+  set built(reusable_anywhere,$yield_net) $net
+  touch $net
+}
+foreach register $new_registers {
+  set flop [register_inst [register_name $register]]
+  dict for {pin net} $yield_pins($register) {
+    if {$direction($yield_master($register),$pin) eq "INPUT" && $pin ne "CLK"} {
+      [$flop findITerm $pin] connect [build $net reusable_anywhere]
+    }
+  }
+}
+
+# SWEEP
+# Gates that drive nothing now are removed, up their cones. Flops, clock gates, the clock tree and
+# macros stay.
+set removed {}
+while {[llength $sweep]} {
+  set net [$block findNet [lindex $sweep end]]
+  set sweep [lrange $sweep 0 end-1]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set busy 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set busy 1
+    }
+  }
+  if {$busy} {
+    continue
+  }
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[$driver isDoNotTouch] || [cell_kind $master] eq "boundary"} {
+      continue
+    }
+    set outputs_busy 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set outputs_busy 1
+      }
+    }
+    if {$outputs_busy} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        touch $input
+        lappend sweep [$input getName]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+utl::info FLW 984 "[llength $created] cells added, [llength $removed] removed."
+
+# PLACEMENT
+# New cells start at the centre of what they connect to, and only they may move.
+set created [lmap name $created {
+  set inst [$block findInst $name]
+  expr {$inst eq "NULL" ? [continue] : $inst}
+}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $created {
+    if {[lsearch -exact $new_registers [netlist_name [$inst getName]]] >= 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [$other_inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $created {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES TO REDO
+# Nets of new and moved cells, and every net that gained or lost a pin
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $before $name]} {
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      touch $net
+    }
+  }
+}
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $touched
+utl::info FLW 985 "ECO added [llength $created] cells, removed [llength $removed], moved $moved; [dict size $touched] nets are routed again."
+
+global_route -end_incremental
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_yield_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The error returns only its code (DRT-1231), so the pins without access are read from the
+  # run's own log.
+  set pins [regexp -all -inline {[^\s'"]+/[^\s'",]+} $message]
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[file exists $log]} {
+    set channel [open $log]
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+      lappend pins $pin
+    }
+    close $channel
+  }
+  set again {}
+  foreach token $pins {
+    set inst [$block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set again [$net getName] $net
+      }
+    }
+  }
+  if {$attempt == 3 || [dict size $again] == 0} {
+    utl::error FLW 986 "ECO routing stopped: $message"
+  }
+  utl::warn FLW 987 "ECO routing stopped on [dict keys $again]; their wires are removed and routing runs again."
+  destroy_wires $again
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
