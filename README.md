@@ -17,36 +17,37 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 ## Status
 
-The closure milestone is under way and neither level is signed off. The slice, on its new 164.9 x 83.7 um outline,
-passes 27 of 28 sign-off checks (slice route 7, commit 765c548): it routes at 45.0% with 652 hold buffers (4,636
-before), and only the scan enable's slew after routing fails (0.379 ns against 0.32 ns on 42 pins). The top's flow
-now meets hold at both corners at the clock tree with chains ordered by clock arrival and delay at the input
-registers, and repairs again after global routing, but its global routing overflows at the east end of the spine,
-where the host-write FIFO meets the DMA lanes, so no top was routed this session. The top's routed figures below are
-still those of engine route 2. Every open item is in `signoff/pending`. The figures name their run in
-[runs/README.md](runs/README.md); this README's figures come from commit 765c548 and the runs it names.
+The closure milestone is under way. The slice is signed off: `SIGNOFF PASS slice-base` with 28 checks (slice route 8,
+commit b1de1c5), at 45.2% routed utilization with 643 hold buffers, once its scan enable got cluster buffers of its
+own. The top routes: with the host-write FIFO packed into one block for each bit at the spine's east end, its global
+routing ends with no overflow and detailed routing with no violation (engine route 9, commit 543030d). Before its
+ECO, the routed top passes clocks, LVS, equivalence, IR drop and routing, and misses on setup (-44.2 ps at SS), hold
+(transport inputs, up to -28.8 ps) and slew (mostly scan-enable pins). The ECO stage now treats those three classes;
+its run and the top's whole sign-off run are not recorded yet. Every open item is in `signoff/pending`. The figures
+name their run in [runs/README.md](runs/README.md); this README's figures come from commit a6f126a and the runs it
+names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +16.6 ps; top -48.4 ps at the tree, -271.2 ps routed (open) | slice route 7; engine route 5; engine route 2 |
-| hold, every corner | slack >= 0 | slice +1.4 ps at FF; top +4.1 ps at FF and +11.0 at SS at the tree, -27.2 ps at FF routed (open) | slice route 7; engine route 5; engine route 2 |
-| clock slew at TT (ASAP7) | 60 ps | slice 49.8 ps; top 61.2 ps on 2 pins (open) | slice route 7; engine route 2 |
-| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 35.3 ps (over the plan's 25); top 53.7 ps at SS (open) | slice route 7; engine route 2 |
-| slew, capacitance | Liberty and SDC | slice: scan enable 0.379 ns on 42 pins (open); top: 777 pins (open) | slice route 7; engine route 2 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top +2.5 ps at global route, -44.2 ps routed before the ECO (open) | slice route 8; engine route 9 |
+| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top -26.3 ps at FF and -28.8 ps at SS routed before the ECO (open) | slice route 8; engine route 9 |
+| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 44.6 ps | slice route 8; engine route 9 |
+| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 41.6 ps at SS (both over the plan's 25) | slice route 8; engine route 9 |
+| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 664 pins before the ECO, about 600 of them scan-enable pins (open) | slice route 8; engine route 9 |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
-| slice utilization | 45% | 45.0% routed (sign-off's figure; the project's level check was not rerun) | slice route 7 |
-| slice hold buffers | about 1,480 (plan) | 652 | slice route 7 |
-| die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,847 um2 placed (736.1 x 249.8 um) | slice route 7; engine route 5 |
-| top channels | 12 um | 11.50 um | engine route 5 |
-| SLVT share | 25% | slice 9.4%; top 9.0% at the tree | slice sign-off 2; engine route 5 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.48%, top 1.67% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice route 7; engine route 2 |
+| slice utilization | 45% | 45.2% routed (sign-off's figure; the project's level check was not rerun) | slice route 8 |
+| slice hold buffers | about 1,480 (plan) | 643 | slice route 8 |
+| die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,847 um2 (736.1 x 249.8 um) | slice route 8; engine route 9 |
+| top channels | 12 um | 11.50 um | engine route 9 |
+| SLVT share | 25% | slice 9.4%; top 9.1% at global route | slice sign-off 2; engine route 9 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.48%, top 0.99% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice route 8; engine route 9 |
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice route 7; engine route 2 |
-| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | slice route 7; engine route 2 |
-| flat timing, both levels | slack >= 0 | setup -271.2 ps at SS, hold -23.7 ps at FF (open; not rerun on the new slice) | engine route 2 |
-| scan flush, four-state reset | pass | pass on both levels' netlists of engine route 2 and slice sign-off 2; not rerun this session | engine route 2 |
+| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, not run, pass | slice route 8; engine route 9 |
+| flat timing, both levels | slack >= 0 | not rerun on the new levels; engine route 2 had setup -271.2 ps and hold -23.7 ps (open) | engine route 2 |
+| scan flush, four-state reset | pass | pass on the netlists of engine route 2 and slice sign-off 2; not rerun on the new levels | engine route 2 |
 | top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst` (32,000 first planned), 48,000 by the size check | 47,191 synthesized with the kept read-index copies, 809 left under the check | engine route 3 |
-| coverage (lines, branches) | 90% | slice passes; top 100%, 99.42% | slice route 7; commit 40ac735 |
+| coverage (lines, branches) | 90% | slice 100%, 100%; top 100%, 99.42% | slice route 8; commit 40ac735 |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice passes | commit 40ac735; slice route 7 |
 
 ## Closed and open
@@ -64,25 +65,35 @@ Done in this milestone so far:
   ([runs/slice_route_3.rst](runs/slice_route_3.rst)). The lane outputs' hold budget (46 ps) is derived in
   `doc/plan.rst` and stands in the slice SDC. Each Liberty view is written in a session of its own from an SDC
   without `set_driving_cell`.
+- Slice: the scan enable's own cluster buffers after the tree, and `SIGNOFF PASS slice-base`
+  ([runs/slice_route_4.rst](runs/slice_route_4.rst)).
 - Top: the read index of the host-write FIFO kept once for each lane group (RTL change D1 in
   `doc/design_review.rst`), repair after global routing, the wire RC fitted on extraction
   ([runs/engine_rc_correlation.rst](runs/engine_rc_correlation.rst)), the global-route report fixed, the input lead
-  removed, input hold met at the input registers, and the FIFO's entries held at the spine's east end
-  ([runs/engine_route_3.rst](runs/engine_route_3.rst)).
-- The ECO stage's loss in attempt 4 is explained ([runs/engine_eco_4.rst](runs/engine_eco_4.rst)) and the stage now
-  sizes for setup, adds no wire buffers and reroutes only changed nets. It is still left out of `make signoff`.
+  removed and input hold met at the input registers ([runs/engine_route_3.rst](runs/engine_route_3.rst)).
+- Top: the cause of the global-route overflow found by counting nets across cut lines (`scripts/cut_demand.tcl`):
+  the FIFO's multiplexers had been pushed into the east strip, so all 4,096 entry outputs left the spine. Each bit's
+  entries and multiplexer now form one block at the spine's east end, and the top routes with no overflow and no
+  router violation ([runs/engine_route_4.rst](runs/engine_route_4.rst)). Its clocks pass sign-off.
+- The ECO stage's loss in attempt 4 is explained ([runs/engine_eco_4.rst](runs/engine_eco_4.rst)). The stage sizes for
+  setup, adds no wire buffers, reroutes only changed nets, splits the scan-enable nets into clusters and delays input
+  misses at their registers.
 - The top's size broken down by unit in `doc/plan.rst`, with the corrected estimate.
+- Ahead of the next milestone, the `qnan` and `yield` revisions exist as patches with directed tests that fail on the
+  base and pass on the revision (`make eco-qnan-test`, `make eco-yield-test`), with their review rows Q1 and Y1. Their
+  layout ECO scripts are drafts: `flow/slice/eco_qnan.tcl` routes clean but misses timing and adds 12 flops outside
+  the scan chains, and `flow/engine/eco_yield.tcl` has not finished its detailed routing.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top: global routing overflows at the spine's east end and over slices 3 and 7, with the FIFO in any of the three
-  placements tried and with wider strips, so the top has not been routed with the new flow. Its routed figures
-  (slack, clocks, electrical, flat timing) are still engine route 2's.
-- Slice: the scan enable's slew after routing, missed by three attempts.
-- Slice: port registers up to 35 ps from the mean arrival since the new floorplan, inside sign-off's 47 ps but over
-  the plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).
-- `make signoff` has not been run from a clean clone this session; the runs above were made stage by stage in scratch
-  work folders. The scan flush, four-state reset, flat timing and level figures were not rerun on the new slice.
+- Top: setup, hold and slew after routing, before the ECO (engine route 9). The ECO run and the top's whole sign-off
+  run with the decks are not recorded yet.
+- Top: flat timing, scan flush, four-state reset and level figures were not rerun on the new levels.
+- Port registers up to 34.5 ps (slice) and 41.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
+  plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).
+- `make signoff` has not been run from a clean clone. The runs above were made stage by stage in scratch work
+  folders at 4 (slice) and 8 (top) threads, and their results were put in `build/` by hand, so no stage keys stand
+  for them.
 - Two mutant survivors in the top that change nothing the specification defines, argued in `doc/verification.rst`.
 
 ## Layout of the repository
