@@ -44,5 +44,6 @@ signoff-slice:
 
 signoff-engine: signoff-slice
 	$(MAKE) engine-final ENGINE_THREADS=8
+	$(MAKE) engine-eco ENGINE_THREADS=8
 	$(MAKE) engine-picture engine-routed-picture
 	$(SIGNOFF) run signoff/engine.toml -j 8 2>&1 | tee build/signoff-engine.log

@@ -92,8 +92,9 @@ engine-finish-steps:
 
 # TIMING ECO
 # The routed top's last misses are repaired by eco.tcl into the eco variant, which then gets its
-# own final report and GDS, copied to build/engine/base for sign-off. make signoff leaves this
-# stage out until one of its runs has routed clean.
+# own final report and GDS, copied to build/engine/base for sign-off. On engine route 9 it took
+# setup at SS from -44.2 to -12.8 ps, hold from -28.8 to +2.3 ps and slew misses from 664 pins to
+# 154, so make signoff runs it.
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/engine/eco
 ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco
 

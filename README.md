@@ -20,20 +20,20 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 The closure milestone is under way. The slice is signed off: `SIGNOFF PASS slice-base` with 28 checks (slice route 8,
 commit b1de1c5), at 45.2% routed utilization with 643 hold buffers, once its scan enable got cluster buffers of its
 own. The top routes: with the host-write FIFO packed into one block for each bit at the spine's east end, its global
-routing ends with no overflow and detailed routing with no violation (engine route 9, commit 543030d). Before its
-ECO, the routed top passes clocks, LVS, equivalence, IR drop and routing, and misses on setup (-44.2 ps at SS), hold
-(transport inputs, up to -28.8 ps) and slew (mostly scan-enable pins). The ECO stage now treats those three classes;
-its run and the top's whole sign-off run are not recorded yet. Every open item is in `signoff/pending`. The figures
-name their run in [runs/README.md](runs/README.md); this README's figures come from commit a6f126a and the runs it
-names.
+routing ends with no overflow and detailed routing with no violation (engine route 9, commit 543030d). After its ECO
+(commit ff4bc53) the top meets hold at every corner and passes 19 of 21 sign-off checks in a run without the decks
+and function checks; setup misses by 12.8 ps at SS on 7 clock-gate enables, and 154 pins miss the slew limit. The
+top's whole sign-off run with the decks was not made. Every open item is in `signoff/pending`. The figures name their
+run in [runs/README.md](runs/README.md); this README's figures come from the commit that adds this paragraph and the
+runs it names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top +2.5 ps at global route, -44.2 ps routed before the ECO (open) | slice route 8; engine route 9 |
-| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top -26.3 ps at FF and -28.8 ps at SS routed before the ECO (open) | slice route 8; engine route 9 |
-| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 44.6 ps | slice route 8; engine route 9 |
-| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 41.6 ps at SS (both over the plan's 25) | slice route 8; engine route 9 |
-| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 664 pins before the ECO, about 600 of them scan-enable pins (open) | slice route 8; engine route 9 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top +2.5 ps at global route, -12.8 ps routed after the ECO (7 endpoints, open) | slice route 8; engine route 9 ECO |
+| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top +2.3 ps at FF and +18.2 ps at SS | slice route 8; engine route 9 ECO |
+| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 45.3 ps | slice route 8; engine route 9 ECO |
+| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 41.8 ps at SS (both over the plan's 25) | slice route 8; engine route 9 ECO |
+| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 154 pins at SS, worst 0.546 ns (open) | slice route 8; engine route 9 ECO |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
 | slice utilization | 45% | 45.2% routed (sign-off's figure; the project's level check was not rerun) | slice route 8 |
@@ -41,7 +41,7 @@ names.
 | die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,847 um2 (736.1 x 249.8 um) | slice route 8; engine route 9 |
 | top channels | 12 um | 11.50 um | engine route 9 |
 | SLVT share | 25% | slice 9.4%; top 9.1% at global route | slice sign-off 2; engine route 9 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.48%, top 0.99% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice route 8; engine route 9 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.48%, top 1.67% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice route 8; engine route 9 ECO |
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice route 7; engine route 2 |
 | router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, not run, pass | slice route 8; engine route 9 |
 | flat timing, both levels | slack >= 0 | not rerun on the new levels; engine route 2 had setup -271.2 ps and hold -23.7 ps (open) | engine route 2 |
@@ -77,7 +77,7 @@ Done in this milestone so far:
   router violation ([runs/engine_route_4.rst](runs/engine_route_4.rst)). Its clocks pass sign-off.
 - The ECO stage's loss in attempt 4 is explained ([runs/engine_eco_4.rst](runs/engine_eco_4.rst)). The stage sizes for
   setup, adds no wire buffers, reroutes only changed nets, splits the scan-enable nets into clusters and delays input
-  misses at their registers.
+  misses at their registers. On engine route 9 it improved setup, hold and slew, so `make signoff` now runs it.
 - The top's size broken down by unit in `doc/plan.rst`, with the corrected estimate.
 - Ahead of the next milestone, the `qnan` and `yield` revisions exist as patches with directed tests that fail on the
   base and pass on the revision (`make eco-qnan-test`, `make eco-yield-test`), with their review rows Q1 and Y1. Their
@@ -86,8 +86,8 @@ Done in this milestone so far:
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top: setup, hold and slew after routing, before the ECO (engine route 9). The ECO run and the top's whole sign-off
-  run with the decks are not recorded yet.
+- Top: setup (-12.8 ps at SS on 7 clock-gate enables) and slew (154 pins on long nets along the die's edges and
+  across the slices) after the ECO (engine route 9). The top's whole sign-off run with the decks was not made.
 - Top: flat timing, scan flush, four-state reset and level figures were not rerun on the new levels.
 - Port registers up to 34.5 ps (slice) and 41.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
   plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).
