@@ -124,4 +124,7 @@ Hold is met in both modes at every corner, and every check but slack and electri
 misses run from ``u_message.engine_busy`` to the host operand buffer's clock-gate enables, whose early clock the
 sizing-only repair cannot make up. The remaining slew pins sit on long nets along the die's edges and across the
 slices, where a buffer has no row. IR drop rose with the 1,300 new cells and stays within the 2.0% limit; why it rose
-by 0.7 points was not looked into. The whole sign-off run with the decks was not made.
+by 0.7 points was not looked into.
+
+The whole sign-off run with the decks and ``--record`` then gave ``SIGNOFF OPEN engine-base``: 27 checks passed,
+DRC among them, and only slack and electrical are open, with the figures above.

@@ -22,8 +22,8 @@ commit b1de1c5), at 45.2% routed utilization with 643 hold buffers, once its sca
 own. The top routes: with the host-write FIFO packed into one block for each bit at the spine's east end, its global
 routing ends with no overflow and detailed routing with no violation (engine route 9, commit 543030d). After its ECO
 (commit ff4bc53) the top meets hold at every corner and passes 19 of 21 sign-off checks in a run without the decks
-and function checks; setup misses by 12.8 ps at SS on 7 clock-gate enables, and 154 pins miss the slew limit. The
-top's whole sign-off run with the decks was not made. Every open item is in `signoff/pending`. The figures name their
+and function checks, and its whole sign-off run with --record gives `SIGNOFF OPEN engine-base` with 27 checks passed,
+DRC among them. Setup misses by 12.8 ps at SS on 7 clock-gate enables, and 154 pins miss the slew limit. Every open item is in `signoff/pending`. The figures name their
 run in [runs/README.md](runs/README.md); this README's figures come from the commit that adds this paragraph and the
 runs it names.
 
@@ -43,7 +43,7 @@ runs it names.
 | SLVT share | 25% | slice 9.4%; top 9.1% at global route | slice sign-off 2; engine route 9 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.48%, top 1.67% (estimates: typical-only SRAM view, 2.5 mW a macro) | slice route 8; engine route 9 ECO |
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice route 7; engine route 2 |
-| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, not run, pass | slice route 8; engine route 9 |
+| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | slice route 8; engine route 9 ECO |
 | flat timing, both levels | slack >= 0 | not rerun on the new levels; engine route 2 had setup -271.2 ps and hold -23.7 ps (open) | engine route 2 |
 | scan flush, four-state reset | pass | pass on the netlists of engine route 2 and slice sign-off 2; not rerun on the new levels | engine route 2 |
 | top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst` (32,000 first planned), 48,000 by the size check | 47,191 synthesized with the kept read-index copies, 809 left under the check | engine route 3 |
@@ -87,7 +87,7 @@ Done in this milestone so far:
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - Top: setup (-12.8 ps at SS on 7 clock-gate enables) and slew (154 pins on long nets along the die's edges and
-  across the slices) after the ECO (engine route 9). The top's whole sign-off run with the decks was not made.
+  across the slices) after the ECO (engine route 9), open in the whole sign-off run.
 - Top: flat timing, scan flush, four-state reset and level figures were not rerun on the new levels.
 - Port registers up to 34.5 ps (slice) and 41.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
   plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).

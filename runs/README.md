@@ -33,7 +33,7 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine route 4 | 647a903, FIFO in the east strip | global route, overflow not cleared | -86.3 (tree) | -2.99 ns | -3.7 (tree) | strip overflow | not routed | 2,940 hold cells | [engine_route_3.rst](engine_route_3.rst) |
 | engine route 8 | 543030d before its last edit (FIFO spread at 60% with its multiplexers) | global route stopped, overflow across the spine | -96.9 (tree) | -12.05 ns | -17.2 (tree) | 36,374 on 19,934 cells | not routed | 3,371 hold cells | [engine_route_4.rst](engine_route_4.rst) |
 | engine route 9 | 543030d | GDS, sign-off run without decks before the ECO, FAIL on slack and slew | -44.2 | -0.93 ns | -26.3 (FF), -28.8 (SS) | 0 | 0 (router) | 61,572 cells, 66.5%, port skew 41.6 ps | [engine_route_4.rst](engine_route_4.rst) |
-| engine route 9 ECO | ff4bc53 (ECO stage) on engine route 9 | ECO, detailed route of 2,042 nets, GDS, sign-off run without decks: OPEN on slack and slew | -12.8 | -45.9 ps | +2.3 (FF), +18.2 (SS) | not run | 0 (router) | 62,849 cells, 1,313 changed, 154 slew pins | [engine_route_4.rst](engine_route_4.rst) |
+| engine route 9 ECO | ff4bc53 (ECO stage) on engine route 9 | ECO, detailed route of 2,042 nets, GDS, whole sign-off run with --record: OPEN on slack and slew, 27 passed | -12.8 | -45.9 ps | +2.3 (FF), +18.2 (SS) | 0 | 0 | 62,849 cells, 1,313 changed, 154 slew pins | [engine_route_4.rst](engine_route_4.rst) |
 | core workload | d6d0f98 | RTL bench | | | | | | 2.40 to 2.15 cycles a flit | [core_host_write_window.rst](core_host_write_window.rst) |
 | message model | 58f46ba | Murphi | | | | | | deadlock found and fixed | [model_kept_grants.rst](model_kept_grants.rst) |
 
