@@ -70,9 +70,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
 
 # The NIC's M8 straps alternate VDD and VSS, 40 um apart, and feed the block where they cross
-# its M7 straps. Offsets count from the die's south edge.
+# its M7 straps. Offsets count from the die's south edge. The block is placed so that a VDD strap
+# crosses the middle of each slice row and VSS straps cross near both edges of each row, which
+# leaves no M7 run longer than 45 um from a feed point to a slice's edge (70 um at an offset of 20).
 export ENGINE_NIC_STRAP_PITCH = 40
-export ENGINE_NIC_VDD_OFFSET = 20
+export ENGINE_NIC_VDD_OFFSET = 46
 
 # WIRE RC
 # Fitted on the extracted parasitics of engine route 2, for every stage's estimates

@@ -138,6 +138,23 @@ set east_channel_pins [concat test_mode [chain_pins [slice_chains {2 6 3 7}]] [c
 place_edge_pins $east_channel_pins south M5 \
   [expr {[lindex $column_right 2] + $pin_clearance}] [expr {[lindex $column_left 3] - $pin_clearance}]
 
+# EDGE MARGINS
+# Nets between a channel's outer end and a strip ran 170 to 190 um along the margin beside a slice
+# on M2, at 46 ohm/um, and missed the slew limit. The margin beside each slice is closed to M2 and
+# M3, so such runs take M4 or M6.
+set tech [ord::get_db_tech]
+foreach entry $slices {
+  set box [[lindex $entry 1] getBBox]
+  if {[lindex $entry 0] < 4} {
+    set margin_box [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  } else {
+    set margin_box [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+  }
+  foreach layer {M2 M3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$margin_box
+  }
+}
+
 # UNPLACED PINS
 set unplaced {}
 foreach port [$block getBTerms] {
