@@ -62,7 +62,7 @@ engine-place-steps:
 .PHONY: engine-cts engine-route engine-final engine-cts-steps engine-grt-steps engine-finish-steps
 ENGINE_REPORT = $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report.tcl
 
-engine-cts: | $(ENGINE_RESULTS)/3_place.odb
+engine-cts: engine-place
 	$(ENGINE_STAGE) cts -- $(ENGINE_STEPS) engine-cts-steps
 
 engine-cts-steps:
