@@ -21,7 +21,7 @@ dict for {net_name offset} $offsets {
         continue
       }
       set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-      for {set y $offset} {$y < [$die yMax]} {incr y [expr {2 * $pitch}]} {
+      for {set y [expr {$offset % (2 * $pitch)}]} {$y < [$die yMax]} {incr y [expr {2 * $pitch}]} {
         if {$y >= [$wire yMin] && $y <= [$wire yMax]} {
           lappend points [format {["M7", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
