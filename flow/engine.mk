@@ -39,14 +39,25 @@ engine-synth-steps:
 	$(ENGINE_ORFS) synth
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report_synth.tcl RUN_LOG_NAME_STEM=engine_synth_report
 
-# Sign-off's static drop analysis reads power_sources.toml, so it belongs to the floorplan's results
 engine-floorplan: engine-synth
-	$(ENGINE_STAGE) floorplan --output results/power_sources.toml -- $(ENGINE_STEPS) engine-floorplan-steps
+	$(ENGINE_STAGE) floorplan -- $(ENGINE_STEPS) engine-floorplan-steps
 
 engine-floorplan-steps:
 	$(ENGINE_ORFS) floorplan
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/power_sources.tcl RUN_LOG_NAME_STEM=engine_power_sources
 	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_CHECK)
+
+# FEED POINTS
+# Sign-off's static drop analysis reads a committed copy of power_sources.toml, so the top stops
+# here when the floorplan's feed points no longer match that copy. They are written on every run,
+# since the script is not part of the floorplan's key.
+.PHONY: engine-power-sources
+ENGINE_SOURCES_COPY = $(ENGINE_ROOT)/signoff/engine-power-sources.toml
+
+engine-power-sources: engine-floorplan
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/power_sources.tcl RUN_LOG_NAME_STEM=engine_power_sources
+	grep -v '^#' $(ENGINE_RESULTS)/power_sources.toml > $(ENGINE_RESULTS)/power_sources.points
+	grep -v '^#' $(ENGINE_SOURCES_COPY) | cmp -s - $(ENGINE_RESULTS)/power_sources.points || \
+	  { echo "feed points differ from $(ENGINE_SOURCES_COPY): copy $(ENGINE_RESULTS)/power_sources.toml there"; false; }
 
 engine-place: engine-floorplan
 	$(ENGINE_STAGE) place -- $(ENGINE_STEPS) engine-place-steps
@@ -79,7 +90,7 @@ engine-grt-steps:
 	$(ENGINE_REPORT) ENGINE_REPORT_STAGE=grt RUN_LOG_NAME_STEM=report_grt
 
 # Sign-off reads the synthesized netlist, the final database and the GDS under build/engine/base.
-engine-final: engine-route
+engine-final: engine-route engine-power-sources
 	$(ENGINE_STAGE) finish -- $(ENGINE_STEPS) engine-finish-steps
 	mkdir -p $(ENGINE_WORK)/base
 	$(call engine_copy,$(ENGINE_RESULTS)/1_2_yosys.v,$(ENGINE_WORK)/base/synth.v)
