@@ -11,7 +11,7 @@ include $(ROOT)/levels.mk
 include $(ROOT)/eco.mk
 include $(ROOT)/views.mk
 
-.PHONY: ci unit function early signoff signoff-slice signoff-engine
+.PHONY: ci unit function early signoff signoff-slice signoff-engine signoff-slice-qnan signoff-engine-qnan
 
 # CI
 ci: model-test unit function slice-place slice-floorplan-test engine-synth early
@@ -31,12 +31,18 @@ early:
 
 # SIGN-OFF
 # Every level from RTL to GDS, the command on each, then the project's own checks and the hand-off
-# views. The top's run reads the slice's report, so the slice goes first. Outside CI: it takes hours.
+# views. The top's run reads the slice's report, so the slice goes first. The qnan revision follows
+# the base, since its slice is an ECO on the routed base slice and its top is the base top.
+# Outside CI: it takes hours.
 signoff: signoff-engine
+	$(MAKE) signoff-slice-qnan QNAN_SIGNOFF_THREADS=8
+	$(MAKE) signoff-engine-qnan QNAN_SIGNOFF_THREADS=8
 	$(MAKE) -k scan-flush-slice reset-four-state-slice scan-flush-engine reset-four-state-engine \
-		flat-timing level-figures views
+		flat-timing level-figures views scan-flush-slice-qnan flat-timing-qnan
 	grep -q '^SIGNOFF PASS' build/signoff-slice.log
 	grep -q '^SIGNOFF PASS' build/signoff-engine.log
+	grep -q '^SIGNOFF PASS' build/signoff-slice-qnan.log
+	grep -q '^SIGNOFF PASS' build/signoff-engine-qnan.log
 
 signoff-slice:
 	$(MAKE) slice-final SLICE_THREADS=8
@@ -48,3 +54,9 @@ signoff-engine: signoff-slice
 	$(MAKE) engine-eco ENGINE_THREADS=8
 	$(MAKE) engine-picture engine-routed-picture
 	$(SIGNOFF) run signoff/engine.toml -j 8 2>&1 | tee build/signoff-engine.log
+
+signoff-slice-qnan: $(QNAN_SLICE_DONE) $(QNAN_TREE)/.patched
+	$(call qnan_signoff,signoff/slice.toml -D variant=qnan,$(ROOT)/build/signoff-slice-qnan.log)
+
+signoff-engine-qnan: eco-qnan-engine $(ROOT)/build/signoff/slice-qnan/report.json $(QNAN_TREE)/.patched
+	$(call qnan_signoff,signoff/engine.toml -D variant=qnan -D slice=qnan,$(ROOT)/build/signoff-engine-qnan.log)

@@ -2,8 +2,9 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 
 # NETLISTS
-CHECK_SLICE_DB ?= $(CHECKS_ROOT)/build/slice/base/final.odb
-CHECK_SLICE_NETLIST ?= $(CHECKS_ROOT)/build/slice/base/final.v
+CHECK_SLICE_REVISION ?= base
+CHECK_SLICE_DB ?= $(CHECKS_ROOT)/build/slice/$(CHECK_SLICE_REVISION)/final.odb
+CHECK_SLICE_NETLIST ?= $(CHECKS_ROOT)/build/slice/$(CHECK_SLICE_REVISION)/final.v
 CHECK_ENGINE_DB ?= $(CHECKS_ROOT)/build/engine/base/final.odb
 CHECK_ENGINE_NETLIST ?= $(CHECKS_ROOT)/build/engine/base/final.v
 

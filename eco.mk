@@ -11,6 +11,7 @@ QNAN_SOURCES   := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tb/models/
                     $(ROOT)/signoff/*.toml $(ROOT)/tests/cases/*)
 QNAN_BENCH_SOURCES := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tb/models/*.sv) $(ROOT)/designs/slice.json
 QNAN_VERILATOR := verilator --binary --timing -j $(QNAN_THREADS) -Wno-fatal --timescale 1ns/1ps
+QNAN_TREE_BUILD := slice engine signoff
 
 .PHONY: eco-qnan-tree eco-qnan-vectors eco-qnan-test eco-qnan-check-test eco-qnan-function
 
@@ -19,12 +20,17 @@ eco-qnan-vectors:
 
 # PATCHED COPY
 # The copy is remade when a patch or a copied source changes, so that its benches rebuild only then.
+# Sign-off runs from the copy, which reaches the checkout's build folders and runs/signoff.csv by links.
+# The links name the folders under build/ rather than build/ itself, which holds the copy.
 $(QNAN_TREE)/.patched: $(QNAN_PATCHES) $(QNAN_SOURCES)
 	@test -n "$(QNAN_PATCHES)" || { echo "no patches in eco/qnan"; false; }
 	rm -rf $(QNAN_TREE)
 	mkdir -p $(QNAN_TREE)
 	cd $(ROOT) && git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(QNAN_TREE)
 	for patch in $(QNAN_PATCHES); do patch -p1 --batch --fuzz=0 -s -d $(QNAN_TREE) -i $$patch || exit 1; done
+	mkdir -p $(addprefix $(ROOT)/build/,$(QNAN_TREE_BUILD)) $(QNAN_TREE)/build
+	ln -s $(addprefix $(ROOT)/build/,$(QNAN_TREE_BUILD)) $(QNAN_TREE)/build/
+	ln -sf $(ROOT)/runs/signoff.csv $(QNAN_TREE)/runs/signoff.csv
 	touch $@
 
 eco-qnan-tree:
@@ -167,13 +173,25 @@ eco-qnan-slice-synth: $(QNAN_TREE)/.patched
 	mkdir -p $(QNAN_SLICE_FILES)
 	cp $(QNAN_SLICE_RESULTS)/1_2_yosys.v $(QNAN_SLICE_FILES)/synth.v
 
+# The repair must see the copies' wires, which only a route of the same edit has. Unless QNAN_SLICE_PARASITICS
+# names one, a first pass routes the edit with its repair on the base's extraction, and the second pass repairs on
+# the first pass's. With the base's extraction alone the repair saw no setup miss, and the routed edit missed setup.
+QNAN_FIRST_PASS = $(QNAN_BUILD)/first_pass_routed.spef
+QNAN_SLICE_ECO  = $(QNAN_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/eco_qnan.tcl SLICE_ECO_SOURCE=$(SLICE_RESULTS) \
+                    SLICE_ECO_BASE_NETLIST=$(SLICE_BUILD)/base/synth.v SLICE_ECO_NETLIST=$(QNAN_SLICE_FILES)/synth.v
+
 # ORFS copies 6_final.sdc from the route stage, which the variant does not have. The base's own final
 # report is taken again in this work folder, for the figures before the ECO.
 eco-qnan-slice-route: eco-qnan-slice-synth | $(SLICE_RESULTS)/6_final.odb
+ifeq ($(strip $(QNAN_SLICE_PARASITICS)),)
 	rm -f $(QNAN_SLICE_RESULTS)/6_*
-	$(QNAN_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/eco_qnan.tcl RUN_LOG_NAME_STEM=eco_qnan \
-	  SLICE_ECO_SOURCE=$(SLICE_RESULTS) SLICE_ECO_BASE_NETLIST=$(SLICE_BUILD)/base/synth.v \
-	  SLICE_ECO_NETLIST=$(QNAN_SLICE_FILES)/synth.v SLICE_ECO_PARASITICS=$(QNAN_SLICE_PARASITICS)
+	$(QNAN_SLICE_ECO) RUN_LOG_NAME_STEM=eco_qnan_first SLICE_ECO_PARASITICS=
+	test -f $(QNAN_SLICE_RESULTS)/6_1_fill.odb
+	cp $(QNAN_SLICE_RESULTS)/eco_qnan_routed.spef $(QNAN_FIRST_PASS)
+endif
+	rm -f $(QNAN_SLICE_RESULTS)/6_*
+	$(QNAN_SLICE_ECO) RUN_LOG_NAME_STEM=eco_qnan \
+	  SLICE_ECO_PARASITICS=$(or $(strip $(QNAN_SLICE_PARASITICS)),$(QNAN_FIRST_PASS))
 	test -f $(QNAN_SLICE_RESULTS)/6_1_fill.odb
 	$(QNAN_SLICE_ORFS) do-6_report do-gds
 	cp $(QNAN_SLICE_RESULTS)/6_1_fill.sdc $(QNAN_SLICE_RESULTS)/6_final.sdc
@@ -192,6 +210,67 @@ eco-qnan-slice-abstract: eco-qnan-slice-route
 	$(QNAN_SLICE_ABSTRACT) CORNER=WC SLICE_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(QNAN_SLICE_ABSTRACT) CORNER=TC SLICE_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 	$(QNAN_SLICE_ABSTRACT) CORNER=BC SLICE_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+
+# The fast view is written last. The ECO runs again only when a patch, its script or the routed base changes.
+QNAN_SLICE_DONE = $(QNAN_SLICE_FILES)/abstract/reduction_slice_fast.lib
+
+$(QNAN_SLICE_DONE): $(QNAN_PATCHES) $(ROOT)/flow/slice/eco_qnan.tcl $(SLICE_BUILD)/base/final.odb
+	$(MAKE) -f $(ROOT)/Makefile eco-qnan-slice
+
+# SIGN-OFF OF THE REVISION
+# Its checks must read the patched RTL and bench, so sign-off runs from the copy. The copy has no lock folder
+# beside it, and there the lock check has nothing to compare. The lock is therefore judged from the checkout,
+# and the copy's limits files must equal the checkout's.
+QNAN_SIGNOFF_THREADS ?= 4
+QNAN_SIGNOFF_FLAGS   ?=                     # --record renews the revision's rows in runs/signoff.csv
+QNAN_LIMITS          := $(notdir $(wildcard $(ROOT)/signoff/*.limits.toml))
+
+# $(1) configuration and variables, $(2) log
+define qnan_signoff
+	cd $(ROOT) && $(SIGNOFF) run $(1) --only lock -j 1 --out $(QNAN_BUILD)/lock/$(notdir $(basename $(2))) \
+	  > $(2) 2>&1 || { cat $(2); false; }
+	for limits in $(QNAN_LIMITS); do cmp -s $(ROOT)/signoff/$$limits $(QNAN_TREE)/signoff/$$limits || \
+	  { echo "FAIL signoff/$$limits of the copy differs from the checkout's"; exit 1; }; done
+	cd $(QNAN_TREE) && $(SIGNOFF) run $(1) -j $(QNAN_SIGNOFF_THREADS) $(QNAN_SIGNOFF_FLAGS) 2>&1 | tee -a $(2)
+endef
+
+$(ROOT)/build/signoff/slice-qnan/report.json:
+	$(MAKE) -f $(ROOT)/Makefile signoff-slice-qnan
+
+# ENGINE WITH QNAN SLICES
+# The top's database and netlist are the base's. Its GDS is the base top's with the qnan slice's in place of the
+# base slice's, and the merge fails unless the slice in the result equals the qnan slice on every layer.
+ENGINE_QNAN_SOURCE ?= $(ROOT)/build/engine/base
+ENGINE_QNAN_FILES  ?= $(ROOT)/build/engine/qnan
+
+.PHONY: eco-qnan-engine eco-qnan-merge-test scan-flush-slice-qnan flat-timing-qnan
+
+eco-qnan-engine: $(addprefix $(ENGINE_QNAN_FILES)/,synth.v final.odb final.gds)
+
+$(addprefix $(ENGINE_QNAN_FILES)/,synth.v final.odb): $(ENGINE_QNAN_FILES)/%: $(ENGINE_QNAN_SOURCE)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ENGINE_QNAN_FILES)/final.gds: $(ENGINE_QNAN_SOURCE)/final.gds $(QNAN_SLICE_DONE) $(ROOT)/eco/qnan/merge_gds.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/eco/qnan/merge_gds.py --top $< --block $(QNAN_SLICE_FILES)/final.gds --output $@
+
+eco-qnan-merge-test:
+	python3 $(ROOT)/eco/qnan/merge_gds_test.py --work $(QNAN_BUILD)/merge_test
+
+# PROJECT CHECKS ON THE REVISION
+scan-flush-slice-qnan: $(QNAN_SLICE_DONE)
+	$(MAKE) -f $(ROOT)/Makefile scan-flush-slice CHECK_SLICE_REVISION=qnan CHECKS_BUILD=$(ROOT)/build/checks/qnan
+
+# The top's layout is the base's, so flat timing reuses the base top's extraction with the qnan slice's.
+QNAN_FLAT_SIGNOFF = $(ROOT)/build/signoff/slice-qnan-flat
+
+$(QNAN_FLAT_SIGNOFF)/parasitics/SS.spef: $(QNAN_SLICE_DONE)
+	cd $(ROOT) && $(SIGNOFF) run signoff/slice.toml -D variant=qnan --only lock,parasitics -j $(LEVELS_THREADS) \
+	  --out $(QNAN_FLAT_SIGNOFF)
+
+flat-timing-qnan: $(QNAN_FLAT_SIGNOFF)/parasitics/SS.spef
+	$(MAKE) -f $(ROOT)/Makefile flat-timing LEVELS_SLICE_SIGNOFF=$(QNAN_FLAT_SIGNOFF) LEVELS_BUILD=$(ROOT)/build/levels/qnan
 
 # YIELD TOP AS A LAYOUT ECO
 # The revision is synthesized from the patched copy with the top flow's own settings, and

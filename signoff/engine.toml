@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 variant = "base"
+slice = "base"   # revision of the slice views, qnan for engine-qnan
 
 [files]
 synth = "build/engine/$variant/synth.v"
@@ -17,10 +18,10 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "reduction_slice"
-lef = "build/slice/base/abstract/reduction_slice.lef"
-gds = "build/slice/base/final.gds"
-lib = { slow = "build/slice/base/abstract/reduction_slice_slow.lib", typical = "build/slice/base/abstract/reduction_slice_typical.lib", fast = "build/slice/base/abstract/reduction_slice_fast.lib" }
-report = "build/signoff/slice-base/report.json"
+lef = "build/slice/$slice/abstract/reduction_slice.lef"
+gds = "build/slice/$slice/final.gds"
+lib = { slow = "build/slice/$slice/abstract/reduction_slice_slow.lib", typical = "build/slice/$slice/abstract/reduction_slice_typical.lib", fast = "build/slice/$slice/abstract/reduction_slice_fast.lib" }
+report = "build/signoff/slice-$slice/report.json"
 
 [[mode]]
 name = "func"

@@ -1,3 +1,23 @@
+--- a/designs/engine.json
++++ b/designs/engine.json
+@@ -64,12 +64,15 @@
+     ],
+     "inc": [],
+     "data": [
+-      "tests/cases/fp_vectors.hex"
++      "tests/cases/fp_vectors.hex",
++      "tests/cases/fp_vectors_qnan.hex",
++      "tests/cases/fp_vectors_qnan_directed.hex"
+     ],
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload",
+-      "+test=special",
++      "+test=special +canonical_nan +vectors=tests/cases/fp_vectors_qnan.hex",
++      "+test=special +canonical_nan +vectors=tests/cases/fp_vectors_qnan_directed.hex",
+       "+test=short_tree1",
+       "+test=starve",
+       "+test=dma_stall",
 --- a/designs/slice.json
 +++ b/designs/slice.json
 @@ -49,12 +49,15 @@
