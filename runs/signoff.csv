@@ -29,3 +29,18 @@ slice-base,setup_slack_ns,0.018651
 slice-base,synth_cells,19035
 slice-base,timed_endpoints,15706
 slice-base,wire_length_um,146418
+slice-qnan,bench_allreduce_cycles,4483
+slice-qnan,bench_allreduce_flits,2048
+slice-qnan,cell_area_um2,3138.68
+slice-qnan,cells_moved_percent,0
+slice-qnan,core_area_um2,13266.7
+slice-qnan,die_area_um2,13798.9
+slice-qnan,excepted_endpoints,0
+slice-qnan,exceptions,2
+slice-qnan,hold_slack_ns,0.003849
+slice-qnan,period_ns,0.943
+slice-qnan,power_mw,29.4602
+slice-qnan,setup_slack_ns,0.011222
+slice-qnan,synth_cells,19032
+slice-qnan,timed_endpoints,15754
+slice-qnan,wire_length_um,149444
