@@ -101,43 +101,149 @@ Sign-off's worst hold at FF (+4.6 ps, both modes) is a base scan link, ``g_host_
 ``u_adder_3.u_wide.small_1[0]``. Clock skew is 66.4 ps at TT, clock slew 47.3 ps, port skew 35.0 ps, and the
 IR drop 0.48%.
 
+Rebuilt by make
+---------------
+
+Until now ``build/slice/qnan`` was a link to the folder of the run above under ``build/s6``. We replaced it with
+a folder written by ``make eco-qnan-slice`` with the variables that ``make signoff`` uses (4 threads, work folder
+``build/eco/qnan/slice``).
+
+Without ``QNAN_SLICE_PARASITICS`` the repair reads the base's extraction, where the copies' nets have no wire.
+This was the path that had not been run before. The repair found no setup miss and added 46 hold buffers, and
+the routed edit missed setup at SS on the paths through the copies' wires:
+
+.. code-block:: text
+
+   [INFO FLW-0978] Slack before repair (6_final.spef), slow corner: setup 18.7 ps, hold 7.9 ps.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 46 hold buffers.
+   [INFO FLW-0978] Slack routed, slow corner: setup -3.6 ps, hold 20.5 ps.
+   [INFO FLW-0978] Slack routed, fast corner: setup 297.0 ps, hold 3.8 ps.
+
+``eco.mk`` therefore runs the ECO twice unless ``QNAN_SLICE_PARASITICS`` names an extraction. The first pass
+routes the edit as above, and its extraction (``build/eco/qnan/first_pass_routed.spef``) feeds the repair of the
+second pass, which starts again from the routed base. The run above is that first pass, made by the one-pass
+rule with the same commands. The second pass was run as ``make eco-qnan-slice
+QNAN_SLICE_PARASITICS=build/eco/qnan/first_pass_routed.spef``, which is the second half of the two-pass rule
+committed in 81bfde4.
+
+.. code-block:: text
+
+   [INFO FLW-0978] Slack before repair (first_pass_routed.spef), slow corner: setup -3.6 ps, hold 12.0 ps.
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 46 hold buffers.
+   [INFO FLW-0978] Slack after repair, slow corner: setup 9.2 ps, hold 23.0 ps.
+   [INFO FLW-0973] qnan ECO: 634 cells added (588 copies, 46 repair buffers), 385 gates and 4037 fill cells removed, 1 base cells resized, 0 base cells moved, 1667 nets routed again.
+   [INFO FLW-0978] Slack routed, slow corner: setup 11.2 ps, hold 22.4 ps.
+   [INFO FLW-0978] Slack routed, fast corner: setup 297.0 ps, hold 3.8 ps.
+
+The two passes took 57 and 61 minutes, 48 and 52 of them in detailed routing, which ended with no violation
+both times. The router's peak memory was 11.1 and 11.5 GB.
+
+Slack in ps, from the two passes and from sign-off's run on the second.
+
+======================  ====================  ======================  ===================
+figure                  first pass, flow      second pass, flow       second pass,
+                        (base extraction)     (first pass's)          sign-off
+======================  ====================  ======================  ===================
+setup, func, SS         -3.6                  +11.2                   +11.2
+setup, func, TT                                                       +230.6
+setup, func, FF         +297.0                +297.0                  +297.9
+hold, SS                +20.5                 +22.4                   +22.4
+hold, TT                                                              +11.9
+hold, FF                +3.8                  +3.8                    +3.8
+setup, shift, SS (ns)                                                 +4.640
+cells added             634                   634                     634
+base cells resized      0                     1                       1
+base cells moved        0                     0                       0 of 20,736
+======================  ====================  ======================  ===================
+
 Sign-off
 --------
 
-``signoff run signoff/slice.toml -D variant=qnan -j 3 --out build/s6/qnan_signoff``, with the decks, from the
-checkout: ``SIGNOFF FAIL``, 27 passed, failed ``gatesim``, ``rtl`` and ``record``. ``frozen`` passes (the 12
-``except`` names each matched a change), as do ``slack``, ``equiv``, ``routing``, ``drc``, ``lvs`` and ``goals``.
+The first sign-off ran from the checkout on the files of commit e300839 (``-j 3``, out
+``build/s6/qnan_signoff``): ``SIGNOFF FAIL``, 27 passed, failed ``gatesim``, ``rtl`` and ``record``.
+``gatesim`` ran the checkout's bench, which expects the base's NaN payloads (``is 7fc00000, expected
+7fc789e9`` in ``test=special``), ``rtl`` compared the netlist with the base's RTL, and ``record`` found no
+slice-qnan row. The first two passed from the patched copy (``--only gatesim,rtl``).
 
-- ``gatesim`` runs the checkout's bench, which expects the base's NaN payloads (``is 7fc00000, expected
-  7fc789e9`` in ``test=special``). The canonical NaN is the revision's function.
-- ``rtl`` compares the netlist with the checkout's RTL, which is the base's: the 64 stage 4 registers differ, and
-  the 12 flags have no partner.
-- ``record`` finds no row for slice-qnan in ``runs/signoff.csv``. Recording is not part of this change.
+Sign-off now runs from the patched copy with ``make signoff-slice-qnan``, so that every check reads the
+revision's RTL and bench. The copy links to the checkout's ``build/slice``, ``build/engine`` and
+``build/signoff`` and to ``runs/signoff.csv``, so the run reads the make-built files and writes its report under
+``build/signoff/slice-qnan`` and its rows into the checkout's file. There is no lock folder beside the copy, and
+there sign-off's lock check has nothing to compare (``N/A``). The target therefore runs the lock check from the
+checkout first (``PASS``, 2 of 2), and then requires the copy's two limits files to equal the checkout's. That
+comparison failed when a line was added to the copy's ``slice.limits.toml``, as it must:
 
-The same two checks were run from the patched copy, whose RTL and bench are the revision's, as
-``eco-qnan-function`` does for the bench (``--only gatesim,rtl``, out ``build/s6/qnan_signoff_tree``, with a
-``build`` link put into the copy for the run and taken out after it): both passed, ``rtl`` 6 of 6 and ``gatesim``
-6 of 6.
+.. code-block:: text
+
+   FAIL signoff/slice.limits.toml of the copy differs from the checkout's
+
+We ran the target twice at 4 threads, at commit 81bfde4 on the second pass. The run with
+``QNAN_SIGNOFF_FLAGS=--record`` passed 28 checks and wrote 15 figures (``record`` N/A), committed in
+``runs/signoff.csv``. The run without it then compared them, and its log is ``build/signoff-slice-qnan.log``:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 70 s
+           note: clock_tree: frozen.except allows 12 changes
+   PASS  slack        36 of 36 items passed, 98 s
+   PASS  rtl          6 of 6 items passed, 566 s
+   PASS  gatesim      6 of 6 items passed, 573 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS slice-qnan: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its other figures are these. The bench passes (5 of 5 items) with its two canonical NaN runs, and the benches
+reach 100% of lines and branches. 29 of 30 mutants and all 20 in control logic are caught. Utilization is 45.4% on the
+base's die of 164.86 x 83.70 um. Clock skew is 66.5 ps, port skew 35.0 ps, clock slew 47.3 ps, power 29.46 mW
+and IR drop 0.48%. DRC finds nothing, and sign-off counts 2,237 nets rerouted.
 
 Scan flush
 ----------
 
-The netlist was written from ``build/s6/qnan_files/final.odb`` with ``read_db`` and ``write_verilog``, as
-``checks.mk`` does, and flushed with ``python3 scripts/scan_flush.py build/s6/qnan_files/final.v --work
-build/s6/qnan_scan``. It passed: all 3,696 scan flops are on chains, and 985 to 991 bits matched on each of the
-four chains (921, 925, 923 and 927 flops, all inverting, one clock). The same flush on a copy of that netlist with
-the SI pin of ``u_adder_3.u_narrow.nan_2$_DFF_P_`` left open failed, as it must:
+On the run of commit e300839, the netlist was written from ``build/s6/qnan_files/final.odb`` with ``read_db`` and
+``write_verilog``, as ``checks.mk`` does, and flushed with ``scripts/scan_flush.py``. It passed, and the same
+flush on a copy of that netlist with the SI pin of ``u_adder_3.u_narrow.nan_2$_DFF_P_`` left open failed, as it
+must:
 
 .. code-block:: text
 
    FAIL chain 3 reaches u_adder_3.u_narrow.nan_2$_DFF_P_, whose SI pin is open, in reduction_slice
    FAIL coverage: 927 of 3696 scan flops on no chain traced
 
+``make scan-flush-slice-qnan`` runs the same check on ``build/slice/qnan`` (``CHECK_SLICE_REVISION=qnan``). On the
+second pass it passed: all 3,696 scan flops are on chains, and 985 to 991 bits matched on each of the four chains
+(921, 925, 923 and 927 flops, all inverting, one clock). ``make signoff`` now runs it.
+
+The top with qnan slices
+------------------------
+
+``engine-qnan`` is the base top with the qnan slices. Its database and netlist are copies of the base top's, and
+``eco/qnan/merge_gds.py`` writes its GDS from the base top's. The script empties the top's ``reduction_slice``
+cell, fills it from the qnan slice's GDS with the top's cells of the same names, and removes cells that no longer
+have a parent. It fails when a reused cell's shapes differ from the slice's, and when the merged slice differs
+from the qnan slice on any layer. ``signoff/engine.toml`` takes the slice views from ``[vars] slice`` (``base``
+unless ``-D slice=qnan``), and resolves to the same files as before for engine-base.
+
+The top was being routed again while we worked, so the merge ran on copies of ``build/engine/base/final.gds``
+and ``final.odb`` (written at 01:50), taken into ``build/eco/qnan/engine_test``. It reused all 178 cells under
+the slice, created and removed none, and passed in 2 min 38 s (a trial merge with the slice of commit e300839
+peaked at 1.3 GB). ``merge_gds_test.py`` passes a good
+small layout and fails a changed cell, a wrong block name and a second top cell.
+
+A run with ``--only lock,macros,frozen -j 2``, from a copy of the patched copy whose ``build/engine`` pointed at
+those files, passed ``macros`` (7 of 7). The lock from the checkout passed (2 of 2). ``frozen`` against
+``build/engine/base/final.odb`` stopped at once with ``frozen.start is the final layout itself``, because the
+revision's database is a byte copy of the base's (the qnan slice's LEF equals the base slice's). ``engine-qnan``
+therefore has no ``[frozen]`` table.
+
 Not checked
 -----------
 
-- The repair was not run on this run's own extraction. It read attempt 1's, and the routed result was judged on
-  this run's extraction afterwards (above). Without ``QNAN_SLICE_PARASITICS`` the repair reads the base's
-  extraction, and that path has not been run.
-- The abstract views were written (one corner a session) but not read by a top-level run.
-- Flat timing of the top with this slice was not run.
+- The second pass's repair read the first pass's extraction, and its routed result was judged on its own
+  extraction afterwards. The first pass's routed slice was judged by the flow's report only.
+- The whole sign-off of engine-qnan has not been run. Its GDS and database were made from copies of the base
+  top, not by ``make eco-qnan-engine`` in ``build/engine/qnan``.
+- Flat timing of the top with the qnan slice (``make flat-timing-qnan``) was not run. ``make -n`` shows it reading
+  the base top's extraction and the qnan slice's.
+- ``make signoff`` has not been run with the qnan targets.

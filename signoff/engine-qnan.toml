@@ -1,6 +1,9 @@
 # The qnan revision changes only the slices, so the top keeps the base's scan settings and layout. It is judged
 # from the patched copy under build/eco/qnan/tree with -D slice=qnan, on the qnan slice's views, and its GDS is
 # the base top's with the qnan slice merged in.
+#
+# There is no [frozen] table. The revision's database is a byte copy of build/engine/base/final.odb (the qnan
+# slice's LEF equals the base slice's), and sign-off stops a frozen check whose start is the final layout itself.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -13,9 +16,3 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-
-[frozen]
-start = "build/engine/base/final.odb"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the revision changes only what lies inside the slices, whose pins and outline the slice ECO keeps, so the top's database is the base's as it stands"

@@ -41,5 +41,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | clean build 1 | 548066d, fresh clone | slice: whole sign-off, PASS (28 checks), equal to slice route 8; top: global route, then detailed routing still running | slice +18.7; top -3.3 at global route | top -3.3 ps | slice +1.9; top +2.4 (FF) at global route | 0 | slice 0 | top 61,838 cells, 3,464 hold cells at global route | [clean_build_1.rst](clean_build_1.rst) |
 | core workload | d6d0f98 | RTL bench | | | | | | 2.40 to 2.15 cycles a flit | [core_host_write_window.rst](core_host_write_window.rst) |
 | message model | 58f46ba | Murphi | | | | | | deadlock found and fixed | [model_kept_grants.rst](model_kept_grants.rst) |
+| slice-qnan sign-off | 81bfde4 on slice route 8 (ECO by make in two passes) | whole sign-off from the patched copy, PASS (29 checks) | +11.2 | 0 | +3.8 | 0 | 0 | 634 cells added, 0 of 20,736 moved, 45.4% | [slice_qnan_eco.rst](slice_qnan_eco.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
