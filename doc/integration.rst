@@ -234,15 +234,20 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. The chip feeds the block where its own horizontal M8 straps cross our M7
-straps of the same net. The M8 straps are 40 um apart and alternate, with ``VDD`` at 20, 100 and 180 um and ``VSS``
-at 60, 140 and 220 um from the block's south edge. That gives 204 feed points on ``VDD`` and 206 on ``VSS``, one at
-each crossing. ``flow/engine/power_sources.tcl`` lists them in ``power_sources.toml`` with the results of the
-top's floorplan stage, and sign-off reads a copy of that file (``signoff/engine-power-sources.toml``). Nothing of the
+straps of the same net. The M8 straps are 40 um apart and alternate. The block must be placed so that the ``VDD``
+straps lie at 46, 126 and 206 um from the block's south edge and the ``VSS`` straps at 6, 86, 166 and 246 um. A
+``VDD`` strap then crosses the middle of each slice row and ``VSS`` straps cross near both of its edges. That gives
+1,008 feed points on ``VDD`` and 1,348 on ``VSS``, one at each crossing. ``flow/engine/power_sources.tcl`` lists them
+in ``power_sources.toml`` with the results of the top's floorplan stage, and sign-off reads a copy of that file
+(``signoff/engine-power-sources.toml``), which ``make engine-final`` compares with the floorplan's. Nothing of the
 chip's may run on M7 or below over the block.
 
+Our M7 straps are 0.544 um wide, the widest in the layer's width table, at a pitch of 2.176 um for each pair, so
+they cover half of M7 over the whole block. Each slice draws its power through the straps above it.
+
 Static IR drop must stay within 3% on each rail, measured from the feed points. The slice takes 1.0% of it and the
-top 2.0%. The top's analysis puts each slice's power at the slice, so it gives the drop up to the slices' supply
-pins, and the slice's own analysis adds the drop inside a slice.
+top 2.0%. The top's analysis puts each slice's power on the slice's M6 pin straps along the slice's centre line, so
+it gives the drop up to the slices' supply pins, and the slice's own analysis adds the drop inside a slice.
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +259,9 @@ pins, and the slice's own analysis adds the drop inside a slice.
      - sign-off run
    * - top
      - 2.0%
-     - 5.72% (40.0 mV, over ``u_slice_2``)
-     - 5.10% (35.7 mV, over ``u_slice_5``)
-     - engine route 9 with its ECO, fed at the 410 crossings (``--only lock,power,ir``)
+     - 1.95% (13.7 mV, over ``u_slice_0``)
+     - 1.74% (12.1 mV, over ``u_slice_7``)
+     - engine route 10 before its ECO (``--only lock,power,ir``)
    * - slice
      - 1.0%
      - 0.48% (3.4 mV)
@@ -264,15 +269,13 @@ pins, and the slice's own analysis adds the drop inside a slice.
      - slice route 8, signed off at 56b6f32
    * - sum
      - 3.0%
-     - 6.20%
-     - 5.49%
+     - 2.43%
+     - 2.13%
      -
 
-The top misses its share by nearly three times. Fed over the whole length of its M7 straps instead, as sign-off did
-before it read the feed points, the same database gave 1.67% and 1.49%. The worst drops lie over the slices, which
-draw 29.4 mW each through the M7 straps between the M8 crossings, so the top's grid needs more metal between the
-feed points and the slices' pins. The top's run takes 289.3 mW on the workload at TT, with 29.4 mW for each slice
-from the slice's own run.
+With the earlier grid (0.544 um straps every 10.8 um, ``VDD`` straps at 20, 100 and 180 um) the top read 5.72% and
+5.10%. The grid trials are in ``runs/engine_route_10.rst``. The top's run takes 288.9 mW on the workload at TT, with
+29.4 mW for each slice from the slice's own run.
 
 Estimates
 ---------

@@ -1,0 +1,100 @@
+Top grid for the feed points, edge margins, and engine route 10
+===============================================================
+
+Once sign-off read the top's real feed points, where the NIC's M8 straps cross our M7 straps, the static drop of
+engine route 9 was 5.72% on ``VDD`` and 5.10% on ``VSS`` against the top's 2.0% share. Its slew misses after the ECO
+were M2 repeater nets along the die's north and south edges. This record covers the grid trials, the floorplan
+changes that followed (commits 0a07e3e to 30c7758), and engine route 10, which was run from those commits in
+``build/`` at 8 threads.
+
+Cause of the drop
+-----------------
+
+Sign-off's report of engine route 9 put the worst drops over the slices, with less than 5 mV anywhere in the spine
+and strips. Its own current file (``ir/VDD.current.csv``) shows how the top's analysis loads a slice: the whole
+slice current (29.43 mW from the slice's own run, 42.04 mA) enters the slice's M6 pin straps on one vertical line
+at the slice's centre, 8.49 mA on the middle strap of ``u_slice_6`` and 1.2 mA on the outer ones. From there it must
+reach an M8 crossing along the M7 straps above the slice.
+
+The M7 straps were 0.544 um wide every 10.8 um on each net, at 0.401 ohm a square. With the NIC's ``VDD`` straps at
+20, 100 and 180 um from the south edge, the north row of slices (165 to 249 um) was fed only along its south edge
+and its top lay 70 um from the nearest crossing. ``VSS`` was in the same state for the south row.
+
+Grid trials
+-----------
+
+The grid of engine route 9's routed database was redrawn by pdngen with other M7 pitches, the feed points were
+written again, and sign-off judged each copy with ``--only lock,power,ir``. pdngen left out straps and vias where
+signal wires already stood, so these trials read high. The trials at offset 46 also lacked the ``VSS`` strap at
+6 um, which ``power_sources.tcl`` skipped whenever the ``VDD`` offset exceeded the strap pitch (fixed in 6b5656c).
+
+===========  ==========  ===================  ===================
+M7 pitch     VDD offset  VDD drop             VSS drop
+===========  ==========  ===================  ===================
+10.8 um      20 um       5.72%                5.10%
+3.6 um       20 um       2.86%                2.80%
+2.7 um       20 um       2.44%                3.17%
+2.7 um       46 um       2.14%                5.14% (no 6 um row)
+2.176 um     46 um       2.35% (748 points)   3.84% (no 6 um row)
+===========  ==========  ===================  ===================
+
+The M7 straps were already at the widest width in the layer's width table (0.544 um), so the grid takes the
+closest pitch that pdngen allows for that width, 2.176 um, which covers half of M7. The top had used only 17 mm of
+M7 for signals. The block is also placed so that a ``VDD`` strap of the NIC crosses the middle of each slice row
+and ``VSS`` straps cross near both edges of each row (``ENGINE_NIC_VDD_OFFSET`` = 46 um). That is a placement rule
+for the chip, given in ``doc/integration.rst``. No M7 run from a feed point to a slice's edge is then longer than
+45 um.
+
+Edge margins
+------------
+
+After ECO attempt 7 the remaining slew misses were BUFx3 repeaters in the outer ends of the channels, joined to the
+strips by wires in the 1.08 um die margin beside a slice. The final DEF of engine route 9 had 25 such wires of 165
+to 190 um on M2 (46 ohm/um). The floorplan now puts M2 and M3 obstructions over the margin beside each slice, so such
+runs take M4 or M6 (20 and 12 ohm/um). In engine route 10 six nets run along the margins, all on M4 or M6, and none
+on M2.
+
+Flow fixes found on the way
+---------------------------
+
+- The tree stage depended only on the placed database, so ``make engine-final`` after a floorplan edit reran the
+  floorplan and placement through ORFS's date rules inside the tree stage, without their keys, checks and feed
+  points. The first launch of route 10 was stopped for that. The tree stage now depends on the placement stage.
+- The feed points were an output of the floorplan's key, but their script was not one of its inputs. They are now
+  written on every ``make engine-final``, which stops if they differ from the committed copy
+  ``signoff/engine-power-sources.toml``.
+
+Engine route 10
+---------------
+
+The placement is the same as clean build 1's (-95.6 ps at SS with ideal clocks), since the grid above M6 does not
+steer the placer. Global routing ended with no overflow after seven extra iterations (1,550,321 um, 9 min 28 s),
+and detailed routing ended with no violation after 86 minutes at 21.9 GB.
+
+=======================  =============  ============  ==============  =============
+figure (flow's reports)  placed         clock tree    global route    routed
+=======================  =============  ============  ==============  =============
+setup at SS, ps          -95.6 (ideal)  -69.3         -1.7            -71.8
+setup TNS at SS, ps      -308.1         -4,287.6      -1.7            -582.8
+hold at FF, ps           -0.3 (ideal)   +5.1          +1.3            +1.8
+hold at SS, ps           +10.1          +16.8         +15.7           +17.9
+cells                    55,345         61,819        61,839          61,839
+hold cells               0              3,488         3,462           3,462
+=======================  =============  ============  ==============  =============
+
+The routed worst path starts at ``u_host_buffer.lane_index[0]`` and runs through a chain of BUFx5 repeaters with 38
+and 53 loads into ``g_column[6].u_column.dma_word[49]``, 142 ps a stage at SS. Global routing had estimated it
+within the period. That is left to the ECO.
+
+Sign-off's drop analysis on the routed database, before the ECO (``--only lock,power,ir``, 288.9 mW):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 682 s
+           drop/VDD  1.9521 % (at most 2), 13.7 mV at u_slice_0 (103.551, 204.747)
+           drop/VSS  1.7351 % (at most 2), 12.1 mV at u_slice_7 (632.607, 42.687)
+           note: static, with ideal supplies: VDD at the 1008 points of power.sources; VSS at the 1348 points
+
+The margin is small (0.05 points on ``VDD``). Most of what is left is the top's model of a slice as a load on its
+centre line. A slice's cells and SRAMs are spread over its 165 um width, and the grid's share of a uniform load is
+smaller, but sign-off does not model that, and we claim nothing beyond its figure.
