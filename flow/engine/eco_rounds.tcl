@@ -429,12 +429,16 @@ proc place_and_route {before round} {
     if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
       break
     }
-    # DRT-1231 names the pin in the log line before the error, not in the error itself. The wires
-    # of every net on that pin's cell are removed, and detailed routing runs again.
+    # DRT-1231 names the pin in the log line before the error, not in the error itself. Old wires
+    # next to a moved or new cell can cover every access point of a pin there. On engine route 10
+    # removing only the pin's own cell's nets moved the stop to the next flop of the same row, so
+    # the wires of every net on a cell within 5 um of that cell are removed, and detailed routing
+    # runs again.
     set again {}
     set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
     set text [read $log]
     close $log
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       set name [file dirname $pin]
       set inst [$block findInst $name]
@@ -444,17 +448,29 @@ proc place_and_route {before round} {
       if {$inst eq "NULL"} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set again [$net getName] $net
+      set box [$inst getBBox]
+      set left [expr {[$box xMin] - $reach}]
+      set bottom [expr {[$box yMin] - $reach}]
+      set right [expr {[$box xMax] + $reach}]
+      set top [expr {[$box yMax] + $reach}]
+      foreach neighbour [$block getInsts] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} {
+          continue
+        }
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set again [$net getName] $net
+          }
         }
       }
     }
-    if {$attempt == 3 || [dict size $again] == 0} {
+    if {$attempt == 5 || [dict size $again] == 0} {
       utl::error FLW 991 "ECO routing stopped: $message"
     }
-    utl::warn FLW 992 "ECO routing stopped on [dict keys $again]; their wires are removed and routing runs again."
+    utl::warn FLW 992 "ECO routing stopped on pins of [llength [regexp -all -inline {DRT-1231} $text]] cells;\
+      the wires of [dict size $again] nets around them are removed and routing runs again."
     destroy_wires $again
   }
 }

@@ -19,15 +19,19 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 The closure milestone is under way. The slice is signed off: `SIGNOFF PASS slice-base` with 28 checks (slice route 8,
 commit b1de1c5), and a `make signoff` from a fresh clone of commit 548066d rebuilt it to the same figures and the
-same verdict (clean build 1). The top routes with no overflow and no router violation (engine route 9), and with the
-ECO that `make signoff` runs (attempt 5) its whole sign-off run gives `SIGNOFF OPEN engine-base` with 27 checks
-passed: setup misses by 12.8 ps at SS on 7 clock-gate enables and 154 pins miss the slew limit. Since sign-off
-now reads the top's real feed points, its static IR drop is 5.72% against 2.0%, and that is open as well. A two-round ECO
-(attempt 7, `flow/engine/eco_rounds.tcl`) met setup and hold at every corner and left 19 slew pins, but its own
-extraction dropped the router's patches, so its database fails routing and LVS, and `make signoff` does not run it
-yet. The clean build's top was still routing when this was written. Every open item is in `signoff/pending`. The
-figures name their run in [runs/README.md](runs/README.md); they come from the commit that adds this paragraph and
-the runs it names.
+same verdict (clean build 1). The top is not signed off. Its last whole sign-off run (engine route 9 with the ECO of
+attempt 5, recorded at 548066d) gave `SIGNOFF OPEN engine-base` with 27 checks passed, setup 12.8 ps short at SS and
+154 slew pins, and with the real feed points its static IR drop read 5.72% against 2.0%.
+
+The top's floorplan has since changed (engine route 10, commits 0a07e3e to 30c7758). Its M7 straps are at the
+closest pitch for the widest strap, the NIC's straps are placed across the middle and edges of each slice row, and
+the die margins beside the slices are closed to M2 and M3. Routed, before its ECO, sign-off reads 1.95% on `VDD` and
+1.74% on `VSS`, inside the 2.0% share, and no long wire runs on M2 along the edges. Setup is -71.8 ps at SS before the
+ECO. The two-round ECO (`eco_rounds.tcl`, now extracting a written copy) is running on it, and its sign-off has not
+been run, so `make signoff` still selects the ECO of attempt 5 and the top's figures below come from engine route 9
+unless a row names route 10. The qnan revision of the slice is signed off: `SIGNOFF PASS slice-qnan` with 29 checks
+(commit 81bfde4). Every open item is in `signoff/pending`. The figures name their run in
+[runs/README.md](runs/README.md); they come from the commit that adds this paragraph and the runs it names.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,7 +47,7 @@ the runs it names.
 | die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,847 um2 (736.1 x 249.8 um) | slice route 8; engine route 9 |
 | top channels | 12 um | 11.50 um | engine route 9 |
 | SLVT share | 25% | slice 9.4%; top 9.1% at global route | slice sign-off 2; engine route 9 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 5.72% fed at its 410 M8 feed points (open), 1.67% when fed over its whole M7 straps (estimates: typical-only SRAM view) | slice route 8; engine route 9 ECO |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 1.95% (`VDD`) and 1.74% (`VSS`) at its 2,356 feed points, before the ECO; 5.72% on engine route 9 (estimates: typical-only SRAM view) | slice route 8; engine route 10, engine route 9 ECO |
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice route 7; engine route 2 |
 | router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | slice route 8; engine route 9 ECO |
 | flat timing, both levels | slack >= 0 | setup -24.8 ps at SS (a slice 4 input on a slow net, open), hold +2.3 ps at FF, both modes | checks on engine route 9 with ECO attempt 5 |
@@ -95,23 +99,30 @@ Done in this milestone so far:
   hold) and passes the scan flush ([runs/slice_qnan_eco.rst](runs/slice_qnan_eco.rst)). `make views` builds and
   checks the hand-off views of a revision, and `make signoff` now ends with it (`doc/integration.rst`).
   `flow/engine/eco_yield.tcl` has not finished its detailed routing.
+- The top's grid for the feed points: M7 at the closest pitch for its widest strap, a placement rule for the NIC's
+  straps, and M2 and M3 closed in the die margins beside the slices. Engine route 10 routes clean with sign-off's
+  drop at 1.95% and 1.74% ([runs/engine_route_10.rst](runs/engine_route_10.rst)).
+- `make signoff-slice-qnan` signs off the qnan slice from the patched copy: `SIGNOFF PASS slice-qnan`, 29 checks,
+  with its rows in `runs/signoff.csv` ([runs/slice_qnan_eco.rst](runs/slice_qnan_eco.rst)). `make signoff` now also
+  runs slice-qnan and engine-qnan.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top: setup (-12.8 ps at SS on 7 clock-gate enables) and slew (154 pins) with the ECO that `make signoff` runs. The
-  two-round ECO meets setup but must first keep the router's patches (the fix is committed and not yet run), and
-  its 19 slew pins are M2 repeater nets along the die's edges past a slice, which need the upper layers.
-- Flat timing: setup -24.8 ps at SS on a slice 4 input driven over a slow 200 um net.
+- Top: setup and slew. With the ECO that `make signoff` runs, engine route 9 missed setup by 12.8 ps at SS and had
+  154 slew pins. Engine route 10 misses setup by 71.8 ps at SS before its ECO, and the two-round ECO on it has not
+  ended. Its first round met setup on its own estimates (+0.045 ps), but its detailed routing stopped twice on a pin
+  without an access point (DRT-1231, on `u_host_write.stage_chunk[0][*]/SI`), and each retry took about 25 minutes.
+  A retry that also clears the wires of the cells within 5 um of that pin is written but not run.
+- Top: static IR drop. Engine route 10 reads 1.95% against 2.0% before its ECO, so the row stays until a sign-off
+  run of the top with its ECO.
+- Flat timing: setup -24.8 ps at SS on a slice 4 input driven over a slow 200 um net (engine route 9). Not run on
+  engine route 10.
 - Port registers up to 34.5 ps (slice) and 41.8 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
   plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).
-- The clean build's top had reached detailed routing when this was written. Its top differs from engine route 9
-  (-3.3 ps of setup and +2.4 ps of hold at global route), which had read an earlier slice's views. No `make signoff`
-  has yet ended from a fresh clone.
-- Top: static IR drop 5.72% against 2.0% once sign-off reads the feed points where the NIC's M8 straps cross the
-  top's M7 straps (`signoff/engine-power-sources.toml`). Before, it fed the whole M7 straps and read 1.67%. The
-  grid needs more metal between the feed points and the slices, which takes a new floorplan.
-- The qnan revision's sign-off from the checkout judges its netlist against the base RTL and bench, so `gatesim` and
-  `rtl` fail there and pass from the patched copy. The revision must be signed off from that copy.
+- No `make signoff` has yet ended from a fresh clone. Clean build 1 rebuilt the slice and was stopped in the top's
+  ECO at the end of a session.
+- engine-qnan and engine-yield have no sign-off run. engine-qnan is configured (the base top with the qnan slices'
+  views and GDS), and the yield ECO's routing has not finished.
 - Two mutant survivors in the top that change nothing the specification defines, argued in `doc/verification.rst`.
 
 ## Layout of the repository
