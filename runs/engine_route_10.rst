@@ -98,3 +98,50 @@ Sign-off's drop analysis on the routed database, before the ECO (``--only lock,p
 The margin is small (0.05 points on ``VDD``). Most of what is left is the top's model of a slice as a load on its
 centre line. A slice's cells and SRAMs are spread over its 165 um width, and the grid's share of a uniform load is
 smaller, but sign-off does not model that, and we claim nothing beyond its figure.
+
+Sign-off on the routed database before the ECO
+----------------------------------------------
+
+A run of ``lock,routing,lvs,corners,parasitics,slack,electrical,clocks`` on the routed database gave setup
+-71.8 ps at SS (34 endpoints, TNS -582.8 ps) and 454 slew pins at SS, worst ``place31375/A`` at 0.584 ns. Its LVS
+failed on the GDS: the four mirrored slices stood at y = 1.08 um in the GDS instead of 84.78 um. The top's
+``objects/klayout.lyt`` was kept from engine route 9, which had been built one folder deeper, so its path to the
+slice's LEF pointed at nothing and KLayout placed the mirrored slices without their size. The stage key had kept
+the file because the finish stage ran by date for the first time. With the stale ``klayout.lyt`` removed the merge
+wrote the slices at 84.78 um. A fresh checkout makes this file anew, so the flow was not changed.
+
+ECO attempt 8
+-------------
+
+``eco_rounds.tcl`` of commit e5f0e3d (extraction on a written copy, retry on DRT-1231 limited to the stopped pin's
+cell) ran on engine route 10 at 10 threads:
+
+================================  ===========================================  ================================
+figure                            round 1                                      round 2
+================================  ===========================================  ================================
+scan-enable clusters              802 buffers on 445 nets                      none
+slew nets over 290 ps at SS       404: 253 split, 151 sized, 61 left           100: 23 split, 28 sized, 56 left
+setup sizing                      34 endpoints, -71.8 to +0.05 ps, 33 resized  3 endpoints, -17.0 to +0.6 ps
+input hold                        108 cells at their registers                 1 cell
+cells changed or added            1,343 (2,275 nets routed again)              54 (121 nets)
+detailed routing                  stopped twice on DRT-1231, then 4,331        4,331 violations after 64
+                                  violations after 64 iterations               iterations
+================================  ===========================================  ================================
+
+The routing never came clean. Both stops were on scan inputs of neighbouring flops
+(``u_host_write.stage_chunk[0][1]/SI``, then ``[0][6]/SI``), and each retry rerouted the whole design's changed
+nets from its first pass, about 25 minutes a time. The third try stalled at 4,331 violations (984 shorts, 880
+end-of-line keep-outs, 726 spacing, 623 cut spacing), and round 2 could not reduce them. Half of them lie in the
+host-write FIFO's blocks at the spine's east end (x 650 to 700 um, y 75 to 175 um), where round 1 had added scan
+enable clusters and slew buffers among cells packed at 60% of the rows. The flow's report on the ECO database gave
+setup -2.3 ps at SS and hold +2.1 ps at FF, but with those violations the database is not a layout, and it was not
+given to sign-off.
+
+The remaining slew misses of round 2 are the same class as before. ``place31375`` and nine others are BUFx3 repeaters
+at the outer end of the channel between slices 2 and 3 (x 547 um), driven from the east strip (x 718 to 731 um)
+along the north or south margin. The ECO gave them BUFx24 drivers and they still read 0.37 to 0.49 ns at SS on
+their own extraction. The margins now keep them off M2, but a 180 um run with no row for a buffer is too long on any
+layer we have there. The repeaters must not be placed at the channel's outer end in the first place.
+
+Not run: sign-off of the ECO database, flat timing, scan flush and reset on route 10. The ECO's retry that clears
+the wires within 5 um of a stopped pin (commit bf0f37e) has not been run.

@@ -27,19 +27,19 @@ The top's floorplan has since changed (engine route 10, commits 0a07e3e to 30c77
 closest pitch for the widest strap, the NIC's straps are placed across the middle and edges of each slice row, and
 the die margins beside the slices are closed to M2 and M3. Routed, before its ECO, sign-off reads 1.95% on `VDD` and
 1.74% on `VSS`, inside the 2.0% share, and no long wire runs on M2 along the edges. Setup is -71.8 ps at SS before the
-ECO. The two-round ECO (`eco_rounds.tcl`, now extracting a written copy) is running on it, and its sign-off has not
-been run, so `make signoff` still selects the ECO of attempt 5 and the top's figures below come from engine route 9
-unless a row names route 10. The qnan revision of the slice is signed off: `SIGNOFF PASS slice-qnan` with 29 checks
+ECO. The two-round ECO (`eco_rounds.tcl`, attempt 8) ran on it and its routing did not come clean (4,331
+violations), so `make signoff` still selects the ECO of attempt 5, and the top's figures below come from engine
+route 9 unless a row names route 10. The qnan revision of the slice is signed off: `SIGNOFF PASS slice-qnan` with 29 checks
 (commit 81bfde4). Every open item is in `signoff/pending`. The figures name their run in
 [runs/README.md](runs/README.md); they come from the commit that adds this paragraph and the runs it names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top -12.8 ps routed with the ECO of `make signoff` (7 endpoints, open), +2.5 ps with the two-round ECO (its routing fails) | slice route 8, clean build 1; ECO attempts 5 and 7 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top -12.8 ps routed with the ECO of `make signoff` (7 endpoints, open), +2.5 ps with the two-round ECO (its routing fails); -71.8 ps on engine route 10 before its ECO | slice route 8, clean build 1; ECO attempts 5 and 7; engine route 10 |
 | hold, every corner | slack >= 0 | slice +1.9 ps at FF; top +2.3 ps at FF and +18.2 ps at SS | slice route 8; engine route 9 ECO |
 | clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 45.3 ps | slice route 8; engine route 9 ECO |
 | port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 41.8 ps at SS (both over the plan's 25) | slice route 8; engine route 9 ECO |
-| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 154 pins at SS, worst 0.546 ns (open); 19 pins, worst 0.467 ns, with the two-round ECO | slice route 8; ECO attempts 5 and 7 |
+| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 154 pins at SS, worst 0.546 ns (open); 19 pins, worst 0.467 ns, with the two-round ECO; 454 pins on engine route 10 before its ECO | slice route 8; ECO attempts 5 and 7; engine route 10 |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
 | slice utilization | 45%, within one point | 45.2% routed, passes the project's level check | slice route 8 |
@@ -109,10 +109,11 @@ Done in this milestone so far:
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - Top: setup and slew. With the ECO that `make signoff` runs, engine route 9 missed setup by 12.8 ps at SS and had
-  154 slew pins. Engine route 10 misses setup by 71.8 ps at SS before its ECO, and the two-round ECO on it has not
-  ended. Its first round met setup on its own estimates (+0.045 ps), but its detailed routing stopped twice on a pin
-  without an access point (DRT-1231, on `u_host_write.stage_chunk[0][*]/SI`), and each retry took about 25 minutes.
-  A retry that also clears the wires of the cells within 5 um of that pin is written but not run.
+  154 slew pins. Engine route 10 misses setup by 71.8 ps at SS with 454 slew pins before its ECO. The two-round ECO
+  on it (attempt 8) reached -2.3 ps on the flow's report, but its detailed routing stopped twice on a pin without an
+  access point (DRT-1231) and then stalled at 4,331 violations, half of them in the host-write FIFO's blocks. Its
+  last slew misses are repeaters at the outer end of the channel between slices 2 and 3, 180 um from the east strip
+  along the die's margin, which must not be placed there.
 - Top: static IR drop. Engine route 10 reads 1.95% against 2.0% before its ECO, so the row stays until a sign-off
   run of the top with its ECO.
 - Flat timing: setup -24.8 ps at SS on a slice 4 input driven over a slow 200 um net (engine route 9). Not run on
