@@ -102,13 +102,28 @@ smaller, but sign-off does not model that, and we claim nothing beyond its figur
 Sign-off on the routed database before the ECO
 ----------------------------------------------
 
-A run of ``lock,routing,lvs,corners,parasitics,slack,electrical,clocks`` on the routed database gave setup
--71.8 ps at SS (34 endpoints, TNS -582.8 ps) and 454 slew pins at SS, worst ``place31375/A`` at 0.584 ns. Its LVS
-failed on the GDS: the four mirrored slices stood at y = 1.08 um in the GDS instead of 84.78 um. The top's
+A run of ``lock,routing,lvs,corners,parasitics,slack,electrical,clocks`` on the routed database gave:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 286 s
+           fail setup/func/SS: -0.071813 ns (at least 0), u_host_buffer.lane_index[0]$_SDFFE_PN0P_/QN to
+                g_column[6].u_column.dma_word[49]$_DFF_P_/D; 34 of 32287 endpoints miss, by 0.5828 ns in all
+   FAIL  electrical   7 of 13 items passed, 284 s
+           fail slew/func/SS: 454 pins over; worst place31375/A 0.5842 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 753 s
+   FAIL  clocks       15 of 16 items passed, 1186 s
+           fail port_skew/func/SS/clk: 0.048732 ns (at most 0.04715), u_scheduler.request_push_chunk[14]$_DFF_P_/CLK
+                at 0.4468, mean 0.4955; 1 of 2289 port registers over
+   figures: wire_length_um=1.4278e+06 setup_slack_ns=-0.071813 hold_slack_ns=0.001791
+
+Hold is met (+1.8 ps). One port register now lies 48.7 ps from the mean arrival, 1.6 ps over sign-off's bar, where
+engine route 9 had 41.8 ps. LVS first failed on the GDS: the four mirrored slices stood at y = 1.08 um in the GDS instead of 84.78 um. The top's
 ``objects/klayout.lyt`` was kept from engine route 9, which had been built one folder deeper, so its path to the
 slice's LEF pointed at nothing and KLayout placed the mirrored slices without their size. The stage key had kept
 the file because the finish stage ran by date for the first time. With the stale ``klayout.lyt`` removed the merge
-wrote the slices at 84.78 um. A fresh checkout makes this file anew, so the flow was not changed.
+wrote the slices at 84.78 um. A fresh checkout makes this file anew, so the flow was not changed. LVS then passed
+(7 of 7, ``--only lock,lvs``).
 
 ECO attempt 8
 -------------

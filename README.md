@@ -114,6 +114,9 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   access point (DRT-1231) and then stalled at 4,331 violations, half of them in the host-write FIFO's blocks. Its
   last slew misses are repeaters at the outer end of the channel between slices 2 and 3, 180 um from the east strip
   along the die's margin, which must not be placed there.
+- Top: port skew on engine route 10. One port register (`u_scheduler.request_push_chunk[14]`) lies 48.7 ps from
+  the mean arrival, against sign-off's 47.15 ps (engine route 9: 41.8 ps). Not yet in `signoff/pending`, since no
+  attempt has been made on it.
 - Top: static IR drop. Engine route 10 reads 1.95% against 2.0% before its ECO, so the row stays until a sign-off
   run of the top with its ECO.
 - Flat timing: setup -24.8 ps at SS on a slice 4 input driven over a slow 200 um net (engine route 9). Not run on
