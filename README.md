@@ -161,8 +161,9 @@ lock,design,bench,coverage,mutants` on both levels, the slice flow through globa
 constraint checks, synthesis of the top, and `signoff run --early` on both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on the slice and then on the
-top, the project's own checks (`scan-flush-*`, `reset-four-state-*`, `flat-timing`, `level-figures`) and the
-hand-off views (`views`). It takes
+top, then builds and signs off the qnan slice and the top with the qnan slices from the patched copy
+(`signoff-slice-qnan`, `signoff-engine-qnan`), and runs the project's own checks (`scan-flush-*`,
+`reset-four-state-*`, `flat-timing`, `flat-timing-qnan`, `level-figures`) and the hand-off views (`views`). It takes
 hours and runs outside CI. The checker tests of the own checks are `make scan-flush-test reset-four-state-test
 levels-test`.
 
