@@ -160,3 +160,13 @@ layer we have there. The repeaters must not be placed at the channel's outer end
 
 Not run: sign-off of the ECO database, flat timing, scan flush and reset on route 10. The ECO's retry that clears
 the wires within 5 um of a stopped pin (commit bf0f37e) has not been run.
+
+Next
+----
+
+- Keep repair buffers out of the outer ends of the side channels, and close the margins beside the slices to every
+  horizontal layer, so that the east strip's nets to the spine run down the strip and along the spine, where rows
+  exist for their buffers. To be judged at global route by the slew of those nets and the cut counts of
+  ``scripts/cut_demand.tcl`` across the spine's east end.
+- Find why the ECO's detailed routing stalls in the FIFO blocks (the scan-enable clusters and slew buffers placed
+  among cells packed at 60% of the rows) before the ECO runs again.
