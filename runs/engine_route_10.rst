@@ -161,6 +161,19 @@ layer we have there. The repeaters must not be placed at the channel's outer end
 Not run: sign-off of the ECO database, flat timing, scan flush and reset on route 10. The ECO's retry that clears
 the wires within 5 um of a stopped pin (commit bf0f37e) has not been run.
 
+The ECO that ``make signoff`` selects (``eco.tcl``, attempt 5's script) was then run on engine route 10 as well,
+at 8 threads. It changed or added 935 cells (802 of them scan-enable cluster buffers, the same clusters as attempt
+8) and rerouted 1,421 nets. Its detailed routing stood at 1,535 violations after the second pass and stopped on the
+same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_host_write.stage_chunk\[0\]\[1\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0991] ECO routing stopped: DRT-1231
+
+Both scripts place the same scan-enable clusters, so the stop on the scan inputs of ``u_host_write.stage_chunk[0]``
+follows the ECO's placement on route 10 and not the retry. ``make signoff`` would stop there on the present flow.
+
 Next
 ----
 
@@ -168,5 +181,7 @@ Next
   horizontal layer, so that the east strip's nets to the spine run down the strip and along the spine, where rows
   exist for their buffers. To be judged at global route by the slew of those nets and the cut counts of
   ``scripts/cut_demand.tcl`` across the spine's east end.
+- Read the cells around ``u_host_write.stage_chunk[0][1]`` in the ECO's placement, and why its SI pin loses every
+  access point, before either ECO runs again.
 - Find why the ECO's detailed routing stalls in the FIFO blocks (the scan-enable clusters and slew buffers placed
   among cells packed at 60% of the rows) before the ECO runs again.

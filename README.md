@@ -113,7 +113,8 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   on it (attempt 8) reached -2.3 ps on the flow's report, but its detailed routing stopped twice on a pin without an
   access point (DRT-1231) and then stalled at 4,331 violations, half of them in the host-write FIFO's blocks. Its
   last slew misses are repeaters at the outer end of the channel between slices 2 and 3, 180 um from the east strip
-  along the die's margin, which must not be placed there.
+  along the die's margin, which must not be placed there. The ECO of `make signoff` (attempt 5's script) stops on
+  route 10 on the same pin (DRT-1231 at `u_host_write.stage_chunk[0][1]/SI`), so `make signoff` would stop there.
 - Top: port skew on engine route 10. One port register (`u_scheduler.request_push_chunk[14]`) lies 48.7 ps from
   the mean arrival, against sign-off's 47.15 ps (engine route 9: 41.8 ps). Not yet in `signoff/pending`, since no
   attempt has been made on it.

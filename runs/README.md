@@ -45,5 +45,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | top grid trials | 72dc927 (route 9 with ECO attempt 5, grid redrawn by pdngen) | sign-off `--only lock,power,ir` on five grids | | | | | | IR 5.72% (10.8 um M7 pitch) to 2.14% (2.7 um, offset 46) on `VDD` | [engine_route_10.rst](engine_route_10.rst) |
 | engine route 10 | 30c7758 (grid, NIC offset, edge margins) | GDS, sign-off `--only` before the ECO: IR, routing and LVS pass; slack, slew (454 pins) and port skew (48.7 ps, 1 register) fail | -71.8 (-1.7 at global route) | -582.8 ps | +1.8 (FF), +17.9 (SS) | 0 | 0 (router) | 61,839 cells, IR 1.95% / 1.74% | [engine_route_10.rst](engine_route_10.rst) |
 | ECO attempt 8 | `eco_rounds.tcl` of e5f0e3d on engine route 10 | two extracted ECO rounds, detailed routing stalled at 4,331 violations; not signed off | -2.3 (flow report) | -3.3 ps | +2.1 (FF) | 0 | 4,331 (router) | 63,027 cells, 1,397 changed or added, 56 nets over 290 ps | [engine_route_10.rst](engine_route_10.rst) |
+| ECO attempt 5 script on route 10 | `eco.tcl` of ff4bc53 on engine route 10 | ECO detailed route stopped on DRT-1231 at `u_host_write.stage_chunk[0][1]/SI` after its second pass (1,535 violations) | not judged | | | 0 | 1,535 when stopped | 935 cells changed or added, 1,421 nets | [engine_route_10.rst](engine_route_10.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
