@@ -36,9 +36,12 @@ global_route -start_incremental
 
 # SCAN ENABLE CLUSTERS
 # The repair on the global routes holds scan_en at 0, so the resizer leaves its nets alone, and
-# after routing 600 SE pins on about 20 of them were slower than 0.32 ns. Every enable net with
-# more than 24 loads is split by location into groups of at most 24, each driven by a buffer at its
-# centre, as in the slice.
+# after routing 600 SE pins on about 20 of them were slower than 0.32 ns. An enable net with more
+# than 24 loads and a pin over the slew target is split by location into groups of at most 24, each
+# driven by a buffer at its centre, as in the slice. Attempt 8 split every enable net over 24
+# loads: 802 buffers on engine route 10, where 19 nets were over the target, and its detailed
+# routing stopped twice on DRT-1231 at scan inputs beside one of their nets, then stalled at 4,331
+# violations in the blocks where they had been added.
 proc split_loads {loads parts} {
   if {$parts == 1} {
     return [list $loads]
@@ -72,6 +75,7 @@ while {[llength $pending]} {
 }
 set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set enable_added 0
+set enable_over 0
 foreach net $enable_nets {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -83,6 +87,16 @@ foreach net $enable_nets {
   if {[llength $loads] <= 24} {
     continue
   }
+  set worst 0.0
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $::env(ENGINE_ECO_SLEW_TARGET)} {
+    continue
+  }
+  incr enable_over
   foreach cluster [split_loads $loads [expr {([llength $loads] + 23) / 24}]] {
     incr enable_added
     set buffer [odb::dbInst_create $block $enable_buffer eco_scan_enable_buffer_$enable_added]
@@ -104,7 +118,75 @@ foreach net $enable_nets {
   }
 }
 global_connect
-utl::info FLW 993 "Scan enable: $enable_added cluster buffers on [llength $enable_nets] nets."
+utl::info FLW 993 "Scan enable: $enable_over of [llength $enable_nets] nets over the slew target,\
+  $enable_added cluster buffers."
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 5% of the period of their mean clock arrival at
+# every corner. Chains are restitched so that each runs from its latest leaf to its earliest, so the
+# register before a scan output sits on an early leaf, and on engine route 10 one of them
+# (u_scheduler.request_push_chunk[14], chain 42) stood 48.7 ps ahead of the mean against 47.15 ps.
+# Registers of clk on paths from or to the ports (the system, scan and control ports but the
+# clocks, the reset and the scan and test enables) are read here at SS; any more than
+# ENGINE_ECO_PORT_EARLY_PS ahead of their mean gets a buffer of its own on its clock pin, as the
+# closing guide's useful-skew step does, one leaf load at a time.
+proc port_registers {} {
+  set registers {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|fclk|rst_n|scan_en|test_mode)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000 \
+      -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  set clocked {}
+  foreach name [dict keys $registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || [string match ICG* [get_property [get_cells $name] ref_name]]} {
+      continue
+    }
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0} {
+      continue
+    }
+    lappend clocked $pin
+  }
+  return $clocked
+}
+set clock_pins [port_registers]
+set total 0.0
+foreach pin $clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$total / [llength $clock_pins]}]
+set delayed 0
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival < $mean - $::env(ENGINE_ECO_PORT_EARLY_PS)} {
+    lassign [pin_location $pin] x y
+    incr delayed
+    utl::info FLW 989 "Port register clock [get_full_name $pin] at [format %.1f $arrival] ps, mean\
+      [format %.1f $mean] ps: delayed by a buffer."
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_port_clock_buffer_$delayed -net_name eco_port_clock_net_$delayed
+  }
+}
+utl::info FLW 988 "Port register clocks: [llength $clock_pins] registers of clk, mean [format %.1f $mean] ps\
+  at SS, $delayed delayed."
 
 # SLEW
 # After ECO attempt 5 on engine route 9, 154 pins were over the 0.32 ns slew limit at SS, all on
@@ -235,13 +317,6 @@ proc size_for_slew {target} {
   return [llength $short]
 }
 
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 proc over_slice {x y} {
   if {![info exists ::slice_boxes]} {
     set ::slice_boxes {}
@@ -263,6 +338,57 @@ proc over_slice {x y} {
   }
   return 0
 }
+proc spine_band {} {
+  over_slice 0 0
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set bottom 0.0
+  set top 1e9
+  foreach box $::slice_boxes {
+    lassign $box left lower right upper
+    if {$upper < $middle} {
+      set bottom [expr {max($bottom, $upper)}]
+    } else {
+      set top [expr {min($top, $lower)}]
+    }
+  }
+  return [list $bottom $top]
+}
+proc detour_locations {x0 y0 x1 y1} {
+  lassign [spine_band] bottom top
+  if {$y0 > $bottom && $y0 < $top} {
+    set ys $y0
+  } elseif {$y1 > $bottom && $y1 < $top} {
+    set ys $y1
+  } elseif {$y0 >= $top} {
+    set ys [expr {$top - 3.0}]
+  } else {
+    set ys [expr {$bottom + 3.0}]
+  }
+  set corners [list [list $x0 $y0] [list $x0 $ys] [list $x1 $ys] [list $x1 $y1]]
+  set points {}
+  for {set leg 0} {$leg < 3} {incr leg} {
+    lassign [lindex $corners $leg] ax ay
+    lassign [lindex $corners [expr {$leg + 1}]] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set parts [expr {max(1, int(ceil($length / 150.0)))}]
+    for {set index 1} {$index < $parts} {incr index} {
+      lappend points [list [expr {$ax + ($bx - $ax) * $index / double($parts)}] \
+        [expr {$ay + ($by - $ay) * $index / double($parts)}]]
+    }
+    # each corner, where the leg that ends there is longer than 5 um
+    if {$leg < 2 && $length > 5.0} {
+      lappend points [list $bx $by]
+    }
+  }
+  foreach point $points {
+    if {[over_slice {*}$point]} {
+      return {}
+    }
+  }
+  # insert_buffer goes from the load back to the driver
+  return [lreverse $points]
+}
 proc buffer_long_net {net} {
   set drivers [get_pins -of_objects $net -filter "direction == output"]
   set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -273,15 +399,29 @@ proc buffer_long_net {net} {
   lassign [pin_location $loads] x1 y1
   set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 150.0)) - 1)}]
   set locations {}
+  set across 0
   for {set index $count} {$index >= 1} {incr index -1} {
     set fraction [expr {double($index) / ($count + 1)}]
     set x [expr {$x0 + ($x1 - $x0) * $fraction}]
     set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-    # A net across a slice has no row for its buffer, and gets a larger driver instead
     if {[over_slice $x $y]} {
-      return -1
+      set across 1
+      break
     }
     lappend locations [list $x $y]
+  }
+  # A net whose line crosses a slice has no row there for its buffer. In attempt 8 the east strip's
+  # repeaters to the channel between slices 2 and 3 ran 180 um along the die's 1 um margin, which
+  # only M4 and M6 cross, and read 0.37 to 0.49 ns at SS with BUFx24 drivers. Such a net is
+  # buffered along the way round instead: from the driver straight to the spine, along the spine,
+  # and straight to the load, since the strips, channels and spine all have rows. The corners
+  # take a buffer each, and a leg longer than 150 um gets more.
+  if {$across} {
+    set locations [detour_locations $x0 $y0 $x1 $y1]
+    if {![llength $locations]} {
+      return -1
+    }
+    set count [llength $locations]
   }
   set load $loads
   foreach location $locations {
