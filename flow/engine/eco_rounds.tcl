@@ -561,6 +561,16 @@ proc place_and_route {before round} {
       }
     }
   }
+  # Round 1 changes some 700 cells, and on engine route 10 its incremental routing stopped on
+  # DRT-1231 in three runs (attempts 8 and 9 and attempt 5's script), each after about 45 minutes.
+  # Round ENGINE_ECO_FULL_ROUTE_ROUND therefore routes every signal net anew.
+  if {$round == $::env(ENGINE_ECO_FULL_ROUTE_ROUND)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   destroy_wires $nets
   utl::info FLW 990 "ECO round $round changed or added $changed cells; their [dict size $nets] nets are routed again."
   global_route -end_incremental
@@ -606,8 +616,22 @@ proc place_and_route {before round} {
         }
       }
     }
-    if {$attempt == 5 || [dict size $again] == 0} {
+    if {$attempt == 3 || [dict size $again] == 0} {
       utl::error FLW 991 "ECO routing stopped: $message"
+    }
+    # The router raises DRT-1231 when none of a pin's access points lies in the box of the worker
+    # that routes its net. In attempts 8 and 9 on engine route 10 it stopped at the start of the
+    # second search-and-repair pass on u_host_write.stage_chunk[0][1]/SI, a flop that the ECO had
+    # not moved, and again there after the wires within 5 um had been removed. A stop therefore
+    # removes every signal wire, and the ECO's placement is routed in full from the global routes,
+    # as the flow's own detailed routing does.
+    if {$attempt >= 1} {
+      set again {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+          dict set again [$net getName] $net
+        }
+      }
     }
     utl::warn FLW 992 "ECO routing stopped on pins of [llength [regexp -all -inline {DRT-1231} $text]] cells;\
       the wires of [dict size $again] nets around them are removed and routing runs again."
