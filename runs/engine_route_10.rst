@@ -185,3 +185,58 @@ Next
   access point, before either ECO runs again.
 - Find why the ECO's detailed routing stalls in the FIFO blocks (the scan-enable clusters and slew buffers placed
   among cells packed at 60% of the rows) before the ECO runs again.
+
+Why the ECO stopped on DRT-1231
+-------------------------------
+
+Read on engine route 10 before any new run:
+
+- The ECO had not moved or resized any cell within 1.5 um of ``u_host_write.stage_chunk[0][1]`` or ``[0][6]``: the
+  neighbourhood reads the same in route 10's final database and in attempt 8's.
+- The router's pin access ran on all 643 unique instance classes (4,382 pins, no pin without an access point). The
+  stop came at the start of the second search-and-repair pass, whose worker boxes are offset from the first two.
+  In the router's source, DRT-1231 is raised when a net's pin, as a worker sets it up, has no access point inside
+  that worker's box. The stop therefore follows where the passes rip up and reroute nets near that flop, and is
+  not a placement fault of the flop's row.
+- On route 10 the enable tree had 445 nets, 339 of them with more than 24 loads; 19 had a pin over 290 ps at SS
+  and 256 SE pins were over 320 ps. Attempt 8 had split all 339 nets (802 buffers), far more than the misses asked.
+- The east strip's repeaters to the channel's outer end (``place31376`` to ``place31375`` and four others) carry
+  the host buffer's port data from registers at the die's north-east and south-east corners (``port_data[8]`` at
+  734, 246 um) to entry flops placed in the centre channel and the spine (``g_entry[*].data[8]`` at 369, 204 um).
+  The slices block M1 to M6 and M7 runs north-south, so the only east-west way past a slice row is its edge. The
+  slice's abstract leaves a 0.715 um band free along its far edge, next to the 1.08 um die margin.
+- One port register of 2,289 was over sign-off's bar: ``u_scheduler.request_push_chunk[14]``, the last flop of
+  chain 42 before ``scan_out[42]``. Chains are restitched from their latest leaf to their earliest, so each chain
+  ends on an early leaf; this one arrived at 476.0 ps at SS (flow's SDC), 46.9 ps ahead of the mean of the same
+  2,289 registers (522.9 ps).
+
+ECO attempt 9
+-------------
+
+``eco_rounds.tcl`` of commit a677c65 on engine route 10 at 10 threads: scan-enable clusters only on enable nets with
+a pin over the 290 ps target; a BUFx2 on the clock pin of each port register more than 40 ps ahead of the mean; and
+a net whose straight line crosses a slice buffered along the way round through the spine.
+
+================================  ================================================  ===============================
+figure                            round 1                                           round 2
+================================  ================================================  ===============================
+scan-enable clusters              13 of 445 nets over the target, 41 buffers       none
+port register clocks              3 delayed (``request_push_chunk[14]``,            none
+                                  ``g_entry[0].data[495]``, ``[509]``)
+slew nets over 290 ps at SS       404: 324 split by 443 buffers, 80 sized, 31 left  66: 35 buffers, 12 sized, 29 left
+setup sizing                      34 endpoints, -71.8 to +0.3 ps, 33 resized        6 endpoints, to +0.06 ps
+input hold                        108 cells at their registers                      none
+cells changed or added            703 (1,331 nets routed again)                     52 (108 nets)
+detailed routing                  23,567 after the first pass, 1,015 after the      stopped by hand in its second
+                                  second; DRT-1231 on the same pin at the third;    pass
+                                  after the retry (64 nets cleared) it passed the
+                                  third pass and stalled at 1,002 violations
+================================  ================================================  ===============================
+
+Round 1 changed half as many cells as attempt 8 and passed the stop after one retry, but its routing stalled at
+1,002 violations: 275 cut spacing, 246 shorts, 191 metal spacing and 154 end-of-line keep-outs. 407 of them lie in
+x 650 to 700 um, y 75 to 175 um, the host-write FIFO's blocks at the spine's east end, as in attempt 8. The nets
+that occur most there are enable nets of that block (``net32804`` in 31 violations, ``net32793`` in 27) and the
+new cluster nets below them, then the power nets of the new cells' rows. Round 2 was stopped, since it started
+from round 1's unrouted state. These counts come from the router's report of round 1 (``eco_route_drc_1.rpt`` in the
+eco variant's reports), which is not committed.
