@@ -102,15 +102,15 @@ engine-finish-steps:
 	$(ENGINE_REPORT) ENGINE_REPORT_STAGE=final RUN_LOG_NAME_STEM=report_final
 
 # TIMING ECO
-# The routed top's last misses are repaired by eco.tcl into the eco variant, which then gets its
-# own final report and GDS, copied to build/engine/base for sign-off. On engine route 9 it took
-# setup at SS from -44.2 to -12.8 ps, hold from -28.8 to +2.3 ps and slew misses from 664 pins to
-# 154, so make signoff runs it. eco_rounds.tcl (ENGINE_ECO_SCRIPT) repairs in two rounds on its own
-# extraction and met setup and hold, with 19 slew pins left, but its GDS lost 14 router stubs and
-# fails LVS, so it stays out of make signoff until that is fixed.
+# The routed top's last misses are repaired into the eco variant, which then gets its own final
+# report and GDS, copied to build/engine/base for sign-off. eco_rounds.tcl repairs in two rounds,
+# each on its own extraction, and routes round 1 in full. On engine route 10 (ECO attempt 10) it
+# took setup at SS from -71.8 to -13.3 ps and slew from 454 pins to 18 with hold met, and both
+# rounds routed clean. eco.tcl, attempt 5's single round, stopped on DRT-1231 on route 10, so
+# make signoff runs eco_rounds.tcl.
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/engine/eco
 ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco
-ENGINE_ECO_SCRIPT ?= eco.tcl
+ENGINE_ECO_SCRIPT ?= eco_rounds.tcl
 
 .PHONY: engine-eco
 engine-eco: | $(ENGINE_RESULTS)/6_final.odb

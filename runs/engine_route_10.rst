@@ -240,3 +240,84 @@ that occur most there are enable nets of that block (``net32804`` in 31 violatio
 new cluster nets below them, then the power nets of the new cells' rows. Round 2 was stopped, since it started
 from round 1's unrouted state. These counts come from the router's report of round 1 (``eco_route_drc_1.rpt`` in the
 eco variant's reports), which is not committed.
+
+ECO attempt 10
+--------------
+
+``eco_rounds.tcl`` of commit 6c0c7b2 on engine route 10 at 8 threads, the count that ``make signoff`` uses: attempt
+9's repair, with round 1's routing done in full. Once round 1's cells are placed, every signal wire is removed and
+the router starts from the global routes, as the flow's own detailed routing does; round 2 routes only its changed
+nets, and a DRT-1231 stop in any round would reroute in full.
+
+================================  ==============================================  ===============================
+figure                            round 1                                         round 2
+================================  ==============================================  ===============================
+scan-enable clusters              13 of 445 nets, 41 buffers                      none
+port register clocks              3 delayed, as in attempt 9                      none
+slew nets over 290 ps at SS       404: 324 split by 443 buffers, 80 sized,        84: 54 buffers, 18 sized, 26
+                                  31 left                                         left
+setup sizing (scan_en at 0)       34 endpoints, -71.8 to +0.3 ps                  3 endpoints, -21.0 to +1.3 ps
+input hold                        108 cells at their registers                    1 cell
+cells changed or added            703; all 64,608 signal nets routed again        75 (141 nets)
+detailed routing                  31,378 after the first pass, 0 after the        5,161 after the first pass,
+                                  ninth (72 minutes, 24.8 GB peak)                0 after 38 minutes; no stop
+extraction after the round        setup -21.0 ps, 43 pins over 0.32 ns           see below
+================================  ==============================================  ===============================
+
+The whole run took 2 h 27 min. The full routing of round 1 converged as the flow's own had on route 10 (30,667
+violations after the first pass, 0 after the eighth), and neither round stopped on DRT-1231.
+
+The flow's final report on the ECO database: setup -13.3 ps at SS (TNS -28.2 ps), hold +2.2 ps at FF and +19.2 ps
+at SS, 62,490 cells, 3,572 hold cells, SLVT 10.8%, 21 slew pins. Sign-off on it, ``--only
+lock,routing,lvs,corners,parasitics,slack,electrical,clocks,power,ir`` with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 18 pins over; worst u_dispatch.u_gate_dispatch_lane.u_icg_clone81/SE 0.3661 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.013327 ns (at least 0), u_host_buffer.lane_index[1]$_SDFFE_PN0P_/QN to
+                g_column[3].u_column.dma_word[30]$_DFF_P_/D; 5 of 32287 endpoints miss, by 0.02823 ns in all
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row engine:ir: remove the row
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: wire_length_um=1.4398e+06 power_mw=290.22 period_ns=0.943 setup_slack_ns=-0.013327 hold_slack_ns=0.002214
+
+Drop: 1.9543% on ``VDD`` and 1.7351% on ``VSS`` against 2.0%, so the ``engine:ir`` row was removed from
+``signoff/pending``. Port skew at SS: 30.5 ps (``u_dispatch.pick_lane[139]``) against 47.15 ps, where route 10 had
+48.7 ps before the ECO; 24.6 ps at TT and 21.3 ps at FF. Clock slew at TT 48.2 ps. Setup at TT passes by 96.1 ps.
+
+=====================  =====================  ======================  ================================
+figure (sign-off)      engine route 9 with    engine route 10         engine route 10 with
+                       attempt 5              before the ECO          attempt 10
+=====================  =====================  ======================  ================================
+setup at SS            -12.8 ps (7)           -71.8 ps (34)           -13.3 ps (5), TNS -28.2 ps
+hold at FF             +2.3 ps                +1.8 ps                 +2.2 ps
+slew pins at SS        154, worst 0.546 ns    454, worst 0.584 ns     18, worst 0.366 ns
+port skew at SS        41.8 ps                48.7 ps (fails)         30.5 ps
+static drop VDD, VSS   5.72%, 5.10%           1.95%, 1.74%            1.95%, 1.74%
+routing, LVS           pass, pass             pass, pass              pass, pass
+=====================  =====================  ======================  ================================
+
+What is left:
+
+- Setup, 5 endpoints at SS: the host operand buffer's lane index drives the DMA words of all eight columns through
+  BUFx5 repeaters with 38 and 53 loads. The ECO sizes cells but does not rebuild a fanout tree; the next step is a
+  copy of the lane index for each column group, as the host-write FIFO's read index has (D1 in
+  ``doc/design_review.rst``), or a buffer tree split by location in the ECO.
+- Slew, 18 pins at SS: the SE and ENA pins of the dispatch lane's clock-gate clones, on nets of many loads. The
+  ECO splits only two-pin nets and scan-enable nets that were over the target before round 1; after the full
+  reroute these gate-clone nets read 0.32 to 0.37 ns. Splitting any net of many loads over the target by location,
+  as the enable clusters do, is the next change.
+- The port-register clock buffer is a fix at the symptom: the cause is that restitching ends each chain on its
+  earliest leaf. The chain order should end each chain at a register near the mean arrival.
+
+``make signoff`` now runs ``eco_rounds.tcl``. Attempt 5's script stops on route 10 and gives it no figures at all;
+against that script's result on route 9, attempt 10 on route 10 is 0.5 ps worse in setup at SS and better in slew,
+port skew and drop. The whole sign-off run with ``--record`` has not been made on this database yet.
