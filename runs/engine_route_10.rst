@@ -321,3 +321,11 @@ What is left:
 ``make signoff`` now runs ``eco_rounds.tcl``. Attempt 5's script stops on route 10 and gives it no figures at all;
 against that script's result on route 9, attempt 10 on route 10 is 0.5 ps worse in setup at SS and better in slew,
 port skew and drop. The whole sign-off run with ``--record`` has not been made on this database yet.
+
+Flat timing on the ECO database (``make flat-timing``, engine route 10 with attempt 10 and slice route 8, both
+modes): setup -13.8 ps at SS in func (TNS -90.0 ps), from the top's own paths ``u_host_buffer.lane_index[1]`` to
+``g_column[3].u_column.dma_word[30]`` (-13.8 ps) and ``[2].dma_word[32]`` (-10.3 ps), and ``trn_rx_tdata[332]`` to
+its input register (-5.5 ps flat; sign-off's five setup misses at SS are all lane-index paths, so it passes
+there). Every path across a slice meets
+setup (worst +26.0 ps, into ``u_slice_4``) and hold; hold is +19.2 ps at SS and +2.2 ps at FF in both modes. The
+slice 4 input that missed by 24.8 ps on engine route 9 now meets.

@@ -23,23 +23,26 @@ same verdict (clean build 1). The top is not signed off. Its last whole sign-off
 attempt 5, recorded at 548066d) gave `SIGNOFF OPEN engine-base` with 27 checks passed, setup 12.8 ps short at SS and
 154 slew pins, and with the real feed points its static IR drop read 5.72% against 2.0%.
 
-The top's floorplan has since changed (engine route 10, commits 0a07e3e to 30c7758). Its M7 straps are at the
-closest pitch for the widest strap, the NIC's straps are placed across the middle and edges of each slice row, and
-the die margins beside the slices are closed to M2 and M3. Routed, before its ECO, sign-off reads 1.95% on `VDD` and
-1.74% on `VSS`, inside the 2.0% share, and no long wire runs on M2 along the edges. Setup is -71.8 ps at SS before the
-ECO. The two-round ECO (`eco_rounds.tcl`, attempt 8) ran on it and its routing did not come clean (4,331
-violations), so `make signoff` still selects the ECO of attempt 5, and the top's figures below come from engine
-route 9 unless a row names route 10. The qnan revision of the slice is signed off: `SIGNOFF PASS slice-qnan` with 29 checks
-(commit 81bfde4). Every open item is in `signoff/pending`. The figures name their run in
-[runs/README.md](runs/README.md); they come from the commit that adds this paragraph and the runs it names.
+The top's floorplan has since changed (engine route 10, commits 0a07e3e to 30c7758): M7 straps at the closest
+pitch for the widest strap, the NIC's straps placed across the middle and edges of each slice row, and the die
+margins beside the slices closed to M2 and M3. The two-round ECO (`eco_rounds.tcl`), now with round 1 routed in full,
+ran on it as attempt 10 (commit 6c0c7b2) and routed clean. Sign-off `--only` on that database (no decks and no
+function checks) passes routing, LVS, clocks (port skew 30.5 ps) and IR (1.95% and 1.74% against 2.0%), and leaves
+setup 13.3 ps short at SS on 5 endpoints and 18 slew pins, both in `signoff/pending`. `make signoff` now runs this
+ECO. No whole sign-off run of route 10 with its ECO has been made, so rows of the table below that name engine
+route 9 still come from that run. Engine route 11 (branch `route11`) moves the scan-enable clusters into the flow
+and closes the edge bands to M1-M6; it reached global routing with no overflow and is not routed. The qnan revision
+of the slice is signed off: `SIGNOFF PASS slice-qnan` with 29 checks (commit 81bfde4). Every open item is in
+`signoff/pending`. The figures name their run in [runs/README.md](runs/README.md); they come from the commit that
+adds this paragraph and the runs it names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top -12.8 ps routed with the ECO of `make signoff` (7 endpoints, open), +2.5 ps with the two-round ECO (its routing fails); -71.8 ps on engine route 10 before its ECO | slice route 8, clean build 1; ECO attempts 5 and 7; engine route 10 |
-| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top +2.3 ps at FF and +18.2 ps at SS | slice route 8; engine route 9 ECO |
-| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 45.3 ps | slice route 8; engine route 9 ECO |
-| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 41.8 ps at SS (both over the plan's 25) | slice route 8; engine route 9 ECO |
-| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 154 pins at SS, worst 0.546 ns (open); 19 pins, worst 0.467 ns, with the two-round ECO; 454 pins on engine route 10 before its ECO | slice route 8; ECO attempts 5 and 7; engine route 10 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top -13.3 ps routed with the ECO of `make signoff` (5 endpoints, open), from -71.8 ps before it | slice route 8, clean build 1; engine route 10 with ECO attempt 10 |
+| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top +2.2 ps at FF and +19.2 ps at SS | slice route 8; engine route 10 with ECO attempt 10 |
+| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 48.2 ps | slice route 8; engine route 10 with ECO attempt 10 |
+| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 30.5 ps at SS (both over the plan's 25) | slice route 8; engine route 10 with ECO attempt 10 |
+| slew, capacitance | Liberty and SDC | slice passes (worst 0.281 ns); top 18 pins at SS, worst 0.366 ns (open), from 454 before the ECO; capacitance passes | slice route 8; engine route 10 with ECO attempt 10 |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
 | slice utilization | 45%, within one point | 45.2% routed, passes the project's level check | slice route 8 |
@@ -47,10 +50,10 @@ route 9 unless a row names route 10. The qnan revision of the slice is signed of
 | die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,847 um2 (736.1 x 249.8 um) | slice route 8; engine route 9 |
 | top channels | 12 um | 11.50 um | engine route 9 |
 | SLVT share | 25% | slice 9.4%; top 9.1% at global route | slice sign-off 2; engine route 9 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 1.95% (`VDD`) and 1.74% (`VSS`) at its 2,356 feed points, before the ECO; 5.72% on engine route 9 (estimates: typical-only SRAM view) | slice route 8; engine route 10, engine route 9 ECO |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 1.95% (`VDD`) and 1.74% (`VSS`) at its 2,356 feed points (estimates: typical-only SRAM view) | slice route 8; engine route 10 with ECO attempt 10 |
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice route 7; engine route 2 |
-| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | slice route 8; engine route 9 ECO |
-| flat timing, both levels | slack >= 0 | setup -24.8 ps at SS (a slice 4 input on a slow net, open), hold +2.3 ps at FF, both modes | checks on engine route 9 with ECO attempt 5 |
+| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass (route 9 ECO; not run on route 10), pass | slice route 8; engine route 9 ECO; engine route 10 with ECO attempt 10 |
+| flat timing, both levels | slack >= 0 | setup -13.8 ps at SS (the top's lane-index paths, open; across the slices +26.0 ps), hold +2.2 ps at FF, both modes | checks on engine route 10 with ECO attempt 10 |
 | scan flush, four-state reset | pass | pass on both levels (56 top chains, 4 slice chains) | checks on engine route 9 with ECO attempt 5, slice route 8 |
 | top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst` (32,000 first planned), 48,000 by the size check | 47,191 synthesized with the kept read-index copies, 809 left under the check | engine route 3 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; top 100%, 99.42% | slice route 8; commit 40ac735 |
@@ -102,27 +105,30 @@ Done in this milestone so far:
 - The top's grid for the feed points: M7 at the closest pitch for its widest strap, a placement rule for the NIC's
   straps, and M2 and M3 closed in the die margins beside the slices. Engine route 10 routes clean with sign-off's
   drop at 1.95% and 1.74% ([runs/engine_route_10.rst](runs/engine_route_10.rst)).
+- The ECO on engine route 10 (attempts 9 and 10): scan-enable clusters only where a pin is over the target, a clock
+  buffer on a port register more than 40 ps ahead of the mean, repeaters around a slice through the spine, and
+  round 1 routed in full. Both rounds route clean; setup at SS -71.8 to -13.3 ps, slew pins 454 to 18, port skew
+  48.7 to 30.5 ps, and the static drop passes with the ECO, so `engine:ir` left `signoff/pending`
+  ([runs/engine_route_10.rst](runs/engine_route_10.rst)). `make signoff` runs this ECO.
+- Engine route 11 on branch `route11`, judged at global routing: scan-enable clusters in the flow and the edge bands
+  closed to M1-M6 ([runs/engine_route_11.rst](runs/engine_route_11.rst)).
 - `make signoff-slice-qnan` signs off the qnan slice from the patched copy: `SIGNOFF PASS slice-qnan`, 29 checks,
   with its rows in `runs/signoff.csv` ([runs/slice_qnan_eco.rst](runs/slice_qnan_eco.rst)). `make signoff` now also
   runs slice-qnan and engine-qnan.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top: setup and slew. With the ECO that `make signoff` runs, engine route 9 missed setup by 12.8 ps at SS and had
-  154 slew pins. Engine route 10 misses setup by 71.8 ps at SS with 454 slew pins before its ECO. The two-round ECO
-  on it (attempt 8) reached -2.3 ps on the flow's report, but its detailed routing stopped twice on a pin without an
-  access point (DRT-1231) and then stalled at 4,331 violations, half of them in the host-write FIFO's blocks. Its
-  last slew misses are repeaters at the outer end of the channel between slices 2 and 3, 180 um from the east strip
-  along the die's margin, which must not be placed there. The ECO of `make signoff` (attempt 5's script) stops on
-  route 10 on the same pin (DRT-1231 at `u_host_write.stage_chunk[0][1]/SI`), so `make signoff` would stop there.
-- Top: port skew on engine route 10. One port register (`u_scheduler.request_push_chunk[14]`) lies 48.7 ps from
-  the mean arrival, against sign-off's 47.15 ps (engine route 9: 41.8 ps). Not yet in `signoff/pending`, since no
-  attempt has been made on it.
-- Top: static IR drop. Engine route 10 reads 1.95% against 2.0% before its ECO, so the row stays until a sign-off
-  run of the top with its ECO.
-- Flat timing: setup -24.8 ps at SS on a slice 4 input driven over a slow 200 um net (engine route 9). Not run on
-  engine route 10.
-- Port registers up to 34.5 ps (slice) and 41.8 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
+- Top: setup and slew. With the ECO that `make signoff` runs (attempt 10), engine route 10 misses setup by 13.3 ps
+  at SS on 5 endpoints (the host operand buffer's lane index fanning out to the DMA words of all columns through
+  BUFx5 repeaters of 38 and 53 loads) and has 18 slew pins at SS (the SE and ENA pins of the dispatch lane's
+  clock-gate clones, nets of many loads that the ECO sizes but does not split). The next steps are in
+  [runs/engine_route_10.rst](runs/engine_route_10.rst).
+- Top: the port-register clock buffers that the ECO adds treat the symptom. The cause is that restitching ends each
+  chain on its earliest leaf; the chain order is to be changed.
+- Top: no whole sign-off run (decks, function checks, `--record`) of engine route 10 with its ECO yet.
+- Flat timing on engine route 10 with its ECO: setup -13.8 ps at SS on the top's own lane-index paths (as in
+  sign-off) and -5.5 ps on one receive input; every path across a slice meets setup and hold.
+- Port registers up to 34.5 ps (slice) and 30.5 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
   plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).
 - No `make signoff` has yet ended from a fresh clone. Clean build 1 rebuilt the slice and was stopped in the top's
   ECO at the end of a session.
@@ -170,8 +176,8 @@ levels-test`.
 
 Other targets: `make model` (Murphi models and the model tests, outside CI), `make slice-place`, `make slice-cts`,
 `make slice-route`, `make slice-final`, `make slice-abstract`, `make engine-place`, `make engine-cts`,
-`make engine-route`, `make engine-final`, `make engine-eco` (`ENGINE_ECO_SCRIPT=eco_rounds.tcl` for the two-round
-ECO), `make views`, `make slice-picture`, `make engine-picture`.
+`make engine-route`, `make engine-final`, `make engine-eco` (the two-round ECO; `ENGINE_ECO_SCRIPT=eco.tcl` for attempt
+5's single round), `make views`, `make slice-picture`, `make engine-picture`.
 
 ### Rerunning the flow
 
