@@ -33,8 +33,8 @@ ECO. No whole sign-off run of route 10 with its ECO has been made, so rows of th
 route 9 still come from that run. Engine route 11 (branch `route11`) moves the scan-enable clusters into the flow
 and closes the edge bands to M1-M6; it reached global routing with no overflow and is not routed. The qnan revision
 of the slice is signed off: `SIGNOFF PASS slice-qnan` with 29 checks (commit 81bfde4). Every open item is in
-`signoff/pending`. The figures name their run in [runs/README.md](runs/README.md); they come from the commit that
-adds this paragraph and the runs it names.
+`signoff/pending`. The figures name their run in [runs/README.md](runs/README.md). The top's new figures come from
+the flow and ECO of commit 6c0c7b2 (engine route 10 with ECO attempt 10), recorded in commits a8acb21 and 8bad1c0.
 
 | target | limit | measured | run |
 |---|---|---|---|
