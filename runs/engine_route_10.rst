@@ -329,3 +329,7 @@ its input register (-5.5 ps flat; sign-off's five setup misses at SS are all lan
 there). Every path across a slice meets
 setup (worst +26.0 ps, into ``u_slice_4``) and hold; hold is +19.2 ps at SS and +2.2 ps at FF in both modes. The
 slice 4 input that missed by 24.8 ps on engine route 9 now meets.
+
+The project's checks on the ECO netlist (``make scan-flush-engine reset-four-state-engine``, with slice route 8): the
+scan flush passes on all 56 chains (44,038 scan flops on chains), and the four-state reset simulation passes (every
+control output known 20 cycles after release).

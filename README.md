@@ -54,7 +54,7 @@ the flow and ECO of commit 6c0c7b2 (engine route 10 with ECO attempt 10), record
 | power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slice route 7; engine route 2 |
 | router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass (route 9 ECO; not run on route 10), pass | slice route 8; engine route 9 ECO; engine route 10 with ECO attempt 10 |
 | flat timing, both levels | slack >= 0 | setup -13.8 ps at SS (the top's lane-index paths, open; across the slices +26.0 ps), hold +2.2 ps at FF, both modes | checks on engine route 10 with ECO attempt 10 |
-| scan flush, four-state reset | pass | pass on both levels (56 top chains, 4 slice chains) | checks on engine route 9 with ECO attempt 5, slice route 8 |
+| scan flush, four-state reset | pass | pass on both levels (56 top chains, 4 slice chains) | checks on engine route 10 with ECO attempt 10, slice route 8 |
 | top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst` (32,000 first planned), 48,000 by the size check | 47,191 synthesized with the kept read-index copies, 809 left under the check | engine route 3 |
 | coverage (lines, branches) | 90% | slice 100%, 100%; top 100%, 99.42% | slice route 8; commit 40ac735 |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice passes | commit 40ac735; slice route 7 |
