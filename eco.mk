@@ -333,6 +333,7 @@ $(ENGINE_ECO_RESULTS)/6_final.odb:
 eco-yield-engine: $(YIELD_ENGINE_FILES)/final.odb
 
 $(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_FILES)/synth.v $(ROOT)/flow/engine/eco_yield.tcl \
+    $(ROOT)/flow/engine/pin_split.tcl \
     $(YIELD_ENGINE_SOURCE)/6_final.odb
 	rm -f $(YIELD_ENGINE_RESULTS)/6_*
 	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield.tcl RUN_LOG_NAME_STEM=eco_yield \

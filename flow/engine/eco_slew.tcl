@@ -257,6 +257,10 @@ proc destroy_wires {nets} {
   }
 }
 destroy_wires $touched
+# Wires that end on a pin at a routing-cell line stop the router with DRT-1231 (pin_split.tcl).
+source $::env(ENGINE_FLOW_DIR)/pin_split.tcl
+set split [pin_split_nets $block]
+destroy_wires $split
 global_route -end_incremental
 
 # MEMORY
@@ -301,40 +305,40 @@ while {1} {
 }
 
 # DETAILED ROUTING
-# A stop on DRT-1231 (a pin without an access point) removes every signal wire and routes the
-# whole design again from the global routes, as the timing ECO does; a third stop ends the run.
+# A stop on DRT-1231 (a pin without an access point) removes the wires of the nets of the pins that
+# it names, and routing runs again; a third stop ends the run. Until attempt 14 a stop removed every
+# signal wire, and that whole-design routing kept 125 violations and moved 30,861 other wires.
 set drc $::env(REPORTS_DIR)/eco_slew_route_drc.rpt
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-proc access_stops {log_file} {
+proc log_size {log_file} {
   if {![file exists $log_file]} {
-    return 0
+    utl::error FLW 984 "no log file $log_file, where DRT-1231 stops are read"
   }
-  set channel [open $log_file]
-  set count [llength [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $channel]]]
-  close $channel
-  return $count
+  return [file size $log_file]
 }
+set stopped {}
 for {set attempt 1} {1} {incr attempt} {
-  set stops_before [access_stops $log_file]
+  set offset [log_size $log_file]
   if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
     utl::info FLW 979 "Detailed routing ended on attempt $attempt."
     break
   }
-  if {![string match *DRT-1231* $message] && [access_stops $log_file] == $stops_before} {
+  # the log line naming the pin comes out just before the error
+  after 2000
+  set again [pin_split_stopped_nets $block $log_file $offset]
+  if {![string match *DRT-1231* $message] && [dict size $again] == 0} {
     utl::error FLW 980 "Slew ECO routing stopped: $message"
+  }
+  if {[dict size $again] == 0} {
+    utl::error FLW 985 "Slew ECO routing stopped on DRT-1231, and no pin was read from the log: $message"
   }
   if {$attempt == 3} {
     utl::error FLW 981 "Slew ECO routing stopped on DRT-1231 in each of 3 attempts: $message"
   }
-  set every {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set every [$net getName] $net
-    }
-  }
-  utl::warn FLW 982 "Slew ECO routing stopped on DRT-1231 in attempt $attempt; the wires of all\
-    [dict size $every] signal nets are removed and the whole design is routed again."
-  destroy_wires $every
+  utl::warn FLW 982 "Slew ECO routing stopped on DRT-1231 in attempt $attempt at nets\
+    [join [dict keys $again] {, }]; their wires are removed and routing runs again."
+  set stopped [dict merge $stopped $again]
+  destroy_wires $again
 }
 
 # WIRES KEPT
@@ -342,15 +346,16 @@ for {set attempt 1} {1} {incr attempt} {
 set wires_after [wire_state]
 set rerouted 0
 dict for {name length} $wires_before {
-  if {[dict exists $touched $name]} {
+  if {[dict exists $touched $name] || [dict exists $split $name] || [dict exists $stopped $name]} {
     continue
   }
   if {![dict exists $wires_after $name] || [dict get $wires_after $name] != $length} {
     incr rerouted
   }
 }
-utl::info FLW 983 "Slew ECO: [dict size $touched] nets routed again by the stage, $rerouted other nets' wires\
-  changed by the router, of [dict size $wires_before]."
+utl::info FLW 983 "Slew ECO: [dict size $touched] nets routed again by the stage, [dict size $split] for pin\
+  access ahead of routing and [dict size $stopped] after DRT-1231 stops, $rerouted other nets' wires changed by\
+  the router, of [dict size $wires_before]."
 
 filler_placement $::env(FILL_CELLS)
 global_connect

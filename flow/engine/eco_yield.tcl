@@ -960,6 +960,10 @@ proc destroy_wires {nets} {
   }
 }
 destroy_wires $touched
+# Wires that end on a pin at a routing-cell line stop the router with DRT-1231 (pin_split.tcl).
+source $::env(ENGINE_FLOW_DIR)/pin_split.tcl
+set split [pin_split_nets $block]
+destroy_wires $split
 global_route -end_incremental
 
 # MEMORY
@@ -1009,43 +1013,44 @@ while {1} {
 utl::info FLW 992 "$available MB available and no process with [join $wait_for {, }]; detailed routing starts."
 
 # DETAILED ROUTING
-# The first pass routes the ECO's nets alone. On this design the router stops on DRT-1231 at the
-# start of a later pass, on flops that the ECO never touched, and removing the wires around the
-# stopped pin did not help, as in the timing ECO. A stop therefore removes every signal wire and
-# routes the whole design again from the global routes.
+# The first pass routes the ECO's nets and those found by pin_split_nets. A stop on DRT-1231 (a pin
+# without an access point) removes the wires of the nets of the pins that it names, and routing runs
+# again; a third stop ends the run. In make signoff 1 a stop removed every signal wire instead, and
+# that whole-design routing was killed for want of memory.
 set drc $::env(REPORTS_DIR)/eco_yield_route_drc.rpt
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-proc access_stops {log_file} {
+proc log_size {log_file} {
   if {![file exists $log_file]} {
-    return 0
+    utl::error FLW 995 "no log file $log_file, where DRT-1231 stops are read"
   }
-  set channel [open $log_file]
-  set count [llength [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $channel]]]
-  close $channel
-  return $count
+  return [file size $log_file]
 }
+set stopped {}
 for {set attempt 1} {1} {incr attempt} {
-  set stops_before [access_stops $log_file]
+  set offset [log_size $log_file]
   if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
     utl::info FLW 993 "Detailed routing ended on attempt $attempt."
     break
   }
-  if {![string match *DRT-1231* $message] && [access_stops $log_file] == $stops_before} {
+  # the log line naming the pin comes out just before the error
+  after 2000
+  set again [pin_split_stopped_nets $block $log_file $offset]
+  if {![string match *DRT-1231* $message] && [dict size $again] == 0} {
     utl::error FLW 994 "ECO routing stopped: $message"
+  }
+  if {[dict size $again] == 0} {
+    utl::error FLW 996 "ECO routing stopped on DRT-1231, and no pin was read from the log: $message"
   }
   if {$attempt == 3} {
     utl::error FLW 986 "ECO routing stopped on DRT-1231 in each of 3 attempts: $message"
   }
-  set every {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set every [$net getName] $net
-    }
-  }
-  utl::warn FLW 987 "ECO routing stopped on DRT-1231 in attempt $attempt; the wires of all [dict size $every]\
-    signal nets are removed and the whole design is routed again."
-  destroy_wires $every
+  utl::warn FLW 987 "ECO routing stopped on DRT-1231 in attempt $attempt at nets\
+    [join [dict keys $again] {, }]; their wires are removed and routing runs again."
+  set stopped [dict merge $stopped $again]
+  destroy_wires $again
 }
+utl::info FLW 997 "ECO routing: [dict size $touched] nets of the ECO, [dict size $split] for pin access ahead of\
+  routing and [dict size $stopped] after DRT-1231 stops were routed again."
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
