@@ -131,3 +131,33 @@ an M2 shape in the cell (0.467 to 0.590 by 0.108 to 0.126 um) besides its M1 sha
 centre lines within 0.1 um of the pin belong to its own net ``_14155_``, an M2 segment at y 109.197 um from x 412.101
 to 412.353 um that lands on that M2 shape. Widths, vias and the neighbours' pin shapes were not read. Why the router
 finds no access point there only when it routes incrementally is still open.
+
+The DRT-1231 cause
+------------------
+
+Read on the same database (the timing ECO's result of make signoff 1), with OpenROAD's Python interface and the
+router's source (``FlexDRWorker::initNet_term_helper``, the only place that raises DRT-1231):
+
+- ``_14155_`` reaches the SI pin on M2 in two pieces, x 412.101 to 412.110 um and 412.110 to 412.353 um at
+  y 109.197 um, with no via there. x 412.110 um is a line of the global-routing cell grid (``GCELLGRID X 0 DO 1291
+  STEP 570``, 723 x 0.570 um), and the pin's M2 shape spans x 412.001 to 412.124 um, across that line.
+- The pin's preferred access point, as stored in the database, is on M2 at (0.495, 0.117) um in the cell, that is
+  x 412.029 um: on the other side of the line.
+- A detailed-routing worker maps each of its nets' wire ends inside its box to the pin whose shape holds it, and
+  then keeps only that pin's access points inside its box. When there is none, it raises DRT-1231. Worker boxes are
+  made of global-routing cells, and each pass shifts them. A worker of the third pass starts at x 412.110 um: it
+  holds the wire end at 412.110 um on the pin's shape, but not the access point at 412.029 um.
+
+So the stop comes from the old wire, cut at a cell line across a pin, and not from the placement of the ECO. It
+explains why the timing ECO's round 1, which removes every wire, routes clean; why its round 2, on wires that the
+same session had made, passed; and why removing the wires within 5 um of the flop in attempts 8 and 9 moved the
+stop to the next such flop rather than curing it.
+
+``flow/engine/pin_split.tcl`` now finds every signal net with a wire segment that ends on a cell line inside one
+of its own pin shapes on the same layer, leaving out points with a via. On this database it takes 17 s and finds
+98 nets, ``_14155_`` among them, none of them a clock net (a first version that tested any wire point against the
+pins' bounding boxes found 283, 118 of them clock nets, and was not used). The slew and yield ECOs remove those
+nets' wires with their own before detailed routing. A stop on DRT-1231 now removes only the wires of the nets of
+the pins that it names and routes again (``pin_split_stopped_nets``, which fails on a pin name that is not in the
+block: tried on a made-up log line), instead of every signal wire. The scripts that read the database for this
+are not committed.
