@@ -150,8 +150,9 @@ router's source (``FlexDRWorker::initNet_term_helper``, the only place that rais
 
 So the stop comes from the old wire, cut at a cell line across a pin, and not from the placement of the ECO. It
 explains why the timing ECO's round 1, which removes every wire, routes clean; why its round 2, on wires that the
-same session had made, passed; and why removing the wires within 5 um of the flop in attempts 8 and 9 moved the
-stop to the next such flop rather than curing it.
+same session had made, passed; and why removing only the wires of the stopped flop's own nets on engine route 10
+moved the stop to the next flop of its row. It does not explain why, in attempt 9, the stop came back at the same
+pin after the wires within 5 um of it had been removed; that run was not read again.
 
 ``flow/engine/pin_split.tcl`` now finds every signal net with a wire segment that ends on a cell line inside one
 of its own pin shapes on the same layer, leaving out points with a via. On this database it takes 17 s and finds
