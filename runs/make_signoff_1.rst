@@ -200,8 +200,17 @@ from a port to its register that sign-off passes; the TNS of -21.3 ps spreads ov
 whether the lane-index paths that missed by 13.8 ps on attempt 10 are among them was not read. With the qnan slices
 (``make flat-timing-qnan``) the same three paths read +0.8, +0.9 and +1.0 ps and the check passes; the slices'
 clock offsets, which the check reads from the slices' registers, moved by up to 0.5 ps. All 2,708 drivers
-without parasitics in the flat session have no load. The reason that a port path moves with the slices was not
-read further here.
+without parasitics in the flat session have no load.
+
+Why a port path moves with the slices, read in a later session on the same inputs (one flat session at SS, func, of
+``flat_timing.tcl`` with added reports; not committed): the SDC sets each port budget from the register nearest the
+mean clock arrival (``at_mean_arrival``). Flat timing sees every slice's registers as well as the top's, and takes
+``u_slice_4/u_adder_3.u_wide.large_1[10]`` as the reference, whose clock arrives at 541.63 ps at SS. The top's
+sign-off, where each slice is an abstract, takes ``u_host_buffer.g_entry[0].data[162]`` (its SDC in
+``crossings/func/read.sdc``); in the same flat session that register's clock arrives at 532.33 ps. Each input's
+budget therefore ends 9.3 ps later in flat timing than in the top's sign-off, and the receive inputs that sign-off
+passes with about +7.5 ps read -1.8 ps. The mean clock arrival at the top's 14,349 registers alone is 529.7 ps in
+that session. With the qnan slices the reference register's clock moves, and so do these paths.
 
 Level figures
 -------------
