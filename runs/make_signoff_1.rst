@@ -208,8 +208,8 @@ mean clock arrival (``at_mean_arrival``). Flat timing sees every slice's registe
 ``u_slice_4/u_adder_3.u_wide.large_1[10]`` as the reference, whose clock arrives at 541.63 ps at SS. The top's
 sign-off, where each slice is an abstract, takes ``u_host_buffer.g_entry[0].data[162]`` (its SDC in
 ``crossings/func/read.sdc``); in the same flat session that register's clock arrives at 532.33 ps. Each input's
-budget therefore ends 9.3 ps later in flat timing than in the top's sign-off, and the receive inputs that sign-off
-passes with about +7.5 ps read -1.8 ps. The mean clock arrival at the top's 14,349 registers alone is 529.7 ps in
+budget therefore ends 9.3 ps later in flat timing than in the top's sign-off; the receive inputs, which sign-off
+passes (by about +7.5 ps if the clocks arrive there as in flat timing, which was not read), read -1.8 ps. The mean clock arrival at the top's 14,349 registers alone is 529.7 ps in
 that session. With the qnan slices the reference register's clock moves, and so do these paths.
 
 Level figures
