@@ -87,6 +87,7 @@ signoff-slice:
 engine-build:
 	$(MAKE) engine-final ENGINE_THREADS=8
 	$(MAKE) engine-eco ENGINE_THREADS=8
+	$(MAKE) engine-eco-slew ENGINE_THREADS=8
 	$(MAKE) engine-picture engine-routed-picture
 
 signoff-engine-run:

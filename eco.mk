@@ -288,17 +288,18 @@ flat-timing-qnan: $(QNAN_FLAT_SIGNOFF)/parasitics/SS.spef
 # YIELD TOP AS A LAYOUT ECO
 # The revision is synthesized from the patched copy with the top flow's own settings, and
 # eco_yield.tcl patches its changed cones and the four low-credit flags into the routed base as the
-# yield variant. The routed base is the timing ECO's result and its netlist the flow's synthesis
-# netlist. YIELD_ENGINE_SOURCE names the folder that holds its 6_final.odb and 6_final.spef.
+# yield variant. The routed base is the slew stage's result (after the timing ECO) and its netlist
+# the flow's synthesis netlist. YIELD_ENGINE_SOURCE names the folder that holds its 6_final.odb and
+# 6_final.spef.
 # Sign-off reads build/engine/yield.
 YIELD_ENGINE_WORK         ?= $(YIELD_BUILD)/engine_eco
 YIELD_ENGINE_FILES        ?= $(ROOT)/build/engine/yield
-YIELD_ENGINE_SOURCE       ?= $(ENGINE_ECO_RESULTS)
+YIELD_ENGINE_SOURCE       ?= $(ENGINE_SLEW_RESULTS)
 YIELD_ENGINE_BASE_NETLIST ?= $(ENGINE_RESULTS)/1_2_yosys.v
 YIELD_ENGINE_THREADS      ?= 4
 YIELD_ENGINE_MOVE_LIMIT   ?= 2
 YIELD_ENGINE_ROUTE_MEMORY ?= 30000
-YIELD_ENGINE_ROUTE_WAIT_FOR ?= FLOW_VARIANT=eco
+YIELD_ENGINE_ROUTE_WAIT_FOR ?= FLOW_VARIANT=eco FLOW_VARIANT=slew
 YIELD_ENGINE_RESULTS       = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield
 YIELD_ENGINE_RTL           = $(addprefix $(YIELD_TREE)/,$(shell python3 -c 'import json, sys; \
                                print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/engine.json))
@@ -324,9 +325,12 @@ $(YIELD_ENGINE_FILES)/synth.v: $(YIELD_PATCHES) $(wildcard $(ROOT)/rtl/*.sv) $(R
 $(ENGINE_ECO_RESULTS)/6_final.odb:
 	$(MAKE) -f $(ROOT)/Makefile engine-eco
 
+$(ENGINE_SLEW_RESULTS)/6_final.odb: | $(ENGINE_ECO_RESULTS)/6_final.odb
+	$(MAKE) -f $(ROOT)/Makefile engine-eco-slew
+
 # The ECO moves at most YIELD_ENGINE_MOVE_LIMIT percent of the base's placed cells. Its detailed
 # routing waits for YIELD_ENGINE_ROUTE_MEMORY MB of free memory and for the end of every process
-# with an argument in YIELD_ENGINE_ROUTE_WAIT_FOR, by default the timing ECO's. The run's log ends
+# with an argument in YIELD_ENGINE_ROUTE_WAIT_FOR, by default the timing ECO's and the slew stage's. The run's log ends
 # in an error when no patch is found, too many cells move or routing stops, and then there is no
 # fill stage. The base's own final report is taken again in this work folder, for the figures
 # before the ECO.

@@ -154,7 +154,9 @@ engine-eco-steps:
 # The slew misses that the timing ECO leaves, split by location on the routed result of that ECO
 # (flow/engine/eco_slew.tcl), in the slew variant. It is a stage of its own, keyed to its script,
 # its variables and the timing ECO's database, so that a change here does not rerun the timing ECO.
-# ENGINE_SLEW_SOURCE may name another folder holding a 6_final.odb and 6_final.spef.
+# ENGINE_SLEW_SOURCE may name another folder holding a 6_final.odb and 6_final.spef. Its result is
+# the base top: it is copied to build/engine/base for sign-off, after the timing ECO's. Attempt 15
+# (runs/engine_slew_eco.rst) routed it incrementally, clean, in 39 minutes.
 ENGINE_SLEW_RESULTS = $(ENGINE_WORK)/results/asap7/engine/slew
 ENGINE_SLEW_SOURCE ?= $(ENGINE_ECO_RESULTS)
 ENGINE_SLEW_STOP ?=
@@ -176,6 +178,9 @@ ENGINE_SLEW_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py slew --level engin
 .PHONY: engine-eco-slew engine-eco-slew-steps engine-eco-slew-place
 engine-eco-slew: | $(ENGINE_SLEW_SOURCE)/6_final.odb
 	$(ENGINE_SLEW_KEY) -- $(ENGINE_STEPS) engine-eco-slew-steps
+	mkdir -p $(ENGINE_WORK)/base
+	$(call engine_copy,$(ENGINE_SLEW_RESULTS)/6_final.odb,$(ENGINE_WORK)/base/final.odb)
+	$(call engine_copy,$(ENGINE_SLEW_RESULTS)/6_final.gds,$(ENGINE_WORK)/base/final.gds)
 
 engine-eco-slew-steps:
 	mkdir -p $(ENGINE_SLEW_RESULTS)
