@@ -162,3 +162,41 @@ nets' wires with their own before detailed routing. A stop on DRT-1231 now remov
 the pins that it names and routes again (``pin_split_stopped_nets``, which fails on a pin name that is not in the
 block: tried on a made-up log line), instead of every signal wire. The scripts that read the database for this
 are not committed.
+
+Attempt 15: the stage with the pin-access step
+-----------------------------------------------
+
+``make -f flow/engine.mk engine-eco-slew ENGINE_THREADS=8`` at 175949b, on the timing ECO's result of make signoff 1
+(work folder outside the build, 11:01 to 11:57). The split is attempt 14's; ahead of routing, ``pin_split_nets``
+adds 98 nets:
+
+.. code-block:: text
+
+   [INFO FLW-0974] Slew ECO added 5 buffers and moved no base cell; 10 nets are routed again.
+   [INFO FLW-0962] Pin access: 98 nets have a wire end on a routing-cell line inside a pin shape of their own (46525 nets have a pin shape across such a line); their wires are routed again.
+   [INFO DRT-0199]   Number of violations = 818.
+   [INFO DRT-0199]   Number of violations = 174.
+   [INFO DRT-0199]   Number of violations = 130.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:37:31, elapsed time = 00:38:53, memory = 21168.28 (MB), peak = 23699.40 (MB)
+   [INFO FLW-0979] Detailed routing ended on attempt 1.
+   [INFO FLW-0983] Slew ECO: 10 nets routed again by the stage, 98 for pin access ahead of routing and 0 after DRT-1231 stops, 71 other nets' wires changed by the router, of 64646.
+
+No DRT-1231 stop, and the router's third pass, where attempt 14 had stopped, went on to a clean fourth. The 125
+violations on clock trunks that attempts 11 and 14 kept did not appear: they came with the whole-design routing,
+not with the database. 71 wires of other nets changed (30,861 in attempt 14). The flow's final report on its own
+extraction: setup +8.5 ps at SS and +144.9 ps at FF, hold +19.3 ps at SS and +2.2 ps at FF, TNS 0, as before the
+stage. The stage took 56 minutes in all.
+
+Its first sign-off (``signoff run signoff/engine.toml -j 6`` in the scratch work tree at 175949b, with the stage's
+database and GDS in its ``build/engine/base``) passed every check it reached: parasitics, corners, slack (36 of
+36), macros, bench, coverage, power, LVS, IR drop, gate simulation, exceptions, clocks, constraints, SDC, routing,
+mutants and RTL. Electrical passed all 13 of its items, slew and capacitance at every corner and mode, and failed
+only on its 14th, the project's own pending row::
+
+   FAIL  electrical   13 of 14 items passed, 435 s
+           fail pending/*: nothing fails under the pending row engine:electrical: remove the row
+
+The row was removed (signoff/pending), and this run was stopped in its DRC deck, since the recorded run from the
+checkout repeats it in full. The slew stage joined ``make signoff`` after the timing ECO, and the yield ECO starts
+from its result.
