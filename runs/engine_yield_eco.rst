@@ -162,8 +162,74 @@ Checks of the script
 - The retry loop, in tclsh with a stand-in router: one stop then success (two calls, every signal net's wires
   removed once), a stop in every attempt (FLW-0986 after three), and another error (FLW-0994 at once).
 
+Run on the slew stage's result (the first to route)
+---------------------------------------------------
+
+``make eco-yield-engine`` at 175949b with ``YIELD_ENGINE_SOURCE`` set to the slew stage's attempt 15 (the base top
+that passes sign-off, ``runs/engine_slew_eco.rst``), 8 threads, work folder outside the build, 11:57 to 13:04 on
+2026-12-26. In make signoff 1 the same ECO, on the timing ECO's result, had stopped on DRT-1231 and been killed for
+want of memory in the whole-design routing that followed (``runs/make_signoff_1.rst``).
+
+.. code-block:: text
+
+   [INFO FLW-0976] 74 endpoints change function, new registers: u_credits.low[0]$_SDFF_PN1_, u_credits.low[1]$_SDFF_PN1_, u_credits.low[2]$_SDFF_PN1_, u_credits.low[3]$_SDFF_PN1_
+   [INFO FLW-0979] 14 patch points.
+   [INFO FLW-0984] 216 cells added, 28 removed.
+   [INFO FLW-0985] ECO added 216 cells, removed 28, moved 0 of 73551 placed base cells (limit 1471); 436 nets are routed again.
+   [INFO FLW-0962] Pin access: 67 nets have a wire end on a routing-cell line inside a pin shape of their own (46330 nets have a pin shape across such a line); their wires are routed again.
+   [INFO FLW-0993] Detailed routing ended on attempt 1.
+   [INFO FLW-0997] ECO routing: 436 nets of the ECO, 67 for pin access ahead of routing and 0 after DRT-1231 stops were routed again.
+
+The routing ran incrementally and clean (2,423 violations after the first pass, 22 after the fourth, 0 after the
+fifth), with no DRT-1231 stop. The flow's final report on its own extraction then read setup -1,087.1 ps at SS
+(TNS -29.5 ns) and -152.3 ps at FF, hold +19.6 ps at SS and +2.3 ps at FF; on the same report the base reads +8.5
+and +144.9 ps. The worst path ends on a new flag, ``u_credits.low[0]``: twenty levels from a start register
+through the counter's next value, then eight of the ECO's gates (``yield_cell_257`` to ``yield_cell_217``), weak
+cells on wires of 9 to 18 fF with slews up to 335 ps, that no repair has sized or buffered.
+
+Sign-off of the revision (``make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--record YIELD_SIGNOFF_THREADS=6`` from the
+checkout at 7e87c77, the revision's database and GDS copied into ``build/engine/yield``):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 225 s
+   FAIL  electrical   1 of 13 items passed, 539 s
+           fail slew/func/SS: 64 pins over; worst yield_cell_429/A 0.8552 ns (at most 0.32), yield_cell_437/A1 0.8533 ns (at most 0.32)
+           fail capacitance/func/SS: 2 pins over; worst u_transport_ports.grant_count[3]$_DFF_P_/QN 49.16 fF (at most 46.08), u_transport_ports.grant_count[2]$_DFF_P_/QN 48.87 fF (at most 46.08)
+   ERROR power        0 of 1 items passed, 539 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL: 5 errors, after: [3797.933 ns] ERROR peer 3 chunk 63 word 31 has tlast 0
+   FAIL  slack        33 of 36 items passed, 552 s
+           fail setup/func/SS: -1.0871 ns (at least 0), u_message.start_accept$_SDFF_PN0_/QN to u_credits.low[0]$_SDFF_PN1_/D; 237 of 32295 endpoints miss, by 29.53 ns in all
+   PASS  lvs          7 of 7 items passed, 811 s
+   FAIL  gatesim      19 of 22 items passed, 1342 s
+           fail final/test=workload: fails from seed1, ones: BENCH FAIL: 5 errors, after: [3797.933 ns] ERROR peer 3 chunk 63 word 31 has tlast 0
+           fail final/test=back_to_back: fails from seed3: BENCH FAIL: 8 errors, after: [1780.855 ns] ERROR peer 3 chunk 7 word 31 has tlast 0
+           fail final/test=random_latency: fails from seed2: BENCH FAIL: 1 errors, after: [20459.799 ns] ERROR no transfer for 20000 cycles while message 3 runs
+   FAIL  equiv        5 of 6 items passed, 1798 s
+           fail registers: 92 of 14692 registers' next states differ from the synthesised netlist: u_credits.low[0], u_credits.low[1], u_credits.low[2], u_credits.low[3], u_interior_table.read_present[0] and 87 more
+
+(excerpts; ``ir`` also ended in ERROR on the same workload run, and the bench on the patched RTL passed, 15 of 15.)
+
+So the routed revision is wrong twice over:
+
+- Function. The ECO's netlist is not the revision's: 92 registers' next states differ, among them the four new
+  flags and registers of the host-write path (``u_scheduler.hw_*``), the slot tables' read registers and the
+  transmit chunk counter, and three bench tests fail on it at gate level. The script chooses its 14 patch points
+  and the nets it reuses by comparing simulated values of the two netlists, and counts 0 endpoints left wrong by
+  the same simulation; equal values under random simulation are no proof that two nets are equal. That this is the
+  cause is a lead, not a finding: which of the reused nets or patches is wrong was not read.
+- Timing. The new flags take the counters' next value and compare it, so their cones are the counters' own paths
+  (which meet setup by a few ps) plus the compare, and the ECO's gates are neither sized nor buffered after
+  placement: 64 slew pins over the limit at SS, all on its own cells, and setup -1,087 ps at SS.
+
+Next: a sound patch (reuse of a base net only where equivalence is proved, for instance with the synthesis tool's
+equivalence check on the cone, and patch points checked the same way), then repair of the new cells' slew and
+setup after placement; and a flag whose cone does not lengthen the counter's path, such as one computed from the
+counter's present value and its increment and decrement terms in parallel, which changes the revision's RTL
+patch and needs the model, the directed cases and review row Y1 again.
+
 Open items
 ----------
 
-- The revision's detailed routing, timing, pick loop after the ECO, sign-off and scan flush: all open, since the
-  run was lost with the machine.
+- Function and timing of the routed revision, above; its pick loop after the ECO, scan flush and views wait for
+  a revision that passes equivalence.
