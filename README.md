@@ -18,48 +18,50 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 ## Status
 
 The closure milestone (issue 8) and the late changes and release (issue 9) are under way, and neither is closed.
-`make signoff SIGNOFF_FLAGS=--record` ran on the clone of clean build 2 at commit e0c7978 ("make signoff 1",
-[runs/make_signoff_1.rst](runs/make_signoff_1.rst)). Its slice and top stages had been built in that clone from an
-empty `build/` and were skipped by their keys; the timing ECO ran in full. It did not end: it was stopped after its
-second phase, so that what remained could run within the session, and the yield ECO beside it was then killed when
-memory ran out. The engine-qnan sign-off, the checks and the views were then run by hand on the same build, as the
-same make targets. The figures below come from that build unless a row says otherwise.
 
-| configuration | verdict (make signoff 1, `--record`) | `--release` from the checkout | open |
+`engine-base` is signed off: `SIGNOFF PASS engine-base: 29 passed`, in a `--record` run from the checkout at
+83aa1f6 on the top after the new slew stage ("slew sign-off", [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)).
+That top is make signoff 1's (clean build 2 at e0c7978, [runs/make_signoff_1.rst](runs/make_signoff_1.rst)) with
+the slew stage's attempt 15 run on it by `make engine-eco-slew` at 175949b. The slice figures are make signoff 1's.
+No `make signoff` has yet run to its end: the slice and top stages of that build were skipped by their keys, the
+slew stage and the sign-offs of this session were run by hand as the same make targets, and `make signoff` now
+runs the slew stage after the timing ECO (84c2d87).
+
+| configuration | verdict | `--release` from the checkout | open |
 |---|---|---|---|
-| slice-base | `SIGNOFF PASS`, 27 passed (lock N/A in the clone) | `SIGNOFF PASS slice-base: 29 passed` | none |
-| slice-qnan | `SIGNOFF PASS`, 28 passed (lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
-| engine-base | `SIGNOFF OPEN`, 27 passed, open: electrical | not run | slew, `engine:electrical` |
-| engine-qnan | `SIGNOFF OPEN`, 27 passed, open: electrical (run by hand from the patched copy; lock PASS from the checkout) | not run | slew, `engine:electrical` (the base top's) |
-| engine-yield | no verdict: the yield ECO was killed in its routing | not run | |
+| slice-base | `SIGNOFF PASS`, 27 passed (make signoff 1, lock N/A in the clone) | `SIGNOFF PASS slice-base: 29 passed` | none |
+| slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | running at the time of writing; see the closing note | none |
+| engine-qnan | running at the time of writing (`make signoff-engine-qnan` on the same top) | not run | flat timing passes with the qnan slices on make signoff 1 |
+| engine-yield | not signed off: the first routed revision fails equivalence (92 registers), three gate-level tests, setup (-1,087 ps at SS) and slew; its sign-off was stopped in the DRC deck | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
 
-A configuration with an open item is not signed off. engine-base misses only slew: 18 pins at SS and TT and 21 at FF
-over 0.32 ns, worst 0.366 ns, on the clock-gate clones' enable nets of the dispatch unit's lanes. Every other check
-passes, setup and hold at every corner and mode, DRC, LVS and IR drop included. The cause and a stage of its own
-for it (`flow/engine/eco_slew.tcl`, attempt 14) are in [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst).
+A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
+(44,038 flops, 56 chains) and four-state reset pass, the level figures pass, the base views pass `views-check`,
+and flat timing fails by 1.9 ps at SS on three receive inputs (below).
 
 The figures name their run in [runs/README.md](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top +8.4 ps (TNS 0), from -71.8 ps before the timing ECO | make signoff 1 (slice route 8 rebuilt; engine route 10 with its ECO) |
-| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top +2.2 ps at FF and +19.2 ps at SS | make signoff 1 |
-| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 48.2 ps | make signoff 1 |
-| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 30.5 ps at SS (both over the plan's 25) | make signoff 1 |
-| slew, capacitance | Liberty and SDC | slice passes; top 18 pins at SS, worst 0.366 ns (open), from 454 before the ECO; capacitance passes | make signoff 1 |
+| engine clock, setup at SS | 943 ps, slack >= 0 | slice +18.7 ps; top +8.5 ps (TNS 0), from -71.8 ps before the timing ECO | slice: make signoff 1; top: slew sign-off |
+| hold, every corner | slack >= 0 | slice +1.9 ps at FF; top +2.2 ps at FF, +9.2 ps at TT and +19.3 ps at SS, both modes | make signoff 1; slew sign-off |
+| clock slew at TT (ASAP7) | 60 ps | slice 47.3 ps; top 48.2 ps | make signoff 1; slew sign-off |
+| port registers from mean arrival | 25 ps (plan), 47 ps (5%) | slice 34.5 ps, top 30.6 ps at SS (both over the plan's 25) | make signoff 1; slew sign-off |
+| slew, capacitance | Liberty and SDC | both levels pass at every corner and mode (top: 454 pins over before the timing ECO, 18 after it, none after the slew stage) | make signoff 1; slew sign-off |
 | pick loop | 80% of the period (754 ps) | 724.8 ps at SS, placed | engine place 2 |
-| cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` |
+| cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload`; slew sign-off |
 | slice utilization | 45%, within one point | 45.2% routed, passes the project's level check | make signoff 1 (level figures) |
 | slice hold buffers | about 1,480 (plan) | 643 | slice route 8 |
-| die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,848 um2 (736.1 x 249.8 um) | make signoff 1 |
-| top channels | 12 um | 11.49 um | make signoff 1 (level figures) |
-| SLVT share | 25% | slice 11.0%; top 10.9% | make signoff 1 (level figures) |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 1.95% at its 2,356 feed points (estimates: typical-only SRAM view) | make signoff 1 |
-| power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | make signoff 1 |
-| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | make signoff 1 |
-| flat timing, both levels | slack >= 0 | setup -1.8 ps at SS (TNS -21.3 ps) on three receive inputs at the top, open; +0.8 ps with the qnan slices; across the slices +26.0 ps; hold +2.2 ps at FF, both modes | make signoff 1 (by hand after it) |
-| scan flush, four-state reset | pass | pass on both levels (56 top chains, 4 slice chains) | make signoff 1 (slice in its lane; top by hand after it) |
-| top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst` (32,000 first planned), 48,000 by the size check | 47,191 synthesized with the kept read-index copies, 809 left under the check | engine route 3 |
+| top hold cells | | 3,572 | flow report of the slew stage's result |
+| die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,848 um2 (736.1 x 249.8 um), 66.6% | make signoff 1; slew sign-off |
+| top channels | 12 um | 11.49 um | level figures on the slew stage's result |
+| SLVT share | 25% | slice 11.0%; top 10.9% | level figures on the slew stage's result |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 1.95% at its 2,356 feed points (estimates: typical-only SRAM view) | make signoff 1; slew sign-off |
+| power, workload | | slice 29.4 mW, whole engine 290 mW (estimates) | slew sign-off |
+| router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | make signoff 1; slew sign-off |
+| flat timing, both levels | slack >= 0 | setup -1.9 ps at SS (TNS -21.0 ps) on three receive inputs at the top, open; across the slices +25.7 ps; hold +2.2 ps at FF, both modes | flat timing on the slew sign-off's extraction |
+| scan flush, four-state reset | pass | pass on both levels (56 top chains, 4 slice chains) | slice: make signoff 1; top: on the slew stage's result |
+| top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst` (32,000 first planned), 48,000 by the size check | 47,191 synthesized with the kept read-index copies, 809 left under the check | engine route 3; slew sign-off |
 | coverage (lines, branches) | 90% | slice 100%, 100%; top 100%, 99.42% | slice route 8; commit 40ac735 |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice passes | commit 40ac735; slice route 7 |
 
@@ -133,36 +135,44 @@ Done in this milestone so far:
   `make signoff` now also runs the yield ECO, its sign-off and its checks; the yield ECO is a file target, and its
   steps up to detailed routing ran on clean build 2's top ([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)).
 
-Done in this session (make signoff 1): make signoff runs in lanes; the timing ECO ran in full in one run and gave
-attempt 13's figures; the first engine-base sign-off with every check ended since engine route 9's ECO; the slew
-stage written and its split checked on the database ([runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)).
+Done in the session of make signoff 1: make signoff runs in lanes; the timing ECO ran in full in one run and gave
+attempt 13's figures; the slew stage written and its split checked on the database.
+
+Done in this session:
+
+- The DRT-1231 stop that turned every ECO on the top into a whole-design routing is explained and removed: an old
+  wire cut at a global-routing cell line across a pin, with the pin's access point on the other side of the line
+  (`flow/engine/pin_split.tcl`; [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)). The slew and yield ECOs
+  remove such wires before routing and, on a stop, reroute only the named pins' nets.
+- The slew stage (attempt 15) then routed incrementally and clean in 39 minutes with 71 other wires changed, and
+  `engine-base` passed sign-off on its result with every check. `make signoff` runs it after the timing ECO, and
+  `engine:electrical` left `signoff/pending`.
+- The yield ECO routed for the first time (incrementally, clean), and its sign-off found it wrong (below).
+- Flat timing's receive-input miss is explained: a different reference register for the port budgets in flat
+  timing than in the top's sign-off, 9.3 ps later at SS.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top: slew (`engine:electrical`). 18 pins at SS and TT and 21 at FF: the SE and ENA pins of the dispatch and pick
-  lanes' clock-gate clones, on nets of 20 to 22 loads whose BUFx24_ASAP7_75t_SL repeater sits at the near end,
-  130 to 140 um of M2 to M4 from the far loads. The slew stage (attempt 14) splits these five nets with one buffer
-  each and moves no base cell, but its routing stopped on DRT-1231 at `u_host_write.stage_chunk[0][1]/SI`, a flop
-  it never touched, and the whole-design routing that followed stuck at 125 violations between `VSS` and clock
-  trunks on M1 and M2, as attempt 11's did. Its iteration sign-off lists no clock-gate pin any more, but the
-  rerouted wires bring 1, 7 and 39 other pins over at SS, TT and FF and a 0.5 ps hold miss at FF. The same stop hit
-  the yield ECO. Removing that stop on the timing ECO's result comes first.
-- engine-qnan: `SIGNOFF OPEN`, on the base top's slew alone (setup +8.4 ps at SS, hold +2.2 ps at FF, IR 1.96%).
-  engine-yield: no verdict; its ECO was killed for want of memory in its whole-design routing, after the
-  incremental routing had stopped on DRT-1231 at `u_host_write.stage_chunk[0][1]/SI`, a flop it never touched.
-- No `make signoff` has ended. Make signoff 1 took 4 h 13 min from its start to the end of the engine-base sign-off
-  (2 h 51 min of it the timing ECO); the yield ECO (over 2 hours once its routing stops on DRT-1231), the revisions'
-  sign-offs, the checks and the views take about four hours more, so the chain has to be resumed across sessions
-  from its keyed stages.
-- No `--release` run of any top configuration.
-- Flat timing (`flat_timing`): setup -1.8 ps at SS on three receive inputs to their top registers with the base
-  slices, a path that sign-off passes; +0.8 ps and a pass with the qnan slices. Every path across a slice meets
-  setup and hold. The level figures pass (slice 45.2%, channels 11.49 um, SLVT 11.0% and 10.9%), and the top's scan
-  flush (44,038 flops) and four-state reset pass on this build.
-- Views: the base and qnan revisions' are built and pass `views-check`; yield's need its ECO.
+- engine-yield: the routed revision is not equivalent to its synthesized netlist (92 registers' next states
+  differ, among them the four new flags), three bench tests fail on it at gate level, setup misses by 1,087 ps at
+  SS on the new flags' cones and 64 pins of its own gates are over the slew limit. The ECO chooses patches and
+  reuses nets by comparing simulated values, which proves nothing; the flags' cones add a compare after the
+  counters' next value; and no repair sizes the new gates. What is to change is in
+  [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst). Its views, scan flush and pick-loop figure wait for it.
+- engine-qnan: its sign-off on the signed-off top was running at the time of writing; make signoff 1's run was
+  `SIGNOFF OPEN` on the base top's slew alone.
+- No `make signoff` has ended, and of the top configurations only engine-base has a `--release` run under way.
+  The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
+  its keyed stages.
+- Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
+  slices, a path that sign-off passes, and +0.8 ps with the qnan slices on make signoff 1. The cause is the port
+  budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
+  register that the top's sign-off takes. Every path across a slice meets setup and hold.
+- Views: base views of the signed-off top pass `views-check`; qnan views are make signoff 1's (to be rebuilt on
+  this top), and yield's wait for the revision.
 - Top: the port-register clock buffers that the ECO adds treat the symptom. The cause is that restitching ends each
   chain on its earliest leaf; the chain order is to be changed.
-- Port registers up to 34.5 ps (slice) and 30.5 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
+- Port registers up to 34.5 ps (slice) and 30.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
   plan's 25 ps (not in `signoff/pending`, which holds sign-off's items).
 - Two mutant survivors in the top that change nothing the specification defines, argued in `doc/verification.rst`.
 - Slice inputs driven across the spine reach up to 0.52 ns of slew in the flow's extraction; sign-off sets no limit
@@ -204,7 +214,7 @@ top, then builds and signs off the qnan slice and the top with the qnan slices f
 (`signoff-slice-qnan`, `signoff-engine-qnan`), the yield ECO and its sign-off (`eco-yield-engine`,
 `eco-yield-signoff`), and runs the project's own checks (`scan-flush-*`, `reset-four-state-*`, `flat-timing`,
 `flat-timing-qnan`, `level-figures`, `eco-yield-figures`) and the hand-off views (`views`). After the slice, it
-runs in three phases of two lanes each, pinned so that 14 of the 15 cores work: the top's flow and timing ECO
+runs in three phases of two lanes each, pinned so that 14 of the 15 cores work: the top's flow, timing ECO and slew stage
 beside the qnan slice's sign-off and the slice checks; the top's sign-off beside the yield ECO; the qnan and yield
 tops' sign-offs together. A side lane writes `build/signoff-lane-N.log`. It takes hours and runs outside CI. The
 checker tests of the own checks are `make scan-flush-test reset-four-state-test levels-test`; `make eco-vt-test`
@@ -216,8 +226,8 @@ runs.
 Other targets: `make model` (Murphi models and the model tests, outside CI), `make slice-place`, `make slice-cts`,
 `make slice-route`, `make slice-final`, `make slice-abstract`, `make engine-place`, `make engine-cts`,
 `make engine-route`, `make engine-final`, `make engine-eco` (the timing ECO; `ENGINE_ECO_SCRIPT=eco.tcl` for attempt
-5's single round), `make engine-eco-slew` (the slew stage on the timing ECO's result, not yet part of
-`make signoff`; `make engine-eco-slew-place` splits and places without routing), `make views`,
+5's single round), `make engine-eco-slew` (the slew stage on the timing ECO's result, whose result becomes
+`build/engine/base`; `make engine-eco-slew-place` splits and places without routing), `make views`,
 `make slice-picture`, `make engine-picture`.
 
 ### Rerunning the flow
@@ -227,4 +237,4 @@ source, the SDC, the config variables that the stage reads, the RTL, the slice's
 thread count. A fresh checkout over a cached `build/` reruns nothing, and an edited hook reruns the stage that uses
 it. Each stage prints one line saying whether it ran or was skipped and which input changed. Results repeat exactly
 only at one thread count, so keep `SLICE_THREADS` and `ENGINE_THREADS` fixed for a build folder. To force a stage,
-delete its `results/.../keys/STAGE.json`. The ECO stage, the abstract, the pictures and sign-off are not keyed.
+delete its `results/.../keys/STAGE.json`. The timing ECO and the slew stage are keyed the same way; the yield ECO is a file target (by date), and the abstract, the pictures and sign-off are not keyed.
