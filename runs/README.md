@@ -60,9 +60,9 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine-qnan sign-off 1 | e0c7978 (patched copy), by hand on make signoff 1's build | whole sign-off with --record | +8.4 | 0 | +2.2 (FF) | 0 | 0 | OPEN on the base top's slew only, 27 passed; lock PASS from f5286b4 | [make_signoff_1.rst](make_signoff_1.rst) |
 | slice releases | 202e915 (slice-base, checkout) and e0c7978 (slice-qnan, patched copy) | `--release` runs of make signoff 1's slices | +18.7 and +11.2 | 0 | +1.9 and +3.8 | 0 | 0 | SIGNOFF PASS, 29 checks each | [make_signoff_1.rst](make_signoff_1.rst) |
 | slew stage, attempt 14 | cbc9ffb on make signoff 1's timing ECO | split and placement (5 buffers, 0 base cells moved); incremental routing stopped on DRT-1231; whole-design routing ended at 125 violations | not judged | | | | 125 (router) | VSS against clock trunks on M1-M2, as attempt 11; iteration sign-off (no decks): the split nets pass, 1/7/39 other slew pins (SS/TT/FF), hold -0.5 ps at FF, LVS and routing pass, FAIL | [engine_slew_eco.rst](engine_slew_eco.rst) |
-
-`signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
 | slew stage, attempt 15 | 175949b on make signoff 1's timing ECO | split, pin-access step (98 nets), incremental routing clean in 4 passes, GDS | +8.5 (flow report) | 0 | +2.2 | not judged | 0 (router) | 5 buffers, 0 base cells moved, 71 other nets' wires changed | [engine_slew_eco.rst](engine_slew_eco.rst) |
 | slew sign-off | 83aa1f6, attempt 15's database (`signoff run signoff/engine.toml --record`) | full sign-off, `SIGNOFF PASS engine-base: 29 passed` | +8.5 | 0 | +2.2 | 0 | 0 | die 183,848 um2, 66.6%, IR 1.95% | [engine_slew_eco.rst](engine_slew_eco.rst) |
 | yield ECO on attempt 15 | 175949b (ECO), 7e87c77 (sign-off) | routed clean, GDS; sign-off stopped in its DRC deck: equivalence, gate simulation, slack and electrical fail | -1,087.1 | -29.53 ns | +2.3 | not judged | 0 (router) | 216 cells added, 28 removed, 0 moved | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | flat timing on the slew sign-off | 7e87c77 (`make flat-timing` on that run's extraction) | both levels, every slice, both modes, SS and FF: FAIL | -1.9 (receive inputs) | -21.0 | +2.2 | | | across the slices +25.7 setup, hold met | [make_signoff_1.rst](make_signoff_1.rst) |
+
+`signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
