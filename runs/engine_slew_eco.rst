@@ -200,3 +200,29 @@ only on its 14th, the project's own pending row::
 The row was removed (signoff/pending), and this run was stopped in its DRC deck, since the recorded run from the
 checkout repeats it in full. The slew stage joined ``make signoff`` after the timing ECO, and the yield ECO starts
 from its result.
+
+The slew sign-off
+-----------------
+
+The stage's database and GDS were copied into the build's ``build/engine/base`` and judged from the checkout at
+83aa1f6 with ``signoff run signoff/engine.toml --record -j 6`` (12:53 to 14:06). Its end:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 398 s
+   PASS  slack        36 of 36 items passed, 404 s
+   PASS  lvs          7 of 7 items passed, 717 s
+   PASS  routing      6 of 6 items passed, 1785 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 4216 s
+           note: the deck ran on 370 of the die's 1850 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS engine-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``scripts/signoff_table.py`` on its report): setup (func) +8.5 / +98.3 / +143.5 ps at SS / TT / FF, TNS 0;
+hold +19.3 / +9.2 / +2.2 ps in both modes; port skew 30.6 ps; clock slew at TT 48.2 ps; IR drop 1.95%; DRC 0;
+die 183,848 um2 (736.1 x 249.8 um), utilization 66.6%. On the same database: the scan flush (44,038 flops in 56
+chains) and four-state reset pass, the level figures pass (top SLVT 10.9%, 62,518 placed cells, channels 11.49
+um), the base views pass ``views-check`` (top database sha256 8bde150e...), and flat timing on this run's
+extraction fails by 1.9 ps at SS on the receive inputs (``signoff/pending``, ``flat_timing``).
