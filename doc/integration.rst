@@ -72,22 +72,23 @@ Each revision takes its databases as follows.
    * - ``base``
      - ``build/slice/base``
      - ``build/engine/base``
-     - built and checked
+     - built and checked on the signed-off top
    * - ``qnan``
      - ``build/slice/qnan``
      - the base top with the ``qnan`` slice merged in
-     - built and checked
+     - built and checked on make signoff 1's top (before the slew stage)
    * - ``yield``
      - ``build/slice/base``
      - ``build/engine/yield``
-     - not built: the yield ECO has no routed result on this build
+     - not built: the routed yield revision fails equivalence (``runs/engine_yield_eco.rst``)
 
-The ``base`` and ``qnan`` views behind these notes were built and checked on the build of make signoff 1 (commit
-e0c7978, ``runs/make_signoff_1.rst``), each by ``make -f views.mk views-revision`` in about 20 minutes at two threads;
-no session took more than 3.1 GB. The slice's database is slice route 8's (sha256 ``f67d70d9...``) and the top's is
-the timing ECO's result of that run (sha256 ``87bc1721...``), which sign-off judged there: ``SIGNOFF OPEN
-engine-base``, open on slew alone. The qnan top has the same database with the qnan slice's GDS merged in, and its
-sign-off (engine-qnan) is open on the same slew pins. Neither top is signed off.
+The ``base`` views behind these notes were built and checked on the signed-off top, the slew stage's result (attempt
+15, ``runs/engine_slew_eco.rst``; sha256 ``8bde150e...``), which sign-off judged ``SIGNOFF PASS engine-base: 29
+passed`` (the slew sign-off, 83aa1f6), with slice route 8's slice (sha256 ``f67d70d9...``), by ``make -f views.mk
+views-revision`` in 23 minutes at two threads at 7e87c77. The ``qnan`` views were built and checked on make signoff
+1's build (commit e0c7978, ``runs/make_signoff_1.rst``), whose top was the timing ECO's result before the slew stage
+(sha256 ``87bc1721...``, ``SIGNOFF OPEN`` there on slew alone); they are to be built again on the signed-off top.
+No session took more than 3.1 GB on make signoff 1's build; memory was not read in the later run.
 
 A later revision is built with ``make views VIEWS_REVISION=yield VIEWS_ENGINE=build/engine/yield
 VIEWS_ENGINE_VARIANT=yield``, and likewise for ``qnan`` with ``VIEWS_SLICE`` and ``VIEWS_SLICE_VARIANT``. The
@@ -262,7 +263,7 @@ it gives the drop up to the slices' supply pins, and the slice's own analysis ad
      - 2.0%
      - 1.95% (13.7 mV, over ``u_slice_0``)
      - 1.74% (12.1 mV, over ``u_slice_7``)
-     - make signoff 1 (engine route 10 with its timing ECO)
+     - the slew sign-off (the slew stage's result, 83aa1f6); make signoff 1 read the same
    * - slice
      - 1.0%
      - 0.48% (3.4 mV)
