@@ -216,8 +216,12 @@ So the routed revision is wrong twice over:
   flags and registers of the host-write path (``u_scheduler.hw_*``), the slot tables' read registers and the
   transmit chunk counter, and three bench tests fail on it at gate level. The script chooses its 14 patch points
   and the nets it reuses by comparing simulated values of the two netlists, and counts 0 endpoints left wrong by
-  the same simulation; equal values under random simulation are no proof that two nets are equal. That this is the
-  cause is a lead, not a finding: which of the reused nets or patches is wrong was not read.
+  the same simulation (1,024 uniform random patterns at registers and ports, ``SIMULATION`` in the script); equal
+  values under such patterns are no proof that two nets are equal. A net that is 1 only on a rare state, such as a
+  last-word flag that needs a counter at its end value, is 0 under every pattern, so its values equal a constant's
+  or another rare net's, and the script may take one for the other. The failing registers (``u_scheduler.tx_last``,
+  ``u_scheduler.hw_last``, the chunk counter) and the failing bench line (``peer 3 chunk 63 word 31 has tlast 0``)
+  fit that. It is a lead, not a finding: which of the reused nets or patches is wrong was not read.
 - Timing. The new flags take the counters' next value and compare it, so their cones are the counters' own paths
   (which meet setup by a few ps) plus the compare, and the ECO's gates are neither sized nor buffered after
   placement: 64 slew pins over the limit at SS, all on its own cells, and setup -1,087 ps at SS.
