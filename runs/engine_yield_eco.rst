@@ -226,8 +226,15 @@ So the routed revision is wrong twice over:
   (which meet setup by a few ps) plus the compare, and the ECO's gates are neither sized nor buffered after
   placement: 64 slew pins over the limit at SS, all on its own cells, and setup -1,087 ps at SS.
 
-Next: a sound patch (reuse of a base net only where equivalence is proved, for instance with the synthesis tool's
-equivalence check on the cone, and patch points checked the same way), then repair of the new cells' slew and
+The same weakness sits one step earlier: the script decides which endpoints change function by the same
+simulation (``endpoint_right``), so an endpoint whose function changes only on rare states is taken as unchanged
+and is never patched. Reuse at least leaves out nets that are constant under every pattern; endpoint selection has
+no such guard.
+
+Next: a sound patch (changed endpoints and reused nets decided by a formal equivalence check of the two synthesized
+netlists, register by register, rather than by random patterns, for instance Yosys's equivalence commands or ABC's
+combinational check on the netlists cut at their registers; or every changed endpoint's cone copied whole from the
+revision down to registers and ports, whose names match), then repair of the new cells' slew and
 setup after placement; and a flag whose cone does not lengthen the counter's path, such as one computed from the
 counter's present value and its increment and decrement terms in parallel, which changes the revision's RTL
 patch and needs the model, the directed cases and review row Y1 again.
