@@ -76,7 +76,7 @@ Each revision takes its databases as follows.
    * - ``qnan``
      - ``build/slice/qnan``
      - the base top with the ``qnan`` slice merged in
-     - built and checked on make signoff 1's top (before the slew stage)
+     - built and checked on the signed-off top
    * - ``yield``
      - ``build/slice/base``
      - ``build/engine/yield``
@@ -85,10 +85,9 @@ Each revision takes its databases as follows.
 The ``base`` views behind these notes were built and checked on the signed-off top, the slew stage's result (attempt
 15, ``runs/engine_slew_eco.rst``; sha256 ``8bde150e...``), which sign-off judged ``SIGNOFF PASS engine-base: 29
 passed`` (the slew sign-off, 83aa1f6), with slice route 8's slice (sha256 ``f67d70d9...``), by ``make -f views.mk
-views-revision`` in 23 minutes at two threads at 7e87c77. The ``qnan`` views were built and checked on make signoff
-1's build (commit e0c7978, ``runs/make_signoff_1.rst``), whose top was the timing ECO's result before the slew stage
-(sha256 ``87bc1721...``, ``SIGNOFF OPEN`` there on slew alone); they are to be built again on the signed-off top.
-No session took more than 3.1 GB on make signoff 1's build; memory was not read in the later run.
+views-revision`` in 23 minutes at two threads at 7e87c77. The ``qnan`` views were built and checked the same way
+at 2a21c7c on the same top with the qnan slice's GDS merged in (22 minutes). No session took more than 3.1 GB on make
+signoff 1's build, where both revisions' views were first built; memory was not read in the later runs.
 
 A later revision is built with ``make views VIEWS_REVISION=yield VIEWS_ENGINE=build/engine/yield
 VIEWS_ENGINE_VARIANT=yield``, and likewise for ``qnan`` with ``VIEWS_SLICE`` and ``VIEWS_SLICE_VARIANT``. The
