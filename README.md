@@ -32,7 +32,7 @@ runs the slew stage after the timing ECO (84c2d87).
 | slice-base | `SIGNOFF PASS`, 27 passed (make signoff 1, lock N/A in the clone) | `SIGNOFF PASS slice-base: 29 passed` | none |
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | running at the time of writing; see the closing note | none |
-| engine-qnan | running at the time of writing (`make signoff-engine-qnan` on the same top) | not run | flat timing passes with the qnan slices on make signoff 1 |
+| engine-qnan | running at the time of writing (`make signoff-engine-qnan` on the same top) | not run | flat timing passes with the qnan slices (+1.7 ps) |
 | engine-yield | not signed off: the first routed revision fails equivalence (92 registers), three gate-level tests, setup (-1,087 ps at SS) and slew; its sign-off was stopped in the DRC deck | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
@@ -165,11 +165,10 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
-  slices, a path that sign-off passes, and +0.8 ps with the qnan slices on make signoff 1. The cause is the port
+  slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
   register that the top's sign-off takes. Every path across a slice meets setup and hold.
-- Views: base views of the signed-off top pass `views-check`; qnan views are make signoff 1's (to be rebuilt on
-  this top), and yield's wait for the revision.
+- Views: the base and qnan views of the signed-off top pass `views-check`; yield's wait for the revision.
 - Top: the port-register clock buffers that the ECO adds treat the symptom. The cause is that restitching ends each
   chain on its earliest leaf; the chain order is to be changed.
 - Port registers up to 34.5 ps (slice) and 30.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
