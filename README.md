@@ -20,7 +20,9 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 The closure milestone (issue 8) and the late changes and release (issue 9) are under way, and neither is closed.
 
 `engine-base` is signed off: `SIGNOFF PASS engine-base: 29 passed`, in a `--record` run from the checkout at
-83aa1f6 on the top after the new slew stage ("slew sign-off", [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)).
+83aa1f6 on the top after the new slew stage ("slew sign-off", [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)),
+and `SIGNOFF PASS engine-base: 30 passed` under `--release` at 57dc726. `engine-qnan` passes on the same top with
+the qnan slices (28 checks, setup +8.5 ps at SS, hold +2.2 ps at FF, IR 1.96%).
 That top is make signoff 1's (clean build 2 at e0c7978, [runs/make_signoff_1.rst](runs/make_signoff_1.rst)) with
 the slew stage's attempt 15 run on it by `make engine-eco-slew` at 175949b. The slice figures are make signoff 1's.
 No `make signoff` has yet run to its end: the slice and top stages of that build were skipped by their keys, the
@@ -31,8 +33,8 @@ runs the slew stage after the timing ECO (84c2d87).
 |---|---|---|---|
 | slice-base | `SIGNOFF PASS`, 27 passed (make signoff 1, lock N/A in the clone) | `SIGNOFF PASS slice-base: 29 passed` | none |
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | running at the time of writing; see the closing note | none |
-| engine-qnan | running at the time of writing (`make signoff-engine-qnan` on the same top) | not run | flat timing passes with the qnan slices (+1.7 ps) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
+| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | running at the time of writing; see the closing note | none |
 | engine-yield | not signed off: the first routed revision fails equivalence (92 registers), three gate-level tests, setup (-1,087 ps at SS) and slew; its sign-off was stopped in the DRC deck | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
@@ -159,9 +161,8 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   reuses nets by comparing simulated values, which proves nothing; the flags' cones add a compare after the
   counters' next value; and no repair sizes the new gates. What is to change is in
   [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst). Its views, scan flush and pick-loop figure wait for it.
-- engine-qnan: its sign-off on the signed-off top was running at the time of writing; make signoff 1's run was
-  `SIGNOFF OPEN` on the base top's slew alone.
-- No `make signoff` has ended, and of the top configurations only engine-base has a `--release` run under way.
+- No `make signoff` has ended. Of the top configurations engine-base has passed `--release`; engine-qnan's was
+  running at the time of writing, and engine-yield has none.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
