@@ -226,3 +226,16 @@ die 183,848 um2 (736.1 x 249.8 um), utilization 66.6%. On the same database: the
 chains) and four-state reset pass, the level figures pass (top SLVT 10.9%, 62,518 placed cells, channels 11.49
 um), the base views pass ``views-check`` (top database sha256 8bde150e...), and flat timing on this run's
 extraction fails by 1.9 ps at SS on the receive inputs (``signoff/pending``, ``flat_timing``).
+
+On the same top, from the checkout at 57dc726 (the slew sign-off's record committed):
+
+- ``signoff run signoff/engine.toml --release -j 6`` (14:06 to 15:21): ``PASS  record  18 of 18 items passed``
+  and ``SIGNOFF PASS engine-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, with the same
+  figures.
+- ``make signoff-engine-qnan QNAN_SIGNOFF_FLAGS=--record QNAN_SIGNOFF_THREADS=6`` (14:06 to 15:24): the top's
+  database with the qnan slice's GDS merged in (``PASS reduction_slice ... merged under allreduce_engine, equal to
+  the block on every layer``), lock PASS from the checkout, and from the patched copy ``SIGNOFF PASS engine-qnan:
+  28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record``. Setup (func) +8.5 / +99.2 / +143.5
+  ps at SS / TT / FF, hold +19.3 / +9.2 / +2.2 ps in both modes, port skew 30.6 ps, clock slew 48.2 ps, IR 1.96%,
+  DRC 0. Flat timing with the qnan slices passes on this top (+1.7 ps at SS), and the qnan views pass
+  ``views-check``.
