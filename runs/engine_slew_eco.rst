@@ -239,3 +239,6 @@ On the same top, from the checkout at 57dc726 (the slew sign-off's record commit
   ps at SS / TT / FF, hold +19.3 / +9.2 / +2.2 ps in both modes, port skew 30.6 ps, clock slew 48.2 ps, IR 1.96%,
   DRC 0. Flat timing with the qnan slices passes on this top (+1.7 ps at SS), and the qnan views pass
   ``views-check``.
+- ``make signoff-engine-qnan QNAN_SIGNOFF_FLAGS=--release QNAN_SIGNOFF_THREADS=12`` at a9234c5 (15:24 to 16:03):
+  lock PASS from the checkout, and ``SIGNOFF PASS engine-qnan: 29 passed; not applicable: lock, frozen, antenna,
+  rebuilt, faults`` from the patched copy, its record check 18 of 18.

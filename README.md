@@ -22,7 +22,7 @@ The closure milestone (issue 8) and the late changes and release (issue 9) are u
 `engine-base` is signed off: `SIGNOFF PASS engine-base: 29 passed`, in a `--record` run from the checkout at
 83aa1f6 on the top after the new slew stage ("slew sign-off", [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)),
 and `SIGNOFF PASS engine-base: 30 passed` under `--release` at 57dc726. `engine-qnan` passes on the same top with
-the qnan slices (28 checks, setup +8.5 ps at SS, hold +2.2 ps at FF, IR 1.96%).
+the qnan slices (28 checks, setup +8.5 ps at SS, hold +2.2 ps at FF, IR 1.96%), and 29 under `--release` at a9234c5.
 That top is make signoff 1's (clean build 2 at e0c7978, [runs/make_signoff_1.rst](runs/make_signoff_1.rst)) with
 the slew stage's attempt 15 run on it by `make engine-eco-slew` at 175949b. The slice figures are make signoff 1's.
 No `make signoff` has yet run to its end: the slice and top stages of that build were skipped by their keys, the
@@ -34,7 +34,7 @@ runs the slew stage after the timing ECO (84c2d87).
 | slice-base | `SIGNOFF PASS`, 27 passed (make signoff 1, lock N/A in the clone) | `SIGNOFF PASS slice-base: 29 passed` | none |
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
-| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | running at the time of writing; see the closing note | none |
+| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | `SIGNOFF PASS engine-qnan: 29 passed` from the copy (a9234c5), lock PASS from the checkout | none |
 | engine-yield | not signed off: the first routed revision fails equivalence (92 registers), three gate-level tests, setup (-1,087 ps at SS) and slew; its sign-off was stopped in the DRC deck | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
@@ -161,8 +161,8 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   reuses nets by comparing simulated values, which proves nothing; the flags' cones add a compare after the
   counters' next value; and no repair sizes the new gates. What is to change is in
   [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst). Its views, scan flush and pick-loop figure wait for it.
-- No `make signoff` has ended. Of the top configurations engine-base has passed `--release`; engine-qnan's was
-  running at the time of writing, and engine-yield has none.
+- No `make signoff` has ended. Of the top configurations engine-base and engine-qnan have passed `--release`;
+  engine-yield has no verdict.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base

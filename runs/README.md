@@ -66,5 +66,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | flat timing on the slew sign-off | 7e87c77 (`make flat-timing` on that run's extraction) | both levels, every slice, both modes, SS and FF: FAIL | -1.9 (receive inputs) | -21.0 | +2.2 | | | across the slices +25.7 setup, hold met | [make_signoff_1.rst](make_signoff_1.rst) |
 | engine-qnan sign-off 2 | 57dc726 (patched copy), on the slew stage's top | whole sign-off with --record | +8.5 | 0 | +2.2 (FF) | 0 | 0 | SIGNOFF PASS, 28 passed; lock PASS from the checkout; IR 1.96% | [engine_slew_eco.rst](engine_slew_eco.rst) |
 | engine-base release | 57dc726 | `signoff run signoff/engine.toml --release` on the slew stage's top | +8.5 | 0 | +2.2 | 0 | 0 | SIGNOFF PASS, 30 passed (record check 18 of 18) | [engine_slew_eco.rst](engine_slew_eco.rst) |
+| engine-qnan release | a9234c5 (patched copy) | `make signoff-engine-qnan QNAN_SIGNOFF_FLAGS=--release` on the slew stage's top | +8.5 | 0 | +2.2 | 0 | 0 | SIGNOFF PASS, 29 passed (record check 18 of 18); lock PASS from the checkout | [engine_slew_eco.rst](engine_slew_eco.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
