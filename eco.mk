@@ -298,6 +298,7 @@ YIELD_ENGINE_SOURCE       ?= $(ENGINE_SLEW_RESULTS)
 YIELD_ENGINE_BASE_NETLIST ?= $(ENGINE_RESULTS)/1_2_yosys.v
 YIELD_ENGINE_THREADS      ?= 4
 YIELD_ENGINE_MOVE_LIMIT   ?= 2
+YIELD_ENGINE_SLEW_MARGIN  ?= 20
 YIELD_ENGINE_ROUTE_MEMORY ?= 30000
 YIELD_ENGINE_ROUTE_WAIT_FOR ?= FLOW_VARIANT=eco FLOW_VARIANT=slew
 YIELD_ENGINE_RESULTS       = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield
@@ -328,7 +329,9 @@ $(ENGINE_ECO_RESULTS)/6_final.odb:
 $(ENGINE_SLEW_RESULTS)/6_final.odb: | $(ENGINE_ECO_RESULTS)/6_final.odb
 	$(MAKE) -f $(ROOT)/Makefile engine-eco-slew
 
-# The ECO moves at most YIELD_ENGINE_MOVE_LIMIT percent of the base's placed cells. Its detailed
+# The ECO moves at most YIELD_ENGINE_MOVE_LIMIT percent of the base's placed cells, and its resizer works to
+# YIELD_ENGINE_SLEW_MARGIN percent inside the slew and capacitance limits. It needs ABC (yosys-abc) for its
+# proofs (eco_formal.tcl). Its detailed
 # routing waits for YIELD_ENGINE_ROUTE_MEMORY MB of free memory and for the end of every process
 # with an argument in YIELD_ENGINE_ROUTE_WAIT_FOR, by default the timing ECO's and the slew stage's. The run's log ends
 # in an error when no patch is found, too many cells move or routing stops, and then there is no
@@ -337,14 +340,14 @@ $(ENGINE_SLEW_RESULTS)/6_final.odb: | $(ENGINE_ECO_RESULTS)/6_final.odb
 eco-yield-engine: $(YIELD_ENGINE_FILES)/final.odb
 
 $(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_FILES)/synth.v $(ROOT)/flow/engine/eco_yield.tcl \
-    $(ROOT)/flow/engine/pin_split.tcl \
+    $(ROOT)/flow/engine/eco_formal.tcl $(ROOT)/flow/engine/pin_split.tcl \
     $(YIELD_ENGINE_SOURCE)/6_final.odb
 	rm -f $(YIELD_ENGINE_RESULTS)/6_*
 	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield.tcl RUN_LOG_NAME_STEM=eco_yield \
 	  ENGINE_YIELD_SOURCE=$(YIELD_ENGINE_SOURCE)/6_final.odb \
 	  ENGINE_YIELD_BASE_NETLIST=$(YIELD_ENGINE_BASE_NETLIST) \
 	  ENGINE_YIELD_NETLIST=$(YIELD_ENGINE_FILES)/synth.v \
-	  ENGINE_YIELD_MOVE_LIMIT_PCT=$(YIELD_ENGINE_MOVE_LIMIT) \
+	  ENGINE_YIELD_MOVE_LIMIT_PCT=$(YIELD_ENGINE_MOVE_LIMIT) ENGINE_YIELD_SLEW_MARGIN=$(YIELD_ENGINE_SLEW_MARGIN) \
 	  ENGINE_YIELD_ROUTE_MEMORY_MB=$(YIELD_ENGINE_ROUTE_MEMORY) \
 	  ENGINE_YIELD_ROUTE_WAIT_FOR='$(YIELD_ENGINE_ROUTE_WAIT_FOR)'
 	test -f $(YIELD_ENGINE_RESULTS)/6_1_fill.odb

@@ -49,6 +49,25 @@ pick_run() {
 }
 
 failed=0
+
+# LOW FLAG PROOF
+# low_flag_proof.sv holds the flag's first form (the counter's next value compared) and the patch's form (the
+# three low bits added); the SAT proof must pass, and must fail with the seeded fault WRONG_SUM.
+low_proof() {
+  yosys -p "read_verilog -sv $1 eco/yield/low_flag_proof.sv; hierarchy -top low_flag_proof; proc; flatten; opt;
+    sat -prove equal 1 -verify -show-inputs" > "$build/low_proof$1.log" 2>&1
+}
+if low_proof "" && grep -q 'SUCCESS' "$build/low_proof.log"; then
+  echo "low flag proof: PASS (both forms equal for every input)"
+else
+  echo "low flag proof: FAIL ($build/low_proof.log)"; failed=1
+fi
+if ! low_proof -DWRONG_SUM && grep -q 'model found: FAIL' "$build/low_proof-DWRONG_SUM.log"; then
+  echo "low flag proof, seeded fault WRONG_SUM: fails as it should"
+else
+  echo "low flag proof, seeded fault WRONG_SUM: NOT refused ($build/low_proof-DWRONG_SUM.log)"; failed=1
+fi
+
 pick_run base_against_yield pick_base yield all || failed=1
 pick_run base_against_base pick_base base none || failed=1
 pick_run yield_against_yield pick_yield yield none || failed=1

@@ -147,7 +147,11 @@ proc boundary_key {prefix inst} {
   }
   set key($inst) [register_name $inst]
   if {[regexp {^_[0-9]+_$} $inst] && ![dict exists $pins($inst) GCLK]} {
-    set key($inst) "flop $::unnamed($prefix,$inst)"
+    if {[info exists ::unnamed($prefix,$inst)]} {
+      set key($inst) "flop $::unnamed($prefix,$inst)"
+    } else {
+      set key($inst) "unmatched $inst"
+    }
   }
   if {[regexp {^_[0-9]+_$} $inst] && [dict exists $pins($inst) GCLK]} {
     set registers {}
@@ -166,8 +170,8 @@ proc boundary_key {prefix inst} {
 
 # SIMULATION
 # Every net gets its values under 1024 random patterns, from the same values at registers, ports
-# and macro pins in both netlists. Nets with equal values are taken as one function, which the
-# equivalence check of sign-off then proves.
+# and macro pins in both netlists. Equal values only propose: which endpoints change, which nets are
+# reused and whether the edited database is right are decided by proof (eco_formal.tcl).
 set width 1024
 set mask [expr {(1 << $width) - 1}]
 expr {srand(7)}
@@ -203,6 +207,10 @@ proc net_key {prefix net} {
     return [list constant $value]
   }
   if {![info exists driver($net)]} {
+    upvar #0 ${prefix}_port_net port_net
+    if {[info exists port_net($net)]} {
+      return [list port $port_net($net)]
+    }
     return [list port $net]
   }
   lassign $driver($net) inst pin
@@ -299,8 +307,10 @@ proc endpoints {prefix} {
       }
     }
   }
+  upvar #0 ${prefix}_port_net port_net
   foreach port $outputs {
-    dict set result [list PORT $port] [list PORT $port $port]
+    set net [expr {[info exists port_net(out,$port)] ? $port_net(out,$port) : $port}]
+    dict set result [list PORT $port] [list PORT $port $net]
   }
   return $result
 }
@@ -327,6 +337,8 @@ proc net_sinks {prefix net} {
   }
   return $sinks
 }
+
+source $::env(ENGINE_FLOW_DIR)/eco_formal.tcl
 
 # READ BOTH NETLISTS
 read_netlist $::env(ENGINE_YIELD_BASE_NETLIST) base
@@ -396,16 +408,30 @@ proc endpoint_right {endpoint} {
   return [expr {$::base_value([lindex [dict get $::base_endpoints $endpoint] 2])
     == $::yield_value([lindex [dict get $::yield_endpoints $endpoint] 2])}]
 }
+# Decided by proof, endpoint by endpoint. The simulation's count is given beside it: an endpoint
+# whose function changes only on rare states looks unchanged under random patterns.
+set compared [dict keys $base_endpoints]
+set pairs [lmap endpoint $compared {
+  list [lindex [dict get $base_endpoints $endpoint] 2] [lindex [dict get $yield_endpoints $endpoint] 2]
+}]
 set wrong {}
+foreach index [formal_compare base yield $pairs endpoints] {
+  dict set wrong [lindex $compared $index] 1
+}
 dict for {endpoint entry} $base_endpoints {
-  if {![endpoint_right $endpoint]} {
-    dict set wrong $endpoint 1
+  if {![endpoint_right $endpoint] && ![dict exists $wrong $endpoint]} {
+    utl::error FLW 939 "[join $endpoint /] differs under the random patterns but was proved unchanged"
   }
 }
+set simulated 0
 foreach endpoint [dict keys $wrong] {
   utl::info FLW 975 "changed cone: [join $endpoint /]"
+  if {![endpoint_right $endpoint]} {
+    incr simulated
+  }
 }
-utl::info FLW 976 "[dict size $wrong] endpoints change function, new registers: [join $new_registers {, }]"
+utl::info FLW 976 "[dict size $wrong] endpoints change function ($simulated of them under the random patterns),\
+  new registers: [join $new_registers {, }]"
 
 # Database loads of a net past buffers and hold cells, with clock gate clones under their own names
 proc database_sinks {net} {
@@ -536,9 +562,43 @@ proc revision_cone {endpoints} {
   }
   return $cone
 }
+# A patch is chosen by the patterns: it must make some endpoint right under them and none wrong.
+# It is then proved not to break anything: with it and every patch before it, each endpoint that
+# it reaches and that was right stays right. A wrong endpoint may need several patches, so one that
+# stays wrong does not refuse it. Returns the endpoints that are now right, or "refused".
+proc formal_patch {net candidate endpoints} {
+  set ::formal_override {}
+  foreach patch [concat $::patches [list [list $net $candidate]]] {
+    dict set ::formal_override base,[lindex $patch 0] [list yield [lindex $patch 1]]
+  }
+  set pairs [lmap endpoint $endpoints {
+    list [lindex [dict get $::base_endpoints $endpoint] 2] [lindex [dict get $::yield_endpoints $endpoint] 2]
+  }]
+  set differ [formal_compare base yield $pairs patch 0]
+  set ::formal_override {}
+  set fixed {}
+  set index 0
+  foreach endpoint $endpoints {
+    set right [expr {[lsearch -exact -integer $differ $index] < 0}]
+    if {$right && [dict exists $::wrong $endpoint]} {
+      lappend fixed $endpoint
+    } elseif {!$right && ![dict exists $::wrong $endpoint]} {
+      utl::info FLW 930 "patch refused: base $net as revision $candidate makes [join $endpoint /] wrong"
+      return refused
+    }
+    incr index
+  }
+  return $fixed
+}
 array set failed {}
 set patches {}
-for {set round 0} {$round < 200 && [dict size $wrong]} {incr round} {
+set sim_wrong {}
+foreach endpoint [dict keys $wrong] {
+  if {![endpoint_right $endpoint]} {
+    dict set sim_wrong $endpoint 1
+  }
+}
+for {set round 0} {$round < 200 && [dict size $sim_wrong]} {incr round} {
   array unset base_has
   foreach net [array names base_value] {
     set base_has($base_value($net)) 1
@@ -589,19 +649,29 @@ for {set round 0} {$round < 200 && [dict size $wrong]} {incr round} {
       set fixed {}
       foreach endpoint [dict keys $reached] {
         if {[endpoint_right $endpoint]} {
-          if {[dict exists $wrong $endpoint]} {
+          if {[dict exists $sim_wrong $endpoint]} {
             lappend fixed $endpoint
           }
-        } elseif {![dict exists $wrong $endpoint]} {
+        } elseif {![dict exists $sim_wrong $endpoint]} {
+          set worse 1
+        }
+      }
+      if {!$worse && [llength $fixed]} {
+        set proved [formal_patch $net $candidate [dict keys $reached]]
+        if {$proved eq "refused"} {
           set worse 1
         }
       }
       if {!$worse && [llength $fixed]} {
         lappend patches [list $net $candidate]
         foreach endpoint $fixed {
+          dict unset sim_wrong $endpoint
+        }
+        foreach endpoint $proved {
           dict unset wrong $endpoint
         }
-        utl::info FLW 977 "patch: base $net takes revision $candidate, [dict size $wrong] endpoints left wrong"
+        utl::info FLW 977 "patch: base $net takes revision $candidate, [dict size $wrong] endpoints left wrong\
+          ([dict size $sim_wrong] under the patterns)"
         set accepted 1
         break
       }
@@ -618,10 +688,13 @@ for {set round 0} {$round < 200 && [dict size $wrong]} {incr round} {
     break
   }
 }
-if {[dict size $wrong]} {
-  utl::error FLW 978 "no patch found for [dict size $wrong] endpoints, [join [lrange [dict keys $wrong] 0 9] {, }]"
+# Endpoints that the patches leave wrong, or that change only on states the patterns miss, get
+# their revision cones at the endpoint itself (ENDPOINT FIXES below).
+set endpoint_fixes [dict keys $wrong]
+foreach endpoint $endpoint_fixes {
+  utl::info FLW 929 "left wrong by the patches: [join $endpoint /]"
 }
-utl::info FLW 979 "[llength $patches] patch points."
+utl::info FLW 979 "[llength $patches] patch points; [llength $endpoint_fixes] endpoints left to fix at the endpoint."
 
 # Nets whose values feed a patch may not be taken from its own fanout, or the patch would loop.
 array set forbidden {}
@@ -630,19 +703,63 @@ foreach patch $patches {
     set forbidden($net) 1
   }
 }
-foreach net [array names base_value] {
-  if {[info exists base_driver($net)] && $kind($base_master([lindex $base_driver($net) 0])) eq "buffer"} {
-    continue
-  }
-  if {$base_value($net) == 0 || $base_value($net) == $mask} {
-    continue
-  }
-  if {![info exists forbidden($net)]} {
-    set reusable($base_value($net)) $net
-  }
-  set reusable_anywhere($base_value($net)) $net
-}
 
+# REUSE BY PROOF
+# A revision net may take a base net whose values under the patterns equal its own only once the
+# two are proved equal. Base nets in the fanout of a patch change function, so none of them is
+# reused; other base nets keep their function in the database.
+array unset reuse_candidates
+foreach net [array names base_value] {
+  if {![info exists base_driver($net)] || $kind($base_master([lindex $base_driver($net) 0])) ne "gate"} {
+    continue
+  }
+  if {$base_value($net) == 0 || $base_value($net) == $mask || [info exists forbidden($net)]} {
+    continue
+  }
+  lappend reuse_candidates($base_value($net)) $net
+}
+array set proven {}
+array set reuse_asked {}
+proc prove_reuse {roots label} {
+  set pairs {}
+  set queue $roots
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[info exists ::reuse_asked($net)] || ![info exists ::yield_driver($net)]} {
+      continue
+    }
+    set ::reuse_asked($net) 1
+    set inst [lindex $::yield_driver($net) 0]
+    set kind $::kind($::yield_master($inst))
+    if {$kind ni {gate buffer}} {
+      continue
+    }
+    if {$kind eq "gate" && [info exists ::reuse_candidates($::yield_value($net))]} {
+      foreach candidate [lrange $::reuse_candidates($::yield_value($net)) 0 3] {
+        lappend pairs [list $candidate $net]
+      }
+    }
+    dict for {pin input} $::yield_pins($inst) {
+      if {$::direction($::yield_master($inst),$pin) ne "OUTPUT"} {
+        lappend queue $input
+      }
+    }
+  }
+  set differ [formal_compare base yield $pairs $label]
+  set index 0
+  set refused 0
+  foreach pair $pairs {
+    lassign $pair base_net yield_net
+    if {[lsearch -exact -integer $differ $index] >= 0} {
+      incr refused
+    } elseif {![info exists ::proven($yield_net)]} {
+      set ::proven($yield_net) $base_net
+    }
+    incr index
+  }
+  utl::info FLW 938 "Reuse ($label): [llength $pairs] pairs equal under the patterns, $refused of them not equal."
+}
 
 # EDITS
 set created {}
@@ -668,17 +785,15 @@ proc new_net {} {
   return [odb::dbNet_create $::block "yield_net_[incr ::eco_count]"]
 }
 
-# The database net with a revision net's function, built from the revision's gates where the
-# database has none. A patch takes base nets outside every patch's fanout, and a new flop's data
-# input any base net.
-proc build {yield_net table} {
-  if {[info exists ::built($table,$yield_net)]} {
-    return $::built($table,$yield_net)
+# The database net with a revision net's function: a base net proved equal to it, outside every
+# patch's fanout, or else the revision's gates.
+proc build {yield_net} {
+  if {[info exists ::built($yield_net)]} {
+    return $::built($yield_net)
   }
-  set value $::yield_value($yield_net)
   set net ""
-  if {[info exists ::${table}($value)]} {
-    set net [$::block findNet [db_name [set ::${table}($value)]]]
+  if {[info exists ::proven($yield_net)]} {
+    set net [$::block findNet [db_name $::proven($yield_net)]]
     if {$net eq "NULL"} {
       set net ""
     }
@@ -687,7 +802,7 @@ proc build {yield_net table} {
     set key [net_key yield $yield_net]
     switch [lindex $key 0] {
       same {
-        set net [build [lindex $key 1] $table]
+        set net [build [lindex $key 1]]
       }
       register {
         lassign $key - register pin
@@ -710,14 +825,14 @@ proc build {yield_net table} {
       }
       gate {
         lassign $::yield_driver($yield_net) yield_inst yield_pin
-        set net [make_gate $yield_inst $yield_pin $table]
+        set net [make_gate $yield_inst $yield_pin]
       }
     }
   }
-  set ::built($table,$yield_net) $net
+  set ::built($yield_net) $net
   return $net
 }
-proc make_gate {yield_inst output_pin table} {
+proc make_gate {yield_inst output_pin} {
   set master [$::db findMaster $::yield_master($yield_inst)]
   set inst [odb::dbInst_create $::block $master "yield_cell_[incr ::eco_count]"]
   lappend ::created [$inst getName]
@@ -725,7 +840,7 @@ proc make_gate {yield_inst output_pin table} {
   [$inst findITerm $output_pin] connect $net
   dict for {pin input} $::yield_pins($yield_inst) {
     if {$pin ne $output_pin} {
-      [$inst findITerm $pin] connect [build $input $table]
+      [$inst findITerm $pin] connect [build $input]
     }
   }
   touch $net
@@ -789,10 +904,22 @@ foreach register $new_registers {
 # PATCHES
 # Each patched net keeps its buffers and loads and gets the revision's cone as its driver. The
 # patches go in ahead of the new flags' data inputs, which may then share their gates.
+set roots [lmap patch $patches {lindex $patch 1}]
+foreach register $new_registers {
+  dict for {pin net} $yield_pins($register) {
+    if {$direction($yield_master($register),$pin) eq "INPUT" && $pin ne "CLK"} {
+      lappend roots $net
+    }
+  }
+}
+foreach endpoint $endpoint_fixes {
+  lappend roots [lindex [dict get $yield_endpoints $endpoint] 2]
+}
+prove_reuse $roots reuse
 foreach patch $patches {
   lassign $patch base_net yield_net
   set net [$block findNet [db_name $base_net]]
-  set new [make_gate {*}$yield_driver($yield_net) reusable]
+  set new [make_gate {*}$yield_driver($yield_net)]
   foreach iterm [$new getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -810,16 +937,137 @@ foreach patch $patches {
   $driver connect $net
   dict unset touched [$new getName]
   odb::dbNet_destroy $new
-  set built(reusable,$yield_net) $net
-  set built(reusable_anywhere,$yield_net) $net
+  set built($yield_net) $net
   touch $net
 }
 foreach register $new_registers {
   set flop [register_inst [register_name $register]]
   dict for {pin net} $yield_pins($register) {
     if {$direction($yield_master($register),$pin) eq "INPUT" && $pin ne "CLK"} {
-      [$flop findITerm $pin] connect [build $net reusable_anywhere]
+      [$flop findITerm $pin] connect [build $net]
     }
+  }
+}
+
+# ENDPOINT FIXES
+# An endpoint left wrong takes its revision cone at the endpoint itself. The new net enters at the
+# top of the buffers that serve that endpoint alone, so its hold buffers stay, and the old net loses
+# that load.
+proc chain_top {iterm} {
+  set current $iterm
+  while {1} {
+    set net [$current getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      break
+    }
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set current [$inst findITerm A]
+  }
+  return $current
+}
+proc fix_endpoint {inst pin yield_net} {
+  set top [chain_top [$inst findITerm $pin]]
+  set net [build $yield_net]
+  if {[$top getNet] ne $net} {
+    reconnect $top $net
+  }
+}
+foreach endpoint $endpoint_fixes {
+  lassign $endpoint register pin
+  if {$register eq "PORT"} {
+    utl::error FLW 949 "output port $pin changes function; the ECO fixes registers and macro pins only"
+  }
+  fix_endpoint [register_inst $register] $pin [lindex [dict get $yield_endpoints $endpoint] 2]
+}
+
+# CHECK OF THE EDITED NETLIST
+# The database, read back as a netlist, is compared with the revision at every endpoint that both
+# have, clock pins aside. Endpoints still wrong take their revision cones at the endpoint, and the
+# comparison runs again, three times at most. Scan pins and the timing ECO's clock-gate clones have
+# no counterpart in the revision and are counted, not compared.
+for {set check 1} {1} {incr check} {
+  read_database eco
+  array unset eco_key
+  foreach name [array names unnamed base,*] {
+    set unnamed(eco,[string range $name 5 end]) $unnamed($name)
+  }
+  set eco_endpoints [endpoints eco]
+  set compared {}
+  set pairs {}
+  set skipped {}
+  dict for {endpoint entry} $eco_endpoints {
+    set pin [lindex $endpoint end]
+    if {[regexp -nocase {^f?clk$} $pin]} {
+      continue
+    }
+    # the scan chains' ends: tied low in the revision, the last flop of a chain in the database
+    if {[lindex $endpoint 0] eq "PORT" && [string match scan_out* $pin]} {
+      dict lappend skipped scan_out $pin
+      continue
+    }
+    if {![dict exists $yield_endpoints $endpoint]} {
+      dict lappend skipped $pin [lindex $endpoint 0]
+      continue
+    }
+    lappend compared $endpoint
+    lappend pairs [list [lindex $entry 2] [lindex [dict get $yield_endpoints $endpoint] 2]]
+  }
+  set absent {}
+  dict for {endpoint entry} $yield_endpoints {
+    if {![regexp -nocase {^f?clk$} [lindex $endpoint end]] && ![dict exists $eco_endpoints $endpoint]} {
+      lappend absent $endpoint
+    }
+  }
+  dict for {pin registers} $skipped {
+    utl::info FLW 937 "Check $check: [llength $registers] $pin endpoints have no counterpart in the revision,\
+      such as [lrange $registers 0 2]."
+  }
+  if {[llength $absent]} {
+    utl::warn FLW 936 "Check $check: [llength $absent] endpoints of the revision are not in the database, such as\
+      [join [lrange $absent 0 4] {, }]."
+  }
+  set differ [formal_compare eco yield $pairs check_$check]
+  utl::info FLW 935 "Check $check: [llength $pairs] endpoints compared, [llength $differ] differ."
+  if {[llength $differ] == 0} {
+    break
+  }
+  if {$check == 3} {
+    utl::error FLW 934 "the edited database still differs from the revision at [llength $differ] endpoints,\
+      such as [join [lmap index [lrange $differ 0 4] {lindex $compared $index}] {, }]."
+  }
+  set roots {}
+  foreach index $differ {
+    set endpoint [lindex $compared $index]
+    utl::info FLW 933 "Check $check: [join $endpoint /] is wrong; it takes its revision cone."
+    lappend roots [lindex [dict get $yield_endpoints $endpoint] 2]
+  }
+  prove_reuse $roots reuse_$check
+  foreach index $differ {
+    set endpoint [lindex $compared $index]
+    lassign [dict get $eco_endpoints $endpoint] inst_name pin
+    if {$inst_name eq "PORT"} {
+      utl::error FLW 949 "output port $pin changes function; the ECO fixes registers and macro pins only"
+    }
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 932 "endpoint cell $inst_name is not in the database"
+    }
+    fix_endpoint $inst $pin [lindex [dict get $yield_endpoints $endpoint] 2]
   }
 }
 
@@ -878,12 +1126,15 @@ while {[llength $sweep]} {
 utl::info FLW 984 "[llength $created] cells added, [llength $removed] removed."
 
 # PLACEMENT
-# New cells start at the centre of what they connect to, and only they may move.
+# Each new cell starts at the centre of the drivers of its inputs and the loads of its outputs, and
+# only new cells may move. The first routed revision took the centre of every pin on its nets; a
+# reused base net's other loads then pulled the new gates away from their driver, and the resizer
+# had to put up to five repeaters on a flag's path.
 set created [lmap name $created {
   set inst [$block findInst $name]
   expr {$inst eq "NULL" ? [continue] : $inst}
 }]
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $created {
     if {[lsearch -exact $new_registers [netlist_name [$inst getName]]] >= 0} {
       continue
@@ -892,12 +1143,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst ne $inst && [$other_inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+        if {$other_inst eq $inst || [$other_inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+          continue
+        }
+        if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal])} {
           lassign [$other_inst getLocation] x y
           lappend xs $x
           lappend ys $y
@@ -922,8 +1176,90 @@ foreach inst $created {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+
+# REPAIR OF THE NEW CELLS
+# The revision's gates come at synthesis sizes, on the wires that their placement gives them: on
+# the first routed revision they left 64 pins over the slew limit and setup at -1,087 ps on the new
+# flags. The resizer now sizes and buffers the ECO's nets on placement estimates, with scan_en held
+# at 0 as in func. A net is free when a new cell has a pin on it, the flags' clock and scan-enable
+# nets aside; every other net is held (dont_touch), and so is every base cell without a pin on a
+# free net. Base cells on free nets may be resized, and legalization may move them; they count
+# against the move limit. Legalization places the new buffers with every other base cell locked.
+estimate_parasitics -placement
+set free_nets {}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set free_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach register $new_registers {
+  set flop [register_inst [register_name $register]]
+  foreach pin {CLK SE} {
+    dict unset free_nets [[[$flop findITerm $pin] getNet] getName]
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_cells {}
+set free_cells {}
 foreach inst $locked {
+  set free 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $free_nets [[$iterm getNet] getName]]} {
+      set free 1
+    }
+  }
+  if {$free} {
+    lappend free_cells $inst
+  } else {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+utl::info FLW 927 "Repair: [dict size $free_nets] free nets, [llength $free_cells] base cells on them,\
+  [llength $held_nets] nets and [llength $held_cells] cells held."
+report_worst_slack -max -digits 1
+set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin $::env(ENGINE_YIELD_SLEW_MARGIN) -cap_margin $::env(ENGINE_YIELD_SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  -max_passes 200 -verbose
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max -digits 1
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+set created {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend created $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $free_cells {
   $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+if {[info exists ::env(ENGINE_YIELD_STOP)] && $::env(ENGINE_YIELD_STOP) eq "placed"} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    -to [get_pins -quiet {u_credits.low*/D}]
+  report_checks -path_delay max -format end -group_path_count 5 -digits 1
+  report_worst_slack -max -digits 1
+  orfs_write_db $::env(RESULTS_DIR)/eco_yield_placed.odb
+  utl::info FLW 931 "ENGINE_YIELD_STOP=placed: the run ends before routing."
+  exit
 }
 
 # WIRES TO REDO
