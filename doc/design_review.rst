@@ -184,7 +184,15 @@ the `model notes <model.html>`__.
        leaf and scan chain of the ``available`` flops. The change is ``eco/yield/*.patch``. Synthesized
        (``make eco-yield-synth`` at commit 6292d4b), the top has 47,110 cells and 14,588 flops against 47,191 and
        14,584, and the worst path into the scheduler's registers has 284.5 ps of slack against 333.2 ps (no
-       wires), so it uses 48.7 ps of the 189 ps that the plan leaves.
+       wires), so it uses 48.7 ps of the 189 ps that the plan leaves. The flag's first form compared the
+       counter's next value, so it sat behind the counter's carry chain; in the first routed ECO its paths missed
+       setup by over 1 ns, and by up to 107 ps on placement estimates after repair (``runs/engine_yield_eco.rst``).
+       The flag now adds only the three low bits of the count and the grant, since a next count below 5 needs
+       both below 8. ``eco/yield/low_flag_proof.sv`` holds both forms, and a SAT proof in ``make eco-yield-test``
+       shows them equal for every count, grant and take (and fails on a seeded fault in the sum), so the
+       behaviour, the model and the directed cases are unchanged. Synthesized again (``make eco-yield-synth`` at
+       commit 70c4075 with this form), the top has 47,018 cells and 14,588 flops, and the scheduler's worst path
+       has 277.7 ps of slack against the base's 333.2 ps (no wires).
      - ``make eco-yield-test`` at commit 6292d4b: five directed pick cases, each failing on the base and passing on
        the revision, the base passing its own picks, an assertion in every run that each flag equals ``live < 4``,
        and sign-off's bench group on the revision (every run passes, ``workload`` 4,483 cycles for 2,048 flits as

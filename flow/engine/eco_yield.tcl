@@ -175,11 +175,25 @@ proc boundary_key {prefix inst} {
 set width 1024
 set mask [expr {(1 << $width) - 1}]
 expr {srand(7)}
+# The words of 32 patterns are biased in turn: uniform, then a 1 with odds of 1 in 8, 7 in 8, 1 in 32
+# and 31 in 32 at every leaf, so that counters at their ends and flags that need many bits at 1 or 0
+# (a last word, a full count) are 1 in some patterns. With uniform patterns alone the first patch
+# search left 107 of 181 changed endpoints looking unchanged.
+proc random_word {} {
+  return [expr {int(rand() * 4294967296.0)}]
+}
 proc leaf_value {key} {
   if {![info exists ::leaf($key)]} {
     set value 0
     for {set word 0} {$word < $::width / 32} {incr word} {
-      set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+      switch [expr {$word % 5}] {
+        0 {set bits [random_word]}
+        1 {set bits [expr {[random_word] & [random_word] & [random_word]}]}
+        2 {set bits [expr {[random_word] | [random_word] | [random_word]}]}
+        3 {set bits [expr {[random_word] & [random_word] & [random_word] & [random_word] & [random_word]}]}
+        4 {set bits [expr {[random_word] | [random_word] | [random_word] | [random_word] | [random_word]}]}
+      }
+      set value [expr {($value << 32) | $bits}]
     }
     set ::leaf($key) $value
   }
