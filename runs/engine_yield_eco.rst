@@ -239,6 +239,72 @@ setup after placement; and a flag whose cone does not lengthen the counter's pat
 counter's present value and its increment and decrement terms in parallel, which changes the revision's RTL
 patch and needs the model, the directed cases and review row Y1 again.
 
+Patch by proof (commits 70c4075 and 00dcf5c)
+--------------------------------------------
+
+The lead above held. ``eco_yield.tcl`` now asks ABC rather than the patterns wherever a wrong answer would change
+the function (``flow/engine/eco_formal.tcl``). Each question is a list of pairs of nets from two netlists. Both
+cones are cut at flops, latches, clock gates, macros and ports and written as BLIF with the same inputs, and
+``yosys-abc`` answers with ``&cec -n``, one SAT problem per pair. An undecided pair, a missing result line or
+counts that do not add up stop the run (FLW-0943 to FLW-0945). ABC reports nothing more once one pair is trivially
+different, such as one net the other's complement. Such a pair is therefore taken as different, and the rest go to
+ABC again.
+
+- Changed endpoints: every endpoint of the base is compared with the revision's. The patterns stay as a
+  consistency check: an endpoint that differs under them but is proved unchanged stops the run (FLW-0939).
+- Patches: the search still proposes by the patterns. A patch must make some endpoint right under them and none
+  wrong. It is then proved, with every patch before it: each endpoint that it reaches and that was right must stay
+  right.
+- Reuse: a revision net takes a base net only once the two are proved equal, and never a net in a patch's fanout.
+- Endpoint fixes: an endpoint that is still wrong after the patches takes its revision cone at the endpoint. The
+  new net enters above the buffers that serve that endpoint alone, so its hold buffers stay.
+- Check of the edited database: before placement the database is read back as a netlist and compared with the
+  revision at every endpoint that both have, clock pins aside. These are not compared: scan pins, the scan chains'
+  ends (tied low in the revision), and the timing ECO's clock-gate clones, which have no counterpart. An endpoint
+  still wrong takes its revision cone, and the check runs again (three times at most, FLW-0934).
+- Patterns: the 32-pattern words now alternate uniform values with odds of a 1 of 1 in 8, 7 in 8, 1 in 32 and 31
+  in 32, so that full and empty counts occur.
+- Placement: a new cell starts at the centre of its inputs' drivers and its outputs' loads, not of every pin on its
+  nets.
+- Repair: the resizer sizes and buffers the ECO's nets on placement estimates (``repair_design`` to a 20% margin,
+  then ``repair_timing -setup`` with ``scan_en`` at 0). Base cells and nets without a pin of a new cell are held
+  (``dont_touch``). Base cells on such nets may be resized and moved, and count against the move limit.
+- ``ENGINE_YIELD_STOP=placed`` ends a run after placement and repair, with the database written, for trials.
+
+The check of the edited database was seen to fail on a bad edit. Its first run compared the database after the
+simulation-chosen patches of the earlier script and found 172 endpoints wrong: 116 real ones, among them
+``u_scheduler.hw_last``, ``u_credits.available[1]`` and the slot tables' ``read_word``, and the 56 chain ends, which
+are now left out. The proof of changed endpoints found 181, where the patterns had seen 74.
+
+The revision's low flag changed form. Its first form compared the counter's next value, so it sat behind the
+counter's carry chain. Even with the new placement and repair, the flags missed by up to 107 ps on placement
+estimates. A next count below 5 needs both the count and the grant below 8, so the flag now adds only their three
+low bits (``eco/yield/credit_counters.patch``). ``eco/yield/low_flag_proof.sv`` holds both forms. The SAT proof in
+``make eco-yield-test`` shows them equal for every count, grant and take, and fails on a seeded fault in the sum.
+Behaviour, model and directed cases are therefore unchanged. ``make eco-yield-test`` passes: the proof, the five
+pick cases on both revisions, and the bench at 2.189 cycles a flit. Design review row Y1 records the change.
+
+Trials to placement (``ENGINE_YIELD_STOP=placed``, 4 threads, work folder outside the build, on the slew stage's
+top; 5 to 12 minutes each; slack in ps on placement estimates with ``scan_en`` at 0, where the base top itself reads
+-71.9 ps on ``u_dispatch.dispatch_bank[0]``):
+
+==========================  ================  ==============  ==============  ==============  ======================
+trial                       changed (seen by  patches, fixes  reuse refused   cells added,    new flags after repair
+                            the patterns)                                     removed
+==========================  ================  ==============  ==============  ==============  ======================
+first flag, uniform         181 (74)          14, 61          121 of 967      754, 425        -106.6 worst
+second flag, uniform        181 (74)          32, 88          245 of 1,918    1,121, 686      -24.9; counters -188
+second flag, biased         181 (88)          14, 51          88 of 865       587, 360        -8.5 to +134.3
+==========================  ================  ==============  ==============  ==============  ======================
+
+In each trial the check of the edited database found all 17,659 compared endpoints equal to the revision on its
+first pass. With the second flag and uniform patterns, 88 endpoints were left to fix at the endpoint. Their copied
+cones, on the ``live[2]`` counter, then missed by up to 188 ps. The biased patterns let the patch search reach 37
+more endpoints. In that trial the worst path after repair is the base's own (-75.3 ps on
+``u_dispatch.dispatch_bank[1]``). The counters read +28.7 ps or more, against +112.8 ps on the base, and the
+flags +7.5 ps or more on the grant paths from ``fclk`` and -8.5 ps or more in ``clk``. ``repair_design``
+resized 14 cells and added 45 buffers on 23 nets, and ``repair_timing`` resized 161 cells and added 23 buffers.
+
 Open items
 ----------
 

@@ -20,3 +20,9 @@ start = "build/engine/base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_credits.low*"]
 reason = "the four added flags are new sinks of an existing clock leaf"
+
+# The ECO may resize and move base cells on the nets of its new cells, at most 2% of the base's placed cells
+[[goal]]
+figure = "cells_moved_percent"
+value = "100.0 * cells_moved / placed_cells"
+max = 2.0

@@ -1,0 +1,38 @@
+make signoff 2: the whole chain from a clean clone (started at ea789ae)
+======================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a new clone of the repository with an empty ``build/`` (clean build 3,
+``/var/cache/allreduce/clean3``, outside the checkout), at 8 threads a lane as the Makefile pins them. The
+specification's lock lies beside the clone as it does beside the checkout, so the lock check runs there. The chain
+needs about 9 hours, more than a session, so it is resumed across sessions from its keyed stages. Each resume
+names its commit here.
+
+Timeline (machine clock, 2026-12-26):
+
+==========================  ===============  =================================================================
+step                        time             result
+==========================  ===============  =================================================================
+start, commit ea789ae       16:36
+slice stages, abstract      16:36 to 17:16   synthesis to GDS from RTL
+slice sign-off              17:16 to 17:23   ``SIGNOFF PASS slice-base: 28 passed; not applicable: frozen,
+                                             antenna, rebuilt, levels, faults, record`` (lock PASS); its
+                                             record rows equal make signoff 1's
+phase 1, main lane          17:23 to 18:59   top synthesis, floorplan, placement, tree, global routing, then
+                                             detailed routing (stopped, below)
+pull to 00dcf5c             18:45            the commits since ea789ae change only the yield ECO, its RTL
+                                             patch and records, so the stages run so far stand
+stopped                     18:59            the top's detailed routing, at its first iteration
+==========================  ===============  =================================================================
+
+At 18:56 the yield ECO (``make eco-yield-engine``, run by hand from the checkout on the signed-off top) reached its
+detailed routing while this chain's top router ran. The two routers held about 21 GB and 18.6 GB, and the kernel
+killed the ECO's. The yield ECO's incremental routing therefore needs as much memory as a whole top router. Its
+threshold (``YIELD_ENGINE_ROUTE_MEMORY``, 30,000 MB by default in ``make signoff``) stays as it is. The by-hand
+run had lowered it to 14,000 MB. This chain cannot end in the session, so it was stopped to route the yield ECO
+alone. It is resumed by ``make signoff SIGNOFF_FLAGS=--record`` in the same clone. Its keys skip every finished
+stage, and the top's detailed routing starts again.
+
+Results so far: the slice sign-off above. ``scripts/signoff_table.py`` on its report gives the figures of make
+signoff 1 to the tenth of a ps. Utilization is 45.2%, the die 13,799 um2 (164.9 x 83.7 um), setup in func +18.7 /
++234.1 / +299.4 ps at SS / TT / FF (TNS 0), and hold +19.6 / +8.4 / +1.9 ps in both modes. Port skew is 34.5 ps,
+clock slew at TT 47.3 ps, IR drop 0.48%, and DRC and router violations are 0. Nothing of the top is judged yet.
