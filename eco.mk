@@ -339,7 +339,7 @@ $(ENGINE_SLEW_RESULTS)/6_final.odb: | $(ENGINE_ECO_RESULTS)/6_final.odb
 # before the ECO.
 eco-yield-engine: $(YIELD_ENGINE_FILES)/final.odb
 
-$(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_FILES)/synth.v $(ROOT)/flow/engine/eco_yield.tcl \
+$(YIELD_ENGINE_RESULTS)/6_final.odb: $(YIELD_ENGINE_FILES)/synth.v $(ROOT)/flow/engine/eco_yield.tcl \
     $(ROOT)/flow/engine/eco_formal.tcl $(ROOT)/flow/engine/pin_split.tcl \
     $(YIELD_ENGINE_SOURCE)/6_final.odb
 	rm -f $(YIELD_ENGINE_RESULTS)/6_*
@@ -356,8 +356,25 @@ $(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_FILES)/synth.v $(ROOT)/flow/engi
 	  RUN_LOG_NAME_STEM=report_final
 	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
 	  RESULTS_DIR=$(YIELD_ENGINE_SOURCE) RUN_LOG_NAME_STEM=report_base
-	cp $(YIELD_ENGINE_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb
-	cp $(YIELD_ENGINE_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds
+
+# Setup by threshold voltage on the routed revision (eco_yield_vt.tcl): swaps in place on the ECO's
+# routed and filled database with its extraction, every wire kept, as the yield_vt variant. Sign-off
+# reads its result.
+YIELD_VT_MARGIN  ?= 10
+YIELD_VT_RESULTS  = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_vt
+YIELD_VT_ORFS     = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_vt ,$(YIELD_ENGINE_ORFS))
+
+$(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_yield_vt.tcl
+	rm -f $(YIELD_VT_RESULTS)/6_*
+	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield_vt.tcl RUN_LOG_NAME_STEM=eco_yield_vt \
+	  ENGINE_YIELD_VT_SOURCE=$(YIELD_ENGINE_RESULTS) ENGINE_YIELD_VT_MARGIN=$(YIELD_VT_MARGIN)
+	test -f $(YIELD_VT_RESULTS)/6_1_fill.odb
+	$(YIELD_VT_ORFS) do-6_report do-gds
+	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+	  RUN_LOG_NAME_STEM=report_final
+	mkdir -p $(YIELD_ENGINE_FILES)
+	cp $(YIELD_VT_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb
+	cp $(YIELD_VT_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds
 
 
 # FIGURES OF THE PICK LOOP AND THE NEW FLAGS
@@ -417,13 +434,13 @@ foreach inst [$block getInsts] {
 }
 endef
 
-YIELD_FIGURES_LOGS = $(YIELD_ENGINE_WORK)/logs/asap7/engine/yield
+YIELD_FIGURES_LOGS = $(YIELD_ENGINE_WORK)/logs/asap7/engine/yield_vt
 
 eco-yield-figures: | $(YIELD_ENGINE_FILES)/final.odb
 	$(file >$(YIELD_BUILD)/figures.tcl,$(value YIELD_FIGURES_SCRIPT))
-	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_ENGINE_SOURCE) \
+	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_ENGINE_SOURCE) \
 	  RUN_LOG_NAME_STEM=figures_base > /dev/null
-	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RUN_LOG_NAME_STEM=figures > /dev/null
+	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RUN_LOG_NAME_STEM=figures > /dev/null
 	@for name in figures_base figures; do grep -q '^figure pick_loop_ps [0-9]' $(YIELD_FIGURES_LOGS)/$$name.log || \
 	  { echo "FAIL no pick loop figure in $(YIELD_FIGURES_LOGS)/$$name.log"; exit 1; }; \
 	  grep '^figure' $(YIELD_FIGURES_LOGS)/$$name.log | sed "s/^/$$name: /"; done
