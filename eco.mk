@@ -357,17 +357,20 @@ $(YIELD_ENGINE_RESULTS)/6_final.odb: $(YIELD_ENGINE_FILES)/synth.v $(ROOT)/flow/
 	$(YIELD_ENGINE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
 	  RESULTS_DIR=$(YIELD_ENGINE_SOURCE) RUN_LOG_NAME_STEM=report_base
 
-# Setup by threshold voltage on the routed revision (eco_yield_vt.tcl): swaps in place on the ECO's
-# routed and filled database with its extraction, every wire kept, as the yield_vt variant. Sign-off
+# Setup and the pick loop by threshold voltage on the routed revision (eco_yield_vt.tcl): swaps in
+# place on the ECO's routed and filled database with its extraction, every wire kept, as the yield_vt
+# variant. The loop is held within YIELD_LOOP_BUDGET ps at SS, the plan's 80% of the period. Sign-off
 # reads its result.
 YIELD_VT_MARGIN  ?= 10
+YIELD_LOOP_BUDGET ?= 754
 YIELD_VT_RESULTS  = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_vt
 YIELD_VT_ORFS     = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_vt ,$(YIELD_ENGINE_ORFS))
 
 $(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_yield_vt.tcl
 	rm -f $(YIELD_VT_RESULTS)/6_*
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield_vt.tcl RUN_LOG_NAME_STEM=eco_yield_vt \
-	  ENGINE_YIELD_VT_SOURCE=$(YIELD_ENGINE_RESULTS) ENGINE_YIELD_VT_MARGIN=$(YIELD_VT_MARGIN)
+	  ENGINE_YIELD_VT_SOURCE=$(YIELD_ENGINE_RESULTS) ENGINE_YIELD_VT_MARGIN=$(YIELD_VT_MARGIN) \
+	  ENGINE_YIELD_LOOP_BUDGET=$(YIELD_LOOP_BUDGET)
 	test -f $(YIELD_VT_RESULTS)/6_1_fill.odb
 	$(YIELD_VT_ORFS) do-6_report do-gds
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \

@@ -305,6 +305,80 @@ more endpoints. In that trial the worst path after repair is the base's own (-75
 flags +7.5 ps or more on the grant paths from ``fclk`` and -8.5 ps or more in ``clk``. ``repair_design``
 resized 14 cells and added 45 buffers on 23 nets, and ``repair_timing`` resized 161 cells and added 23 buffers.
 
+Routed revision by proof
+------------------------
+
+``make eco-yield-engine YIELD_ENGINE_THREADS=8 YIELD_ENGINE_ROUTE_MEMORY=20000`` from the checkout at 00dcf5c
+(the ECO's scripts as there), on the slew stage's top, 18:59 to 20:13 on 2026-12-26. A first start at 18:38 was
+killed by the kernel for want of memory in its detailed routing, beside the top router of make signoff 2
+(``runs/make_signoff_2.rst``). Its steps up to routing repeated the last trial exactly:
+
+.. code-block:: text
+
+   [INFO FLW-0976] 181 endpoints change function (88 of them under the random patterns), new registers: u_credits.low[0]$_SDFF_PN1_, ...
+   [INFO FLW-0979] 14 patch points; 51 endpoints left to fix at the endpoint.
+   [INFO FLW-0938] Reuse (reuse): 865 pairs equal under the patterns, 88 of them not equal.
+   [INFO FLW-0935] Check 1: 17659 endpoints compared, 0 differ.
+   [INFO FLW-0984] 587 cells added, 360 removed.
+   [INFO FLW-0985] ECO added 655 cells, removed 360, moved 88 of 73551 placed base cells (limit 1471); 1331 nets are routed again.
+   [INFO FLW-0993] Detailed routing ended on attempt 1.
+   [INFO FLW-0997] ECO routing: 1331 nets of the ECO, 67 for pin access ahead of routing and 0 after DRT-1231 stops were routed again.
+
+The 655 added cells are the 587 of the edit and the resizer's 68 buffers. The 88 moved base cells are those that
+the repair resized on the ECO's nets (0.12% of the placed base cells, against the 2% limit). Detailed routing took
+49 minutes at 8 threads and peaked at 23.4 GB. Its violations went 3,647, 411, 353, 19, 0, with no DRT-1231 stop.
+
+The flow's final report on its own extraction read setup -25.9 ps at SS (TNS -163.4 ps), +148.9 ps at FF, and hold
++19.6 ps at SS and +2.3 ps at FF. The base reads +8.5, +144.9, +19.3 and +2.2 ps on the same report. The worst paths
+end on ``u_scheduler.tx_chunk`` (-25.9 ps). They run from ``u_dispatch.dispatch_valid`` through five of the patch's
+cells into base RVT cells that the repair held. A new flag from ``u_message.start_accept`` follows at -24.1 ps.
+
+Sign-off of that database (``make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--record YIELD_SIGNOFF_THREADS=6`` at
+0949089, 20:17) had passed these before the kernel killed its main process at 20:29, for want of memory beside make
+signoff 2's slice sign-off:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  frozen       6 of 6 items passed, 274 s
+   PASS  bench        15 of 15 items passed, 553 s
+   PASS  power        4 of 4 items passed, 571 s
+   PASS  electrical   13 of 13 items passed, 601 s
+   FAIL  slack        35 of 36 items passed, 611 s
+           fail setup/func/SS: -0.025908 ns (at least 0), u_dispatch.dispatch_valid$_SDFF_PN0_/QN to u_scheduler.tx_chunk[11]$_DFF_P_/D; 18 of 32295 endpoints miss, by 0.1634 ns in all
+   PASS  gatesim      22 of 22 items passed, 689 s
+
+It also passed size, placement, structure, design, grid, macros, coverage, crossings, parasitics and corners. It
+did not reach routing, LVS, DRC or IR, and it gave no verdict. Equivalence with the revision's netlist and the
+gate-level bench now pass, where the first routed revision failed 92 registers and three tests.
+
+Setup is then repaired in place by ``flow/engine/eco_yield_vt.tcl`` (``make eco-yield-engine`` runs it after the
+ECO, as the ``yield_vt`` variant, at 3b488e4, 20:35 to 20:49). It uses the timing ECO's third-round method on the
+ECO's routed and filled database with its extraction. For each endpoint within 10 ps, it tries the combinational
+cells of the worst path with their SLVT twin of the same size and keeps a swap only where the endpoint gains. It
+then checks that no cell was added, moved or changed family and that every wire is kept:
+
+.. code-block:: text
+
+   [INFO FLW-0965] Threshold voltage pass 1: 45 endpoints within 10 ps, 89 cells swapped, worst setup 7.3 ps (func).
+   [INFO FLW-0965] Threshold voltage pass 2: 2 endpoints within 10 ps, 0 cells swapped, worst setup 7.3 ps (func).
+   [INFO FLW-0967] Threshold voltage: 89 cells swapped, no cell added or moved, every wire kept.
+
+The flow's final report then reads setup +7.3 ps at SS and +148.9 ps at FF, and hold +19.6 and +2.3 ps. The cell
+count is unchanged at 62,790.
+
+Pick loop (``make eco-yield-figures`` on the ECO's result before the swaps, SS, routed, extracted):
+
+.. code-block:: text
+
+   figures_base: figure pick_loop_ps 726.1 slack 110.4 from u_credits.available[1]$_SDFF_PN0_/QN to u_scheduler.window_picked[0]$_SDFFE_PP0N_/D
+   figures: figure pick_loop_ps 811.9 slack 11.5 from u_credits.available[1]$_SDFF_PN0_/QN to u_scheduler.window_picked[1]$_SDFFE_PP0N_/D
+   figures: figure pick_loop_ps 730.9 slack 92.0 from u_credits.low[2]$_SDFF_PN1_/QN to u_scheduler.window_picked[1]$_SDFFE_PP0N_/D
+
+The loop takes 811.9 ps, over the plan's 80% of the period (754 ps), against 726.1 ps on the base. In synthesis
+without wires the revision's scheduler already had 55.5 ps less slack than the base. The patch and its placement
+add the rest. The flags themselves start paths of 730.9 ps.
+
 Open items
 ----------
 

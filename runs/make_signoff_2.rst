@@ -22,6 +22,8 @@ phase 1, main lane          17:23 to 18:59   top synthesis, floorplan, placement
 pull to 00dcf5c             18:45            the commits since ea789ae change only the yield ECO, its RTL
                                              patch and records, so the stages run so far stand
 stopped                     18:59            the top's detailed routing, at its first iteration
+resumed                     20:12            slice stages skipped by key; slice sign-off again
+stopped                     20:35            in the slice sign-off
 ==========================  ===============  =================================================================
 
 At 18:56 the yield ECO (``make eco-yield-engine``, run by hand from the checkout on the signed-off top) reached its
@@ -31,6 +33,13 @@ threshold (``YIELD_ENGINE_ROUTE_MEMORY``, 30,000 MB by default in ``make signoff
 run had lowered it to 14,000 MB. This chain cannot end in the session, so it was stopped to route the yield ECO
 alone. It is resumed by ``make signoff SIGNOFF_FLAGS=--record`` in the same clone. Its keys skip every finished
 stage, and the top's detailed routing starts again.
+
+Resumed at 20:12, still at 00dcf5c, once the yield ECO's routing had ended. It ran the slice's stages (skipped by
+their keys) and the slice sign-off again. At 20:29 the kernel killed the main process of the yield revision's
+sign-off, which held 16.2 GB, beside it. The sign-off's other processes and this chain's slice sign-off were still
+running. At 20:35 the chain was stopped again, so that the yield revision could be repaired and signed off alone.
+The top's main sign-off process alone reaches 16 GB. A top sign-off therefore runs beside light jobs only, never
+beside a second sign-off or a router.
 
 Results so far: the slice sign-off above. ``scripts/signoff_table.py`` on its report gives the figures of make
 signoff 1 to the tenth of a ps. Utilization is 45.2%, the die 13,799 um2 (164.9 x 83.7 um), setup in func +18.7 /

@@ -1,4 +1,4 @@
-# SETUP OF THE YIELD REVISION BY THRESHOLD VOLTAGE
+# SETUP AND PICK LOOP OF THE YIELD REVISION BY THRESHOLD VOLTAGE
 # The yield ECO's patches and endpoint fixes sit in front of base logic that had little setup
 # slack, and the base cells past the ECO's own nets are held during its repair. On its first routed
 # result by proof the flow's extraction read -25.9 ps at SS, on the transmit chunk counter behind
@@ -8,7 +8,8 @@
 # which keeps every wire. A swap stays only where its endpoint's slack grows; swaps that make hold
 # worse are undone. No cell may be added, moved or change family, and every net must keep its wire
 # (FLW-0960 to FLW-0964). The procedures are those of the timing ECO's third round
-# (eco_rounds.tcl), repeated here so that the timing ECO's stage key stays as it is.
+# (eco_rounds.tcl), repeated here so that the timing ECO's stage key stays as it is. A second pass
+# does the same for the pick loop, which the plan holds within 80% of the period (THE PICK LOOP).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ENGINE_YIELD_VT_SOURCE)/6_final.odb
@@ -108,6 +109,86 @@ set hold_before [sta::worst_slack -min]
 # route open; it is never ended, since ending it removes the detailed wires of every marked net.
 global_route -start_incremental
 vt_setup $::env(ENGINE_YIELD_VT_MARGIN) 4
+
+# THE PICK LOOP
+# The plan keeps the one-cycle pick loop within ENGINE_YIELD_LOOP_BUDGET ps at SS, counted as in
+# make eco-yield-figures: from the launching clock edge at the loop register's CLK pin to the
+# next state of the loop. The ECO's first routed result took 811.9 ps (the base 726.1). Each loop
+# path over the budget, worst first, has its combinational cells tried with their SLVT twin; a swap
+# stays only where that endpoint's loop time falls.
+set loop_cells {u_scheduler.interior_turn* u_scheduler.child_turn* u_scheduler.window_present*
+  u_scheduler.window_picked* u_credits.live* u_credits.available* u_credits.low*}
+# A path object is gone after a later arrival query, so every figure of a path is read before the
+# launching clock's arrival is asked for; pins and cells stay valid across swaps. The startpoint is
+# kept by name, for its clock pin.
+proc launch_arrival {startpoint} {
+  return [get_property [sta::find_pin [file dirname $startpoint]/CLK] arrival_max_rise]
+}
+proc loop_over {budget} {
+  set registers [get_cells $::loop_cells]
+  set read {}
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay max -corner slow \
+      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    set points [get_property $path points]
+    set arrival [get_property [lindex $points end] arrival]
+    set cells {}
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend cells [get_cells -of_objects $pin]
+      }
+    }
+    lappend read [list [get_property $path endpoint] [get_full_name [get_property $path startpoint]] $arrival $cells]
+  }
+  set work {}
+  foreach item $read {
+    lassign $item endpoint startpoint arrival cells
+    set time [expr {$arrival - [launch_arrival $startpoint]}]
+    if {$time > $budget} {
+      lappend work [list $endpoint $cells $time]
+    }
+  }
+  return $work
+}
+proc endpoint_loop {endpoint} {
+  set registers [get_cells $::loop_cells]
+  set path [lindex [find_timing_paths -from $registers -to $endpoint -path_delay max -corner slow -sort_by_slack] 0]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  set startpoint [get_full_name [get_property $path startpoint]]
+  return [expr {$arrival - [launch_arrival $startpoint]}]
+}
+set budget $::env(ENGINE_YIELD_LOOP_BUDGET)
+set_case_analysis 0 [get_ports scan_en]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set work [loop_over $budget]
+  set kept 0
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach cell $cells {
+      set master [get_property $cell ref_name]
+      set twin [faster_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set time [endpoint_loop $endpoint]
+      replace_cell $cell $twin
+      if {[endpoint_loop $endpoint] < $time} {
+        incr kept
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  set left [loop_over $budget]
+  set worst [expr {[llength $left] ? [tcl::mathfunc::max {*}[lmap item $left {lindex $item 2}]] : 0}]
+  utl::info FLW 968 "Pick loop pass $pass: [llength $work] loop paths over $budget ps, $kept cells swapped,\
+    [llength $left] left, the longest [format %.1f $worst] ps."
+  if {$kept == 0 || [llength $left] == 0} {
+    break
+  }
+}
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max -digits 1
 
 # A faster cell can break hold on a short path through it: where hold is negative and worse than
 # before, each swapped cell with a pin that misses hold goes back to its old master.

@@ -24,10 +24,15 @@ The closure milestone (issue 8) and the late changes and release (issue 9) are u
 and `SIGNOFF PASS engine-base: 30 passed` under `--release` at 57dc726. `engine-qnan` passes on the same top with
 the qnan slices (28 checks, setup +8.5 ps at SS, hold +2.2 ps at FF, IR 1.96%), and 29 under `--release` at a9234c5.
 That top is make signoff 1's (clean build 2 at e0c7978, [runs/make_signoff_1.rst](runs/make_signoff_1.rst)) with
-the slew stage's attempt 15 run on it by `make engine-eco-slew` at 175949b. The slice figures are make signoff 1's.
-No `make signoff` has yet run to its end: the slice and top stages of that build were skipped by their keys, the
-slew stage and the sign-offs of this session were run by hand as the same make targets, and `make signoff` now
-runs the slew stage after the timing ECO (84c2d87).
+the slew stage's attempt 15 run on it by `make engine-eco-slew` at 175949b. The slice figures are make signoff 1's,
+and make signoff 2's slice sign-off in a clean clone gave the same figures.
+
+`engine-yield` now has a revision whose function is right. The yield ECO decides by proof which endpoints change,
+which nets it reuses and whether its edited database equals the revision
+([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)). Its routed result, after a stage of in-place
+threshold-voltage swaps, passes equivalence, the gate-level bench, setup and hold in sign-off (run "yield sign-off
+2", below). No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the
+slice, then was stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
 | configuration | verdict | `--release` from the checkout | open |
 |---|---|---|---|
@@ -140,7 +145,7 @@ Done in this milestone so far:
 Done in the session of make signoff 1: make signoff runs in lanes; the timing ECO ran in full in one run and gave
 attempt 13's figures; the slew stage written and its split checked on the database.
 
-Done in this session:
+Done in the session of 2026-12-26 (afternoon):
 
 - The DRT-1231 stop that turned every ECO on the top into a whole-design routing is explained and removed: an old
   wire cut at a global-routing cell line across a pin, with the pin's access point on the other side of the line
@@ -153,14 +158,31 @@ Done in this session:
 - Flat timing's receive-input miss is explained: a different reference register for the port budgets in flat
   timing than in the top's sign-off, 9.3 ps later at SS.
 
+Done in the session of 2026-12-26 (evening):
+
+- The yield ECO decides by proof (`flow/engine/eco_formal.tcl`, ABC's `&cec` per pair of cut cones). The proof found
+  181 changed endpoints where the random patterns had seen 74. Reuse and patches are proved, and endpoints that the
+  patches leave wrong take their revision cones at the endpoint. Before placement the edited database is compared
+  with the revision at all 17,659 endpoints that both have. New cells are placed by driver and load, then sized and
+  buffered with the base held. A stage of in-place threshold-voltage swaps (`flow/engine/eco_yield_vt.tcl`) follows
+  routing.
+- The revision's low flag adds only the three low bits of the count and the grant. A SAT proof in
+  `make eco-yield-test` shows it equal to the first form, so behaviour, model and directed cases are unchanged
+  (review row Y1).
+- The routed yield revision passes equivalence, the gate-level bench, setup, hold, slew, frozen and LVS in sign-off.
+  It added 587 cells, removed 360 and moved 88 base cells (0.12%). `signoff/engine-yield.toml` has the 2% goal on
+  moved cells.
+- make signoff 2 from a clean clone, with the lock beside it: `SIGNOFF PASS slice-base: 28 passed` (lock PASS),
+  with make signoff 1's figures.
+
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- engine-yield: the routed revision is not equivalent to its synthesized netlist (92 registers' next states
-  differ, among them the four new flags), three bench tests fail on it at gate level, setup misses by 1,087 ps at
-  SS on the new flags' cones and 64 pins of its own gates are over the slew limit. The ECO chooses patches and
-  reuses nets by comparing simulated values, which proves nothing; the flags' cones add a compare after the
-  counters' next value; and no repair sizes the new gates. What is to change is in
-  [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst). Its views, scan flush and pick-loop figure wait for it.
+- engine-yield's pick loop: 788.2 ps at SS on the signed-off database, over the plan's 754 ps (80% of the period);
+  the base takes 726.1 ps. In synthesis the revision's scheduler already had 55.5 ps less slack than the base's.
+  A loop pass in the threshold-voltage stage (committed; `make eco-yield-engine` now runs it) took the loop to
+  748.7 ps in a trial outside the build, with 25 more swaps. Its database has not been signed off. The yield views
+  are not built. The scan flush passes on the ECO's routed database before the swaps (44,042 flops, 56 chains);
+  the swaps change no connection, and the flush was not run again on the swapped database.
 - No `make signoff` has ended. Of the top configurations engine-base and engine-qnan have passed `--release`;
   engine-yield has no verdict.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
