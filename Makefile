@@ -101,4 +101,4 @@ signoff-slice-qnan: $(QNAN_SLICE_DONE) $(QNAN_TREE)/.patched
 	$(call qnan_signoff,signoff/slice.toml -D variant=qnan,$(ROOT)/build/signoff-slice-qnan.log)
 
 signoff-engine-qnan: eco-qnan-engine $(ROOT)/build/signoff/slice-qnan/report.json $(QNAN_TREE)/.patched
-	$(call qnan_signoff,signoff/engine.toml -D variant=qnan -D slice=qnan,$(ROOT)/build/signoff-engine-qnan.log)
+	$(call qnan_signoff,signoff/engine.toml -D variant=qnan -D slice=qnan -D slice_run=qnan,$(ROOT)/build/signoff-engine-qnan.log)

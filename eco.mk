@@ -462,15 +462,21 @@ YIELD_SIGNOFF_THREADS ?= 4
 YIELD_SIGNOFF_FLAGS   ?=                     # --release, --record
 YIELD_SIGNOFF_LOG     ?= $(ROOT)/build/signoff-engine-yield.log
 
+# The slice's sign-off tests it in the top's bench, so the revision needs a slice run on the yield RTL: the
+# base slice is signed off again from the copy, into build/signoff/slice-yield, which engine-yield's levels check
+# reads (slice_run). Without it levels fails: the base slice's run read the base top's RTL.
 eco-yield-signoff: $(YIELD_TREE)/.patched | $(YIELD_ENGINE_FILES)/final.odb
 	mkdir -p $(YIELD_TREE)/build
 	ln -sfn $(addprefix $(ROOT)/build/,slice engine signoff) $(YIELD_TREE)/build/
+	cd $(YIELD_TREE) && $(SIGNOFF) run signoff/slice.toml -j $(YIELD_SIGNOFF_THREADS) --out $(ROOT)/build/signoff/slice-yield \
+	  2>&1 | tee $(ROOT)/build/signoff-slice-yield.log
+	grep -q '^SIGNOFF PASS' $(ROOT)/build/signoff-slice-yield.log
 	cd $(ROOT) && $(SIGNOFF) run signoff/engine.toml -D variant=yield --only lock -j 1 --out $(YIELD_SIGNOFF_OUT)-lock \
 	  > $(YIELD_SIGNOFF_OUT)-lock.log 2>&1 || true
 	$(call lock_judged,$(YIELD_SIGNOFF_OUT)-lock.log)
 	for limits in $(QNAN_LIMITS); do cmp -s $(ROOT)/signoff/$$limits $(YIELD_TREE)/signoff/$$limits || \
 	  { echo "FAIL signoff/$$limits of the copy differs from the checkout's"; exit 1; }; done
-	cd $(YIELD_TREE) && $(SIGNOFF) run signoff/engine.toml -D variant=yield \
+	cd $(YIELD_TREE) && $(SIGNOFF) run signoff/engine.toml -D variant=yield -D slice_run=yield \
 	  $(if $(strip $(YIELD_SIGNOFF_CHECKS)),--only $(strip $(YIELD_SIGNOFF_CHECKS))) \
 	  -j $(YIELD_SIGNOFF_THREADS) $(YIELD_SIGNOFF_FLAGS) --out $(YIELD_SIGNOFF_OUT) 2>&1 | tee $(YIELD_SIGNOFF_LOG)
 	$(if $(findstring --record,$(YIELD_SIGNOFF_FLAGS)),python3 $(ROOT)/scripts/merge_records.py $(YIELD_TREE)/runs/signoff.csv \

@@ -6,6 +6,7 @@ patience = 4
 [vars]
 variant = "base"
 slice = "base"   # revision of the slice views, qnan for engine-qnan
+slice_run = "base"   # the slice's sign-off run: qnan for engine-qnan, yield for engine-yield, whose bench is the yield RTL
 
 [files]
 synth = "build/engine/$variant/synth.v"
@@ -21,7 +22,7 @@ name = "reduction_slice"
 lef = "build/slice/$slice/abstract/reduction_slice.lef"
 gds = "build/slice/$slice/final.gds"
 lib = { slow = "build/slice/$slice/abstract/reduction_slice_slow.lib", typical = "build/slice/$slice/abstract/reduction_slice_typical.lib", fast = "build/slice/$slice/abstract/reduction_slice_fast.lib" }
-report = "build/signoff/slice-$slice/report.json"
+report = "build/signoff/slice-$slice_run/report.json"
 
 [[mode]]
 name = "func"
