@@ -379,8 +379,85 @@ The loop takes 811.9 ps, over the plan's 80% of the period (754 ps), against 726
 without wires the revision's scheduler already had 55.5 ps less slack than the base. The patch and its placement
 add the rest. The flags themselves start paths of 730.9 ps.
 
+Sign-off of the swapped revision ("yield sign-off 2")
+----------------------------------------------------
+
+``make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--record YIELD_SIGNOFF_THREADS=10`` from the checkout at 3b488e4,
+20:52 to 21:41, on the swap stage's result (``build/engine/yield/final.odb``, 20:49), alone on the machine but
+for light runs (the pick-loop figures and the trial below):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 249 s
+   PASS  frozen       6 of 6 items passed, 305 s
+   PASS  electrical   13 of 13 items passed, 470 s
+   PASS  slack        36 of 36 items passed, 475 s
+   PASS  gatesim      22 of 22 items passed, 583 s
+   PASS  lvs          7 of 7 items passed, 979 s
+   PASS  ir           2 of 2 items passed, 1332 s
+   PASS  drc          3 of 3 items passed, 2915 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail reduction_slice: build/signoff/slice-base/report.json says PASS, but changed since: rtl/allreduce_engine.sv, rtl/credit_counters.sv, rtl/issue_scheduler.sv
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL engine-yield (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+(excerpt; size, placement, structure, crossings, grid, design, bench, macros, coverage, parasitics, corners, power,
+mutants, routing, exceptions, clocks, constrained, sdc and rtl passed as well). ``goals`` includes the moved-cell
+goal: ``cells_moved_percent`` 0.041 against at most 2.0. Sign-off counts 0.041%, where the ECO's own count of
+resized or moved base cells is 0.12%. The lock-only run from the checkout passed.
+
+The one failure is the levels check. The slice's sign-off tests the slice in the top's bench, so the base slice's
+run read the base top's RTL, and the yield copy's top RTL differs (``signoff help levels``: the block's run must say
+PASS "on the same GDS and RTL"). ``make eco-yield-signoff`` now signs the base slice off again from the patched
+copy, into ``build/signoff/slice-yield``, and engine-yield's levels check reads that run (``slice_run`` in
+``signoff/engine.toml``, c1d9a12). engine-qnan names its slice run the same way.
+
+The swaps left the cell count and every wire as they were. Figures from ``scripts/signoff_table.py`` on this run's
+report: utilization 66.6%, die 183,848 um2 (736.1 x 249.8 um). Setup in func is +7.3 / +100.9 / +146.0 ps at SS /
+TT / FF (TNS 0), and in shift +826.7 / +1,103.2 / +1,266.9 ps. Hold is +19.6 / +9.2 / +2.3 ps in both modes. Port
+skew is 27.3 ps, clock slew at TT 48.2 ps, IR drop 1.95%, and DRC and router violations are 0.
+
+Pick loop on this database (``make eco-yield-figures``, SS, with the swap stage's extraction):
+
+.. code-block:: text
+
+   figures: figure pick_loop_ps 788.2 slack 33.1 from u_credits.available[1]$_SDFF_PN0_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
+   figures: figure pick_loop_ps 725.5 slack 95.4 from u_credits.low[2]$_SDFF_PN1_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
+
+The loop takes 788.2 ps, still over the plan's 754 ps. The flags' own paths take 725.5 ps.
+
+Pick-loop pass (trial)
+----------------------
+
+The swap stage now has a second pass (cd2c680). Every loop path over ``ENGINE_YIELD_LOOP_BUDGET`` (754 ps at SS,
+counted as ``make eco-yield-figures`` counts it) has its combinational cells tried with their SLVT twin. A swap
+stays where that endpoint's loop time falls. The pass ran outside the build (4 threads, the ECO's result as source):
+
+.. code-block:: text
+
+   [INFO FLW-0965] Threshold voltage pass 1: 45 endpoints within 10 ps, 89 cells swapped, worst setup 7.3 ps (func).
+   [INFO FLW-0968] Pick loop pass 1: 6 loop paths over 754 ps, 20 cells swapped, 2 left, the longest 768.3 ps.
+   [INFO FLW-0968] Pick loop pass 2: 2 loop paths over 754 ps, 3 cells swapped, 1 left, the longest 758.2 ps.
+   [INFO FLW-0968] Pick loop pass 3: 1 loop paths over 754 ps, 2 cells swapped, 0 left, the longest 0.0 ps.
+   [INFO FLW-0967] Threshold voltage: 114 cells swapped, no cell added or moved, every wire kept.
+
+The figures script on that database, with the ECO's extraction (the swaps change no wire), gives a loop of
+748.7 ps, with the flags' paths at 719.9 ps:
+
+.. code-block:: text
+
+   figure pick_loop_ps 748.7 slack 72.6 from u_credits.available[1]$_SDFF_PN0_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
+   figure pick_loop_ps 719.9 slack 101.0 from u_credits.low[2]$_SDFF_PN1_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
+
+That database is neither in the build nor signed off. ``make eco-yield-engine`` now runs the pass. The first
+crash of the trial (a segmentation fault in ``PathExpanded``) came from reading a path's endpoint after an arrival
+query, which drops the path. Every figure of a path is now read first.
+
 Open items
 ----------
 
-- Function and timing of the routed revision, above; its pick loop after the ECO, scan flush and views wait for
-  a revision that passes equivalence.
+- The pick loop of the signed-off database, 788.2 ps against 754 ps; the loop pass above, to be signed off.
+- Yield views (``make views``, revision yield) not built. The scan flush passed on the ECO's database before the
+  swaps (44,042 flops, 56 chains, ``make scan-flush-engine-yield``); the swaps change no connection, and it was not
+  run again on the swapped database.
+- ``--release`` of engine-yield not run.

@@ -30,8 +30,8 @@ and make signoff 2's slice sign-off in a clean clone gave the same figures.
 `engine-yield` now has a revision whose function is right. The yield ECO decides by proof which endpoints change,
 which nets it reuses and whether its edited database equals the revision
 ([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)). Its routed result, after a stage of in-place
-threshold-voltage swaps, passes equivalence, the gate-level bench, setup and hold in sign-off (run "yield sign-off
-2", below). No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the
+threshold-voltage swaps, passed 28 of sign-off's 29 checks, equivalence, the gate-level bench, setup and hold
+among them ("yield sign-off 2"). It failed only `levels`, since the base slice's run had read the base top's RTL. No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the
 slice, then was stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
 | configuration | verdict | `--release` from the checkout | open |
@@ -40,7 +40,7 @@ slice, then was stopped twice for memory ([runs/make_signoff_2.rst](runs/make_si
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | `SIGNOFF PASS engine-qnan: 29 passed` from the copy (a9234c5), lock PASS from the checkout | none |
-| engine-yield | not signed off: the first routed revision fails equivalence (92 registers), three gate-level tests, setup (-1,087 ps at SS) and slew; its sign-off was stopped in the DRC deck | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
+| engine-yield | not signed off: yield sign-off 2 (3b488e4, the swap stage's result) `SIGNOFF FAIL engine-yield: 28 passed; failed: levels`, the slice's run having read the base top's RTL; equivalence, gate-level bench, slack (setup +7.3 ps SS, hold +2.3 ps FF), electrical, frozen, LVS, DRC and IR pass. Yield sign-off 3, with the slice run on the yield RTL and the pick-loop pass, is running | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
 (44,038 flops, 56 chains) and four-state reset pass, the level figures pass, the base views pass `views-check`,
