@@ -31,8 +31,9 @@ and make signoff 2's slice sign-off in a clean clone gave the same figures.
 which nets it reuses and whether its edited database equals the revision
 ([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)). Its routed result, after a stage of in-place
 threshold-voltage swaps, passed 28 of sign-off's 29 checks, equivalence, the gate-level bench, setup and hold
-among them ("yield sign-off 2"). It failed only `levels`, since the base slice's run had read the base top's RTL. No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the
-slice, then was stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
+among them ("yield sign-off 2"). It failed only `levels`, since the base slice's run had read the base top's RTL.
+No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the slice, then was
+stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
 | configuration | verdict | `--release` from the checkout | open |
 |---|---|---|---|
@@ -169,22 +170,22 @@ Done in the session of 2026-12-26 (evening):
 - The revision's low flag adds only the three low bits of the count and the grant. A SAT proof in
   `make eco-yield-test` shows it equal to the first form, so behaviour, model and directed cases are unchanged
   (review row Y1).
-- The routed yield revision passes equivalence, the gate-level bench, setup, hold, slew, frozen and LVS in sign-off.
-  It added 587 cells, removed 360 and moved 88 base cells (0.12%). `signoff/engine-yield.toml` has the 2% goal on
+- The routed yield revision passes equivalence, the gate-level bench, setup, hold, slew, frozen, LVS, DRC and IR
+  in sign-off, and fails `levels` alone (fixed since, not yet rerun). It added 587 cells, removed 360 and moved 88 base cells (0.12%). `signoff/engine-yield.toml` has the 2% goal on
   moved cells.
 - make signoff 2 from a clean clone, with the lock beside it: `SIGNOFF PASS slice-base: 28 passed` (lock PASS),
   with make signoff 1's figures.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- engine-yield's pick loop: 788.2 ps at SS on the signed-off database, over the plan's 754 ps (80% of the period);
+- engine-yield's pick loop: 788.2 ps at SS on the database of yield sign-off 2, over the plan's 754 ps (80% of the period);
   the base takes 726.1 ps. In synthesis the revision's scheduler already had 55.5 ps less slack than the base's.
   A loop pass in the threshold-voltage stage (committed; `make eco-yield-engine` now runs it) took the loop to
   748.7 ps in a trial outside the build, with 25 more swaps. Its database has not been signed off. The yield views
   are not built. The scan flush passes on the ECO's routed database before the swaps (44,042 flops, 56 chains);
   the swaps change no connection, and the flush was not run again on the swapped database.
 - No `make signoff` has ended. Of the top configurations engine-base and engine-qnan have passed `--release`;
-  engine-yield has no verdict.
+  engine-yield's last verdict is `SIGNOFF FAIL` on `levels` alone.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
