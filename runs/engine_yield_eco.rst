@@ -449,14 +449,26 @@ The figures script on that database, with the ECO's extraction (the swaps change
    figure pick_loop_ps 748.7 slack 72.6 from u_credits.available[1]$_SDFF_PN0_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
    figure pick_loop_ps 719.9 slack 101.0 from u_credits.low[2]$_SDFF_PN1_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
 
-That database is neither in the build nor signed off. ``make eco-yield-engine`` now runs the pass. The first
+``make eco-yield-engine YIELD_ENGINE_THREADS=8`` at c1d9a12 (21:43 to 21:58) then ran the stage with the pass in
+the build. It made the same 114 swaps, and its final report reads setup +7.3 ps at SS and hold +2.3 ps at FF. The
+figures script on its own extraction (``make eco-yield-figures``' script, run through ORFS directly so that the
+patched copy stayed in place under the running sign-off) gives the same loop:
+
+.. code-block:: text
+
+   figure pick_loop_ps 748.7 slack 72.6 from u_credits.available[1]$_SDFF_PN0_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
+   figure pick_loop_ps 234.0 slack 661.4 from u_scheduler.interior_turn$_SDFFE_PP1P_/QN to u_scheduler.interior_turn$_SDFFE_PP1P_/D
+   figure pick_loop_ps 719.9 slack 101.0 from u_credits.low[2]$_SDFF_PN1_/QN to u_scheduler.window_picked[2]$_SDFFE_PP0N_/D
+
+The loop takes 748.7 ps after the ECO, within the plan's 754 ps, against 726.1 ps on the base. The first
 crash of the trial (a segmentation fault in ``PathExpanded``) came from reading a path's endpoint after an arrival
 query, which drops the path. Every figure of a path is now read first.
 
 Open items
 ----------
 
-- The pick loop of the signed-off database, 788.2 ps against 754 ps; the loop pass above, to be signed off.
+- The pick loop: 788.2 ps on the database of yield sign-off 2, 748.7 ps (within 754 ps) on the build's database
+  after the loop pass, whose sign-off ("yield sign-off 3") was running at the time of writing.
 - Yield views (``make views``, revision yield) not built. The scan flush passed on the ECO's database before the
   swaps (44,042 flops, 56 chains, ``make scan-flush-engine-yield``); the swaps change no connection, and it was not
   run again on the swapped database.
