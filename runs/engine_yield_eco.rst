@@ -464,12 +464,41 @@ The loop takes 748.7 ps after the ECO, within the plan's 754 ps, against 726.1 p
 crash of the trial (a segmentation fault in ``PathExpanded``) came from reading a path's endpoint after an arrival
 query, which drops the path. Every figure of a path is now read first.
 
+Sign-off of the revision with the loop pass ("yield sign-off 3")
+----------------------------------------------------------------
+
+``make eco-yield-engine YIELD_ENGINE_THREADS=8 && make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--record
+YIELD_SIGNOFF_THREADS=10`` from the checkout at c1d9a12. The swap stage ran with its loop pass (21:43 to 21:58). The
+base slice was then signed off again from the patched copy (``SIGNOFF PASS slice-base: 28 passed``, lock N/A in the
+copy, 21:58 to 22:07). The top's sign-off ran from 22:07 to 22:48, beside one light job (the scan flush below):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  electrical   13 of 13 items passed, 282 s
+   PASS  frozen       6 of 6 items passed, 285 s
+   PASS  slack        36 of 36 items passed, 292 s
+   PASS  gatesim      22 of 22 items passed, 574 s
+   PASS  lvs          7 of 7 items passed, 876 s
+   PASS  ir           2 of 2 items passed, 1177 s
+   PASS  drc          3 of 3 items passed, 2657 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS engine-yield: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+(excerpt; every other check passed too). The lock-only run from the checkout passed. Its 17 ``--record`` rows are
+merged into ``runs/signoff.csv``. ``scripts/signoff_table.py`` on its report gives the same figures as yield
+sign-off 2, to the tenth of a ps. The 25 loop swaps moved no figure that the table shows. Utilization is 66.6%, the
+die 183,848 um2. Setup in func is +7.3 / +100.9 / +146.0 ps at SS / TT / FF (TNS 0). Hold is +19.6 / +9.2 / +2.3 ps
+in both modes. Port skew is 27.3 ps, clock slew at TT 48.2 ps, IR drop 1.95%, and DRC and router violations are 0.
+Sign-off's moved-cell figure is 0.041% (goal at most 2%), and the bench runs at 2.189 cycles a flit.
+
+The scan flush on this database (``scripts/scan_flush.py`` on its netlist, written by ``write_verilog``, run
+directly so that the patched copy stayed in place under the sign-off): all 44,042 scan flops on chains, and every
+one of the 56 chains passes.
+
 Open items
 ----------
 
-- The pick loop: 788.2 ps on the database of yield sign-off 2, 748.7 ps (within 754 ps) on the build's database
-  after the loop pass, whose sign-off ("yield sign-off 3") was running at the time of writing.
-- Yield views (``make views``, revision yield) not built. The scan flush passed on the ECO's database before the
-  swaps (44,042 flops, 56 chains, ``make scan-flush-engine-yield``); the swaps change no connection, and it was not
-  run again on the swapped database.
-- ``--release`` of engine-yield not run.
+- Yield views (``make views``, revision yield) not built.
+- ``--release`` of engine-yield not run, and the revision is not yet rebuilt by one clean ``make signoff``.

@@ -31,6 +31,23 @@ engine-qnan,setup_slack_ns,0.008523
 engine-qnan,synth_cells,47191
 engine-qnan,timed_endpoints,66974
 engine-qnan,wire_length_um,1.43995e+06
+engine-yield,bench_allreduce_cycles,4483
+engine-yield,bench_allreduce_flits,2048
+engine-yield,cell_area_um2,10330.2
+engine-yield,cells_moved_percent,0.0413927
+engine-yield,core_area_um2,181723
+engine-yield,cycles_per_flit,2.18896
+engine-yield,die_area_um2,183848
+engine-yield,excepted_endpoints,4084
+engine-yield,exceptions,11
+engine-yield,hold_slack_ns,0.002277
+engine-yield,max_delays_ns,12.943
+engine-yield,period_ns,0.943
+engine-yield,power_mw,290.359
+engine-yield,setup_slack_ns,0.007316
+engine-yield,synth_cells,47018
+engine-yield,timed_endpoints,66990
+engine-yield,wire_length_um,1.451e+06
 slice-base,bench_allreduce_cycles,4483
 slice-base,bench_allreduce_flits,2048
 slice-base,cell_area_um2,3113.5

@@ -30,8 +30,10 @@ and make signoff 2's slice sign-off in a clean clone gave the same figures.
 `engine-yield` now has a revision whose function is right. The yield ECO decides by proof which endpoints change,
 which nets it reuses and whether its edited database equals the revision
 ([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)). Its routed result, after a stage of in-place
-threshold-voltage swaps, passed 28 of sign-off's 29 checks, equivalence, the gate-level bench, setup and hold
-among them ("yield sign-off 2"). It failed only `levels`, since the base slice's run had read the base top's RTL.
+threshold-voltage swaps, passes sign-off: `SIGNOFF PASS engine-yield: 29 passed` ("yield sign-off 3", setup
++7.3 ps at SS, hold +2.3 ps at FF, pick loop 748.7 ps against the plan's 754 ps). Its first full run ("yield sign-off
+2") had failed `levels` alone, since the base slice's run had read the base top's RTL; the revision now has a slice
+run of its own. Its views and `--release` are not yet run.
 No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the slice, then was
 stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
@@ -41,7 +43,7 @@ stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | `SIGNOFF PASS engine-qnan: 29 passed` from the copy (a9234c5), lock PASS from the checkout | none |
-| engine-yield | not signed off: yield sign-off 2 (3b488e4, the swap stage's result) `SIGNOFF FAIL engine-yield: 28 passed; failed: levels`, the slice's run having read the base top's RTL; equivalence, gate-level bench, slack (setup +7.3 ps SS, hold +2.3 ps FF), electrical, frozen, LVS, DRC and IR pass. Yield sign-off 3, with the slice run on the yield RTL and the pick-loop pass, is running | not run | [runs/engine_yield_eco.rst](runs/engine_yield_eco.rst) |
+| engine-yield | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, `make eco-yield-signoff --record` from the checkout at c1d9a12, from the patched copy; lock PASS from the checkout) | not run | views, `--release` |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
 (44,038 flops, 56 chains) and four-state reset pass, the level figures pass, the base views pass `views-check`,
@@ -155,7 +157,8 @@ Done in the session of 2026-12-26 (afternoon):
 - The slew stage (attempt 15) then routed incrementally and clean in 39 minutes with 71 other wires changed, and
   `engine-base` passed sign-off on its result with every check. `make signoff` runs it after the timing ECO, and
   `engine:electrical` left `signoff/pending`.
-- The yield ECO routed for the first time (incrementally, clean), and its sign-off found it wrong (below).
+- The yield ECO routed for the first time (incrementally, clean), and its sign-off found it wrong
+  ([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)).
 - Flat timing's receive-input miss is explained: a different reference register for the port budgets in flat
   timing than in the top's sign-off, 9.3 ps later at SS.
 
@@ -170,28 +173,28 @@ Done in the session of 2026-12-26 (evening):
 - The revision's low flag adds only the three low bits of the count and the grant. A SAT proof in
   `make eco-yield-test` shows it equal to the first form, so behaviour, model and directed cases are unchanged
   (review row Y1).
-- The routed yield revision passes equivalence, the gate-level bench, setup, hold, slew, frozen, LVS, DRC and IR
-  in sign-off, and fails `levels` alone (fixed since, not yet rerun). It added 587 cells, removed 360 and moved 88 base cells (0.12%). `signoff/engine-yield.toml` has the 2% goal on
+- The routed yield revision passes sign-off: `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3). Its first
+  full run had failed `levels` alone, until the revision had a slice run on its own RTL. It added 587 cells,
+  removed 360 and moved 88 base cells (0.12%). `signoff/engine-yield.toml` has the 2% goal on
   moved cells.
 - make signoff 2 from a clean clone, with the lock beside it: `SIGNOFF PASS slice-base: 28 passed` (lock PASS),
   with make signoff 1's figures.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- engine-yield's sign-off on the build's database: the swap stage's pick-loop pass (25 more swaps) takes the loop
-  from 788.2 ps (yield sign-off 2's database) to 748.7 ps at SS, within the plan's 754 ps (80% of the period; the
-  base takes 726.1 ps). Yield sign-off 3 judges this database with the slice run on the yield RTL. It was running
-  at the time of writing. The yield views are not built. The scan flush passes on the ECO's routed database before the swaps (44,042 flops, 56 chains);
+- engine-yield: the views are not built and `--release` is not run. The scan flush passes on its final database
+  (44,042 flops, 56 chains). Its pick loop takes 748.7 ps at SS, 5.3 ps inside the plan's 754 ps (the base takes
+  726.1 ps). The scan flush passes on the ECO's routed database before the swaps (44,042 flops, 56 chains);
   the swaps change no connection, and the flush was not run again on the swapped database.
 - No `make signoff` has ended. Of the top configurations engine-base and engine-qnan have passed `--release`;
-  engine-yield's last verdict is `SIGNOFF FAIL` on `levels` alone.
+  engine-yield has passed sign-off but has not been run under `--release`.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
   slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
   register that the top's sign-off takes. Every path across a slice meets setup and hold.
-- Views: the base and qnan views of the signed-off top pass `views-check`; yield's wait for the revision.
+- Views: the base and qnan views of the signed-off top pass `views-check`; the yield views are not built.
 - Top: the port-register clock buffers that the ECO adds treat the symptom. The cause is that restitching ends each
   chain on its earliest leaf; the chain order is to be changed.
 - Port registers up to 34.5 ps (slice) and 30.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
