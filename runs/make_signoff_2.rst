@@ -45,3 +45,9 @@ Results so far: the slice sign-off above. ``scripts/signoff_table.py`` on its re
 signoff 1 to the tenth of a ps. Utilization is 45.2%, the die 13,799 um2 (164.9 x 83.7 um), setup in func +18.7 /
 +234.1 / +299.4 ps at SS / TT / FF (TNS 0), and hold +19.6 / +8.4 / +1.9 ps in both modes. Port skew is 34.5 ps,
 clock slew at TT 47.3 ps, IR drop 0.48%, and DRC and router violations are 0. Nothing of the top is judged yet.
+
+Not resumed again in this session: the rest of the session went to the yield revision's runs, each of which needs
+the machine's memory alone (a top sign-off) or nearly so. The next resume pulls the clone to the newest commit
+first. The yield ECO, its swap stage and its sign-off then run in phases 2 and 3 with the scripts that gave
+``SIGNOFF PASS engine-yield`` (``runs/engine_yield_eco.rst``). The base stages' keys are unchanged by the commits
+since ea789ae.
