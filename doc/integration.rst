@@ -80,14 +80,17 @@ Each revision takes its databases as follows.
    * - ``yield``
      - ``build/slice/base``
      - ``build/engine/yield``
-     - not built: the routed yield revision fails equivalence (``runs/engine_yield_eco.rst``)
+     - built and checked on the signed-off yield top
 
 The ``base`` views behind these notes were built and checked on the signed-off top, the slew stage's result (attempt
 15, ``runs/engine_slew_eco.rst``; sha256 ``8bde150e...``), which sign-off judged ``SIGNOFF PASS engine-base: 29
 passed`` (the slew sign-off, 83aa1f6), with slice route 8's slice (sha256 ``f67d70d9...``), by ``make -f views.mk
 views-revision`` in 23 minutes at two threads at 7e87c77. The ``qnan`` views were built and checked the same way
 at 2a21c7c on the same top with the qnan slice's GDS merged in (22 minutes). No session took more than 3.1 GB on make
-signoff 1's build, where both revisions' views were first built; memory was not read in the later runs.
+signoff 1's build, where both revisions' views were first built; memory was not read in the later runs. The
+``yield`` views were built and checked the same way at b185974 on the yield top that sign-off judged ``SIGNOFF PASS
+engine-yield: 29 passed`` (yield sign-off 3, ``runs/engine_yield_eco.rst``; sha256 ``7eecd6a3...``), with the base
+slice, in 23 minutes beside the yield revision's ``--release`` run: ``PASS views of yield``.
 
 A later revision is built with ``make views VIEWS_REVISION=yield VIEWS_ENGINE=build/engine/yield
 VIEWS_ENGINE_VARIANT=yield``, and likewise for ``qnan`` with ``VIEWS_SLICE`` and ``VIEWS_SLICE_VARIANT``. The

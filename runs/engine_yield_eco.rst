@@ -500,5 +500,7 @@ one of the 56 chains passes.
 Open items
 ----------
 
-- Yield views (``make views``, revision yield) not built.
+- Yield views: built and checked (``make -f views.mk views-revision VIEWS_REVISION=yield
+  VIEWS_ENGINE=build/engine/yield VIEWS_ENGINE_VARIANT=yield`` at b185974, 22:50 to 23:13): ``PASS views of
+  yield`` on the signed-off database (sha256 ``7eecd6a3...``). This item is closed.
 - ``--release`` of engine-yield not run, and the revision is not yet rebuilt by one clean ``make signoff``.

@@ -33,7 +33,7 @@ which nets it reuses and whether its edited database equals the revision
 threshold-voltage swaps, passes sign-off: `SIGNOFF PASS engine-yield: 29 passed` ("yield sign-off 3", setup
 +7.3 ps at SS, hold +2.3 ps at FF, pick loop 748.7 ps against the plan's 754 ps). Its first full run ("yield sign-off
 2") had failed `levels` alone, since the base slice's run had read the base top's RTL; the revision now has a slice
-run of its own. Its views and `--release` are not yet run.
+run of its own. Its views pass `views-check`; its `--release` run is not yet recorded.
 No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the slice, then was
 stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
@@ -43,7 +43,7 @@ stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | `SIGNOFF PASS engine-qnan: 29 passed` from the copy (a9234c5), lock PASS from the checkout | none |
-| engine-yield | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, `make eco-yield-signoff --record` from the checkout at c1d9a12, from the patched copy; lock PASS from the checkout) | not run | views, `--release` |
+| engine-yield | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, `make eco-yield-signoff --record` from the checkout at c1d9a12, from the patched copy; lock PASS from the checkout) | not run | `--release` |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
 (44,038 flops, 56 chains) and four-state reset pass, the level figures pass, the base views pass `views-check`,
@@ -182,10 +182,9 @@ Done in the session of 2026-12-26 (evening):
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- engine-yield: the views are not built and `--release` is not run. The scan flush passes on its final database
-  (44,042 flops, 56 chains). Its pick loop takes 748.7 ps at SS, 5.3 ps inside the plan's 754 ps (the base takes
-  726.1 ps). The scan flush passes on the ECO's routed database before the swaps (44,042 flops, 56 chains);
-  the swaps change no connection, and the flush was not run again on the swapped database.
+- engine-yield: its `--release` run is not yet recorded. Its views pass `views-check` (b185974), and the scan
+  flush passes on its final database (44,042 flops, 56 chains). Its pick loop takes 748.7 ps at SS, 5.3 ps inside
+  the plan's 754 ps (the base takes 726.1 ps).
 - No `make signoff` has ended. Of the top configurations engine-base and engine-qnan have passed `--release`;
   engine-yield has passed sign-off but has not been run under `--release`.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
@@ -194,7 +193,8 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
   register that the top's sign-off takes. Every path across a slice meets setup and hold.
-- Views: the base and qnan views of the signed-off top pass `views-check`; the yield views are not built.
+- Views: the base and qnan views of the signed-off top and the yield views of the signed-off yield top pass
+  `views-check`.
 - Top: the port-register clock buffers that the ECO adds treat the symptom. The cause is that restitching ends each
   chain on its earliest leaf; the chain order is to be changed.
 - Port registers up to 34.5 ps (slice) and 30.6 ps (top) from the mean arrival, inside sign-off's 47 ps but over the
