@@ -503,4 +503,8 @@ Open items
 - Yield views: built and checked (``make -f views.mk views-revision VIEWS_REVISION=yield
   VIEWS_ENGINE=build/engine/yield VIEWS_ENGINE_VARIANT=yield`` at b185974, 22:50 to 23:13): ``PASS views of
   yield`` on the signed-off database (sha256 ``7eecd6a3...``). This item is closed.
-- ``--release`` of engine-yield not run, and the revision is not yet rebuilt by one clean ``make signoff``.
+- The revision is not yet rebuilt by one clean ``make signoff``.
+
+Release run: ``make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--release YIELD_SIGNOFF_THREADS=8`` with its own output
+folder, from the checkout at c8a58b0 on the same database (the slice run from the copy again, then the top, 22:50
+to 00:01): ``SIGNOFF PASS engine-yield: 30 passed; not applicable: lock, antenna, rebuilt, faults``; the lock-only run from the checkout passed.

@@ -33,7 +33,7 @@ which nets it reuses and whether its edited database equals the revision
 threshold-voltage swaps, passes sign-off: `SIGNOFF PASS engine-yield: 29 passed` ("yield sign-off 3", setup
 +7.3 ps at SS, hold +2.3 ps at FF, pick loop 748.7 ps against the plan's 754 ps). Its first full run ("yield sign-off
 2") had failed `levels` alone, since the base slice's run had read the base top's RTL; the revision now has a slice
-run of its own. Its views pass `views-check`; its `--release` run is not yet recorded.
+run of its own. Its views pass `views-check`, and under `--release` it gives `SIGNOFF PASS engine-yield: 30 passed`.
 No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the slice, then was
 stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
@@ -43,7 +43,7 @@ stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 | slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | `SIGNOFF PASS engine-qnan: 29 passed` from the copy (a9234c5), lock PASS from the checkout | none |
-| engine-yield | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, `make eco-yield-signoff --record` from the checkout at c1d9a12, from the patched copy; lock PASS from the checkout) | not run | `--release` |
+| engine-yield | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, `make eco-yield-signoff --record` from the checkout at c1d9a12, from the patched copy; lock PASS from the checkout) | `SIGNOFF PASS engine-yield: 30 passed` (from the copy at c8a58b0; lock PASS from the checkout) | none |
 
 A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
 (44,038 flops, 56 chains) and four-state reset pass, the level figures pass, the base views pass `views-check`,
@@ -177,16 +177,16 @@ Done in the session of 2026-12-26 (evening):
   full run had failed `levels` alone, until the revision had a slice run on its own RTL. It added 587 cells,
   removed 360 and moved 88 base cells (0.12%). `signoff/engine-yield.toml` has the 2% goal on
   moved cells.
+- engine-yield's views pass `views-check` (b185974). Its scan flush passes on its final database (44,042 flops,
+  56 chains). Its pick loop takes 748.7 ps at SS, within the plan's 754 ps (the base takes 726.1 ps). Under
+  `--release` it gives `SIGNOFF PASS engine-yield: 30 passed` (c8a58b0).
 - make signoff 2 from a clean clone, with the lock beside it: `SIGNOFF PASS slice-base: 28 passed` (lock PASS),
   with make signoff 1's figures.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- engine-yield: its `--release` run is not yet recorded. Its views pass `views-check` (b185974), and the scan
-  flush passes on its final database (44,042 flops, 56 chains). Its pick loop takes 748.7 ps at SS, 5.3 ps inside
-  the plan's 754 ps (the base takes 726.1 ps).
-- No `make signoff` has ended. Of the top configurations engine-base and engine-qnan have passed `--release`;
-  engine-yield has passed sign-off but has not been run under `--release`.
+- No `make signoff` has ended. Every configuration has passed `--release` once, but not from
+  one clean build.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base

@@ -74,4 +74,5 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | yield sign-off 2 | 3b488e4, swap stage (89 SLVT swaps, wires kept) | whole sign-off with --record | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF FAIL, 28 passed, failed: levels (slice run on the base RTL); pick loop 788.2 ps | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | yield pick-loop trial | cd2c680, outside the build | swap stage with the loop pass | +7.3 (flow) | | +2.3 | | | loop 748.7 ps (budget 754), 114 swaps | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | yield sign-off 3 | c1d9a12, swap stage with the loop pass (114 swaps) | slice run from the yield copy, then whole sign-off with --record | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF PASS engine-yield, 29 passed; lock PASS from the checkout; pick loop 748.7 ps; scan flush pass | [engine_yield_eco.rst](engine_yield_eco.rst) |
+| engine-yield release | c8a58b0 (patched copy), yield sign-off 3's database | `make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--release` | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF PASS engine-yield: 30 passed; not applicable: lock, antenna, rebuilt, faults; lock PASS from the checkout | [engine_yield_eco.rst](engine_yield_eco.rst) |
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
