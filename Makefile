@@ -1,5 +1,6 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF ?= signoff
+SIGNOFF_LOCK = flock $(ROOT)/build/.signoff.lock
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -43,6 +44,9 @@ early:
 #   2. the top's sign-off (6)                    | the yield ECO (8)
 #   3. the qnan top's sign-off (7)               | the yield top's sign-off (7)
 # then the remaining checks and the views, one at a time. A side lane writes build/signoff-lane-N.log.
+# The top's sign-off holds about 16 GB in its main process and more in its checks, and two at once
+# ran the machine (48 GB) out of memory. Every sign-off run therefore takes SIGNOFF_LOCK, so that the
+# two of phase 3, and the yield revision's slice run, go one at a time.
 # A sign-off verdict does not stop the chain (the last lines judge the five logs); a build step or a
 # project check that fails does, once both lanes of its phase have ended.
 SIGNOFF_FLAGS ?=
@@ -82,7 +86,7 @@ signoff-side-slice:
 signoff-slice:
 	$(MAKE) slice-final SLICE_THREADS=8
 	$(MAKE) slice-abstract slice-picture
-	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-slice.log
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-slice.log
 
 engine-build:
 	$(MAKE) engine-final ENGINE_THREADS=8
@@ -91,7 +95,7 @@ engine-build:
 	$(MAKE) engine-picture engine-routed-picture
 
 signoff-engine-run:
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-engine.log
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-engine.log
 
 signoff-engine: signoff-slice
 	$(MAKE) engine-build

@@ -242,7 +242,7 @@ define qnan_signoff
 	$(call lock_judged,$(2))
 	for limits in $(QNAN_LIMITS); do cmp -s $(ROOT)/signoff/$$limits $(QNAN_TREE)/signoff/$$limits || \
 	  { echo "FAIL signoff/$$limits of the copy differs from the checkout's"; exit 1; }; done
-	cd $(QNAN_TREE) && $(SIGNOFF) run $(1) -j $(QNAN_SIGNOFF_THREADS) $(QNAN_SIGNOFF_FLAGS) 2>&1 | tee -a $(2)
+	cd $(QNAN_TREE) && $(SIGNOFF_LOCK) $(SIGNOFF) run $(1) -j $(QNAN_SIGNOFF_THREADS) $(QNAN_SIGNOFF_FLAGS) 2>&1 | tee -a $(2)
 	$(if $(findstring --record,$(QNAN_SIGNOFF_FLAGS)),python3 $(ROOT)/scripts/merge_records.py $(QNAN_TREE)/runs/signoff.csv \
 	  $(ROOT)/runs/signoff.csv $$(sed -n 's/^SIGNOFF [A-Z]* \([a-z-]*\):.*/\1/p' $(2) | tail -1))
 endef
@@ -468,7 +468,7 @@ YIELD_SIGNOFF_LOG     ?= $(ROOT)/build/signoff-engine-yield.log
 eco-yield-signoff: $(YIELD_TREE)/.patched | $(YIELD_ENGINE_FILES)/final.odb
 	mkdir -p $(YIELD_TREE)/build
 	ln -sfn $(addprefix $(ROOT)/build/,slice engine signoff) $(YIELD_TREE)/build/
-	cd $(YIELD_TREE) && $(SIGNOFF) run signoff/slice.toml -j $(YIELD_SIGNOFF_THREADS) --out $(ROOT)/build/signoff/slice-yield \
+	cd $(YIELD_TREE) && $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/slice.toml -j $(YIELD_SIGNOFF_THREADS) --out $(ROOT)/build/signoff/slice-yield \
 	  2>&1 | tee $(ROOT)/build/signoff-slice-yield.log
 	grep -q '^SIGNOFF PASS' $(ROOT)/build/signoff-slice-yield.log
 	cd $(ROOT) && $(SIGNOFF) run signoff/engine.toml -D variant=yield --only lock -j 1 --out $(YIELD_SIGNOFF_OUT)-lock \
@@ -476,7 +476,7 @@ eco-yield-signoff: $(YIELD_TREE)/.patched | $(YIELD_ENGINE_FILES)/final.odb
 	$(call lock_judged,$(YIELD_SIGNOFF_OUT)-lock.log)
 	for limits in $(QNAN_LIMITS); do cmp -s $(ROOT)/signoff/$$limits $(YIELD_TREE)/signoff/$$limits || \
 	  { echo "FAIL signoff/$$limits of the copy differs from the checkout's"; exit 1; }; done
-	cd $(YIELD_TREE) && $(SIGNOFF) run signoff/engine.toml -D variant=yield -D slice_run=yield \
+	cd $(YIELD_TREE) && $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/engine.toml -D variant=yield -D slice_run=yield \
 	  $(if $(strip $(YIELD_SIGNOFF_CHECKS)),--only $(strip $(YIELD_SIGNOFF_CHECKS))) \
 	  -j $(YIELD_SIGNOFF_THREADS) $(YIELD_SIGNOFF_FLAGS) --out $(YIELD_SIGNOFF_OUT) 2>&1 | tee $(YIELD_SIGNOFF_LOG)
 	$(if $(findstring --record,$(YIELD_SIGNOFF_FLAGS)),python3 $(ROOT)/scripts/merge_records.py $(YIELD_TREE)/runs/signoff.csv \
