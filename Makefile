@@ -42,7 +42,7 @@ early:
 # Two lanes run side by side, each pinned to its thread count, so that 14 of the 15 cores work:
 #   1. the top's flow and timing ECO (8 threads) | the qnan slice's sign-off (6) and the slice checks
 #   2. the top's sign-off (6)                    | the yield ECO (8)
-#   3. the qnan top's sign-off (7)               | the yield top's sign-off (7)
+#   3. the qnan top's sign-off (7)               | the yield top's sign-off (7), each waiting for the lock
 # then the remaining checks and the views, one at a time. A side lane writes build/signoff-lane-N.log.
 # The top's sign-off holds about 16 GB in its main process and more in its checks, and two at once
 # ran the machine (48 GB) out of memory. Every sign-off run therefore takes SIGNOFF_LOCK, so that the
