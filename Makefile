@@ -44,8 +44,8 @@ early:
 #   2. the top's sign-off (6)                    | the yield ECO (8)
 #   3. the qnan top's sign-off (7)               | the yield top's sign-off (7), each waiting for the lock
 # then the remaining checks and the views, one at a time. A side lane writes build/signoff-lane-N.log.
-# The top's sign-off holds about 16 GB in its main process and more in its checks, and two at once
-# ran the machine (48 GB) out of memory. Every sign-off run therefore takes SIGNOFF_LOCK, so that the
+# The top's sign-off holds about 16 GB in its main process and more in its checks, and one was killed
+# for want of memory beside a slice sign-off (runs/make_signoff_2.rst). Every sign-off run therefore takes SIGNOFF_LOCK, so that the
 # two of phase 3, and the yield revision's slice run, go one at a time.
 # A sign-off verdict does not stop the chain (the last lines judge the five logs); a build step or a
 # project check that fails does, once both lanes of its phase have ended.
