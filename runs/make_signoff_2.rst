@@ -51,3 +51,25 @@ the machine's memory alone (a top sign-off) or nearly so. The next resume pulls 
 first. The yield ECO, its swap stage and its sign-off then run in phases 2 and 3 with the scripts that gave
 ``SIGNOFF PASS engine-yield`` (``runs/engine_yield_eco.rst``). The base stages' keys are unchanged by the commits
 since ea789ae.
+
+Third resume (2026-12-27)
+-------------------------
+
+==========================  ===============  =================================================================
+step                        time             result
+==========================  ===============  =================================================================
+pull to e811446, resumed    00:30            ``make signoff SIGNOFF_FLAGS=--record``; slice stages skipped by
+                                             key, slice sign-off again
+phase 1, main lane          00:38 to         top stages through global routing skipped by key; the top's
+                                             detailed routing run again, since its last run had not finished
+phase 1, side lane          00:38 to         the qnan slice ECO (first built in this clone), then its sign-off
+                                             and the slice checks
+pull to bd09580             01:58            the sign-off lock (below); only ``Makefile``, ``eco.mk`` and the
+                                             README changed, none of them an input of a stage key or of the
+                                             patched copies
+==========================  ===============  =================================================================
+
+The yield revision's sign-off was killed for want of memory in the last session beside a slice sign-off, and the
+third phase runs two top sign-offs side by side. Every sign-off run in ``make signoff`` now takes one lock
+(``flock build/.signoff.lock``), so that they run one after the other. The phase's sub-makes read the pulled
+``Makefile`` and ``eco.mk`` when they start, so this chain takes the lock from its third phase on.
