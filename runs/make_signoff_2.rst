@@ -62,14 +62,30 @@ pull to e811446, resumed    00:30            ``make signoff SIGNOFF_FLAGS=--reco
                                              key, slice sign-off again
 phase 1, main lane          00:38 to         top stages through global routing skipped by key; the top's
                                              detailed routing run again, since its last run had not finished
-phase 1, side lane          00:38 to         the qnan slice ECO (first built in this clone), then its sign-off
-                                             and the slice checks
+phase 1, side lane          00:38 to 03:21   the qnan slice ECO (first built in this clone, 2 h 24 min at 4
+                                             threads beside the top's router), ``SIGNOFF PASS slice-qnan: 28
+                                             passed`` (lock PASS from the checkout), then the slice scan flush
+                                             (4 chains, 3,684 flops), four-state reset and the qnan slice's
+                                             scan flush (3,696 flops): all PASS
 pull to bd09580             01:58            the sign-off lock (below); only ``Makefile``, ``eco.mk`` and the
                                              README changed, none of them an input of a stage key or of the
                                              patched copies
+slice releases              03:21 to 03:41   by hand beside the main lane, each with its own ``--out`` and under
+                                             the lock: ``signoff run signoff/slice.toml --release`` gives
+                                             ``SIGNOFF PASS slice-base: 29 passed``; the lock-only run of
+                                             slice-qnan from the checkout passes, and ``--release`` from the
+                                             patched copy gives ``SIGNOFF PASS slice-qnan: 29 passed``
+yield synthesis             03:21 to 03:23   ``make eco-yield-engine-synth YIELD_ENGINE_THREADS=8`` by hand,
+                                             the first step of phase 2's yield ECO, ahead of it; the phase
+                                             finds it made
 ==========================  ===============  =================================================================
 
 The yield revision's sign-off was killed for want of memory in the last session beside a slice sign-off, and the
 third phase runs two top sign-offs side by side. Every sign-off run in ``make signoff`` now takes one lock
 (``flock build/.signoff.lock``), so that they run one after the other. The phase's sub-makes read the pulled
 ``Makefile`` and ``eco.mk`` when they start, so this chain takes the lock from its third phase on.
+
+The slice-qnan run's ``--record`` rows equal make signoff 1's, so ``runs/signoff.csv`` is unchanged by the slices:
+``scripts/signoff_table.py`` gives setup in func +11.2 / +230.6 / +297.9 ps at SS / TT / FF (TNS 0), hold +22.4 /
++11.9 / +3.8 ps in both modes, utilization 45.4%, port skew 35.0 ps, clock slew at TT 47.3 ps, IR drop 0.48%, and
+no DRC or router violation.
