@@ -42,13 +42,15 @@ early:
 # Two lanes run side by side, each pinned to its thread count, so that 14 of the 15 cores work:
 #   1. the top's flow and timing ECO (8 threads) | the qnan slice's sign-off (6) and the slice checks
 #   2. the top's sign-off (6)                    | the yield ECO (8)
-#   3. the qnan top's sign-off (7)               | the yield top's sign-off (7), each waiting for the lock
-# then the remaining checks and the views, one at a time. A side lane writes build/signoff-lane-N.log.
-# The top's sign-off holds about 16 GB in its main process and more in its checks, and one was killed
-# for want of memory beside a slice sign-off (runs/make_signoff_2.rst). Every sign-off run therefore takes SIGNOFF_LOCK, so that the
-# two of phase 3, and the yield revision's slice run, go one at a time.
-# A sign-off verdict does not stop the chain (the last lines judge the five logs); a build step or a
-# project check that fails does, once both lanes of its phase have ended.
+#   3. the qnan top's sign-off, then the yield   | the project's checks on the tops and the views
+#      top's (10 each)                           |   (sessions of 2 threads)
+# A side lane writes build/signoff-lane-N.log. The top's sign-off holds about 16 GB in its main
+# process and more in its checks, and one was killed for want of memory beside a slice sign-off
+# (runs/make_signoff_2.rst). Every sign-off run therefore takes SIGNOFF_LOCK: two never run at once.
+# Each phase is a target of its own, so that a chain stopped after a phase resumes at the next
+# (make signoff-phase-3 signoff-verdicts). A sign-off verdict does not stop the chain (the verdicts
+# target judges the five logs); a build step or a project check that fails does, once both lanes of
+# its phase have ended.
 SIGNOFF_FLAGS ?=
 
 # $(1) main lane, $(2) side lane, $(3) phase number
@@ -64,19 +66,39 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff: signoff-slice
+	$(MAKE) signoff-phase-1
+	$(MAKE) signoff-phase-2
+	$(MAKE) signoff-phase-3
+	$(MAKE) signoff-verdicts
+
+signoff-phase-1:
 	$(call signoff_lanes,engine-build,signoff-side-slice,1)
+
+signoff-phase-2:
 	$(call signoff_lanes,signoff-engine-run SIGNOFF_THREADS=6,eco-yield-engine YIELD_ENGINE_THREADS=8,2)
-	$(call signoff_lanes,signoff-engine-qnan QNAN_SIGNOFF_THREADS=7 QNAN_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)',\
-	  eco-yield-signoff YIELD_SIGNOFF_THREADS=7 YIELD_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)',3)
+
+# The qnan top's files are made ahead of the lanes, since both read them.
+signoff-phase-3:
+	$(MAKE) eco-qnan-engine
+	$(call signoff_lanes,signoff-revision-tops,signoff-top-checks,3)
+
+signoff-revision-tops:
+	$(MAKE) -k signoff-engine-qnan eco-yield-signoff QNAN_SIGNOFF_THREADS=10 YIELD_SIGNOFF_THREADS=10 \
+	  QNAN_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' YIELD_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+signoff-top-checks:
 	$(MAKE) -k scan-flush-engine reset-four-state-engine flat-timing level-figures views flat-timing-qnan \
 		scan-flush-engine-yield eco-yield-figures
+
+signoff-verdicts:
 	grep -q '^SIGNOFF PASS' build/signoff-slice.log
 	grep -q '^SIGNOFF PASS' build/signoff-engine.log
 	grep -q '^SIGNOFF PASS' build/signoff-slice-qnan.log
 	grep -q '^SIGNOFF PASS' build/signoff-engine-qnan.log
 	grep -q '^SIGNOFF PASS' build/signoff-engine-yield.log
 
-.PHONY: engine-build signoff-engine-run signoff-side-slice
+.PHONY: engine-build signoff-engine-run signoff-side-slice signoff-phase-1 signoff-phase-2 signoff-phase-3 \
+	signoff-revision-tops signoff-top-checks signoff-verdicts
 SIGNOFF_THREADS ?= 8
 
 signoff-side-slice:

@@ -239,10 +239,13 @@ top, then builds and signs off the qnan slice and the top with the qnan slices f
 (`signoff-slice-qnan`, `signoff-engine-qnan`), the yield ECO and its sign-off (`eco-yield-engine`,
 `eco-yield-signoff`), and runs the project's own checks (`scan-flush-*`, `reset-four-state-*`, `flat-timing`,
 `flat-timing-qnan`, `level-figures`, `eco-yield-figures`) and the hand-off views (`views`). After the slice, it
-runs in three phases of two lanes each, pinned so that 14 of the 15 cores work: the top's flow, timing ECO and slew stage
-beside the qnan slice's sign-off and the slice checks; the top's sign-off beside the yield ECO; the qnan and yield
-tops' sign-offs. Every sign-off run takes one lock (`build/.signoff.lock`), so the two of the third phase go one after
-the other: a top sign-off holds about 16 GB in its main process, and one was killed for want of memory beside a slice sign-off. A side lane writes `build/signoff-lane-N.log`. It takes hours and runs outside CI. The
+runs in three phases of two lanes each, pinned so that 14 of the 15 cores work: the top's flow, timing ECO and
+slew stage beside the qnan slice's sign-off and the slice checks; the top's sign-off beside the yield ECO; the qnan
+and yield tops' sign-offs, one after the other, beside the project's checks on the tops and the views. Every
+sign-off run takes one lock (`build/.signoff.lock`), so two never run at once: a top sign-off holds about 16 GB in
+its main process, and one was killed for want of memory beside a slice sign-off. Each phase is a target of its own
+(`signoff-phase-1` to `signoff-phase-3`, then `signoff-verdicts`), so a chain stopped after a phase resumes at the
+next. A side lane writes `build/signoff-lane-N.log`. It takes hours and runs outside CI. The
 checker tests of the own checks are `make scan-flush-test reset-four-state-test levels-test`; `make eco-vt-test`
 tests the ECO's threshold-voltage round on the routed slice, and `make engine-eco-slew-test` the slew stage's
 check that no base cell moves. `make signoff SIGNOFF_FLAGS=--record` writes each configuration's figures to
