@@ -62,6 +62,10 @@ pull to e811446, resumed    00:30            ``make signoff SIGNOFF_FLAGS=--reco
                                              key, slice sign-off again
 phase 1, main lane          00:38 to         top stages through global routing skipped by key; the top's
                                              detailed routing run again, since its last run had not finished
+                                             (00:40 to 02:25, no violation left), GDS and report to 02:39;
+                                             the timing ECO from 02:39: round 1 routed in full to 04:30,
+                                             round 2 to 05:36, round 3 (threshold-voltage swaps) to 05:41;
+                                             then the slew stage
 phase 1, side lane          00:38 to 03:21   the qnan slice ECO (first built in this clone, 2 h 24 min at 4
                                              threads beside the top's router), ``SIGNOFF PASS slice-qnan: 28
                                              passed`` (lock PASS from the checkout), then the slice scan flush
@@ -89,3 +93,16 @@ The slice-qnan run's ``--record`` rows equal make signoff 1's, so ``runs/signoff
 ``scripts/signoff_table.py`` gives setup in func +11.2 / +230.6 / +297.9 ps at SS / TT / FF (TNS 0), hold +22.4 /
 +11.9 / +3.8 ps in both modes, utilization 45.4%, port skew 35.0 ps, clock slew at TT 47.3 ps, IR drop 0.48%, and
 no DRC or router violation.
+
+The top's routed database and the timing ECO's result are the same files as clean build 2's, which make signoff 1
+and the slew sign-off used: ``6_final.def`` sha256 ``9232a659...`` after routing and ``40c3458b...`` after the ECO,
+and the netlists ``7798b41e...`` and ``e77be7fd...``. The ECO's messages equal make signoff 1's: round 1 changed or
+added 703 cells and routed 64,608 nets again, round 2 changed or added 75 cells on 141 nets, and round 3 swapped 53
+cells for setup and 5 drivers for slew, with every routed net keeping its wires.
+
+The whole-design routing of the ECO's first round took 1 h 51 min here (2 h 51 min for all three rounds in make
+signoff 1, beside less work), and round 2's routing, though it changes 141 nets, runs the router's full passes
+again (54 minutes). Phase 1 ends after the slew stage, at about 06:40. Phase 2 (the top's sign-off beside the yield
+ECO, about 90 minutes) may not end before this session does; the next session resumes with
+``make signoff-phase-2`` or, where the top's sign-off has ended, the yield ECO alone and then
+``make signoff-phase-3 signoff-verdicts``.
