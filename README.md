@@ -34,8 +34,11 @@ threshold-voltage swaps, passes sign-off: `SIGNOFF PASS engine-yield: 29 passed`
 +7.3 ps at SS, hold +2.3 ps at FF, pick loop 748.7 ps against the plan's 754 ps). Its first full run ("yield sign-off
 2") had failed `levels` alone, since the base slice's run had read the base top's RTL; the revision now has a slice
 run of its own. Its views pass `views-check`, and under `--release` it gives `SIGNOFF PASS engine-yield: 30 passed`.
-No `make signoff` has yet run to its end. make signoff 2 started from a clean clone and passed the slice, then was
-stopped twice for memory ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
+No `make signoff` has yet run to its end. make signoff 2, from a clean clone, has passed both slices (`SIGNOFF PASS
+slice-base: 28 passed` and `slice-qnan: 28 passed`, each with the same figures and `--record` rows as make signoff
+1, and 29 under `--release`) and the slice checks. Its routed top and timing ECO are the same files as the
+signed-off top's; the slew stage, the top sign-offs, the yield ECO, the checks and the views are still to run
+([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
 | configuration | verdict | `--release` from the checkout | open |
 |---|---|---|---|
@@ -186,7 +189,7 @@ Done in the session of 2026-12-26 (evening):
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - No `make signoff` has ended. Every configuration has passed `--release` once, but not from
-  one clean build.
+  one clean build. make signoff 2 has passed both slices and their `--release` runs; the rest of it runs on.
   The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
   its keyed stages.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
