@@ -186,6 +186,18 @@ Done in the session of 2026-12-26 (evening):
 - make signoff 2 from a clean clone, with the lock beside it: `SIGNOFF PASS slice-base: 28 passed` (lock PASS),
   with make signoff 1's figures.
 
+Done in the session of 2026-12-27:
+
+- make signoff 2 resumed at e811446: both slices pass sign-off and `--release` in the clean clone with make signoff
+  1's figures, the slice checks pass, and the top's routing and timing ECO give byte-identical files to the
+  signed-off top's ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
+- Every sign-off run in `make signoff` takes one lock, so that two top sign-offs never share the machine's memory,
+  and the chain is split into phase targets so that a stopped chain resumes at its next phase. The third phase now
+  runs the project's checks and the views beside the revision tops' sign-offs.
+- The sign-off command's corrected notes on timing views were read again: the slice's and the hand-off views are
+  already written one corner a session (`flow/slice/abstract.tcl`, `views.mk`), and `signoff/pending` has no
+  `tool:` row to try again.
+
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - No `make signoff` has ended. Every configuration has passed `--release` once, but not from
