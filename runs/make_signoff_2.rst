@@ -65,7 +65,11 @@ phase 1, main lane          00:38 to         top stages through global routing s
                                              (00:40 to 02:25, no violation left), GDS and report to 02:39;
                                              the timing ECO from 02:39: round 1 routed in full to 04:30,
                                              round 2 to 05:36, round 3 (threshold-voltage swaps) to 05:41;
-                                             then the slew stage
+                                             the slew stage 05:41 to 07:07 (5 buffers, 10 nets, 98 for pin
+                                             access, 71 other nets' wires changed, routing ended with no
+                                             violation), pictures; phase 1 ended at 07:12, both lanes exit 0
+phase 2                     07:12            started (the top's sign-off beside the yield ECO), and ended by
+                                             the stop of the session, since it needs about 90 minutes
 phase 1, side lane          00:38 to 03:21   the qnan slice ECO (first built in this clone, 2 h 24 min at 4
                                              threads beside the top's router), ``SIGNOFF PASS slice-qnan: 28
                                              passed`` (lock PASS from the checkout), then the slice scan flush
@@ -100,9 +104,15 @@ and the netlists ``7798b41e...`` and ``e77be7fd...``. The ECO's messages equal m
 added 703 cells and routed 64,608 nets again, round 2 changed or added 75 cells on 141 nets, and round 3 swapped 53
 cells for setup and 5 drivers for slew, with every routed net keeping its wires.
 
+The slew stage's result is the same file as the signed-off top's too: its ``6_final.def`` has sha256
+``09e7bcb7...`` in both clones. So make signoff 2's top equals the top that passed the slew sign-off, and its
+sign-off is still to run in this chain.
+
 The whole-design routing of the ECO's first round took 1 h 51 min here (2 h 51 min for all three rounds in make
 signoff 1, beside less work), and round 2's routing, though it changes 141 nets, runs the router's full passes
-again (54 minutes). Phase 1 ends after the slew stage, at about 06:40. Phase 2 (the top's sign-off beside the yield
-ECO, about 90 minutes) may not end before this session does; the next session resumes with
-``make signoff-phase-2`` or, where the top's sign-off has ended, the yield ECO alone and then
-``make signoff-phase-3 signoff-verdicts``.
+again (54 minutes).
+
+Phase 1 ended at 07:12 with both lanes passing. Phase 2 needs about 90 minutes and could not end inside the session,
+so the session stopped it at its start. The next resume pulls the clone and runs ``make signoff-phase-2``, then
+``make signoff-phase-3 signoff-verdicts``, all with ``SIGNOFF_FLAGS=--record``. Every phase-1 stage is keyed and is
+skipped. The pictures in the clone are build outputs there and are not committed from it.
