@@ -36,8 +36,9 @@ threshold-voltage swaps, passes sign-off: `SIGNOFF PASS engine-yield: 29 passed`
 run of its own. Its views pass `views-check`, and under `--release` it gives `SIGNOFF PASS engine-yield: 30 passed`.
 No `make signoff` has yet run to its end. make signoff 2, from a clean clone, has passed both slices (`SIGNOFF PASS
 slice-base: 28 passed` and `slice-qnan: 28 passed`, each with the same figures and `--record` rows as make signoff
-1, and 29 under `--release`) and the slice checks. Its routed top and timing ECO are the same files as the
-signed-off top's; the slew stage, the top sign-offs, the yield ECO, the checks and the views are still to run
+1, and 29 under `--release`) and the slice checks. Its phase 1 has ended: its routed top, timing ECO and slew
+stage give the same files as the signed-off top's. The top sign-offs, the yield ECO, the checks and the views are
+still to run, from `make signoff-phase-2`
 ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
 | configuration | verdict | `--release` from the checkout | open |
@@ -189,8 +190,8 @@ Done in the session of 2026-12-26 (evening):
 Done in the session of 2026-12-27:
 
 - make signoff 2 resumed at e811446: both slices pass sign-off and `--release` in the clean clone with make signoff
-  1's figures, the slice checks pass, and the top's routing and timing ECO give byte-identical files to the
-  signed-off top's ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
+  1's figures, the slice checks pass, and the top's routing, timing ECO and slew stage give byte-identical files to
+  the signed-off top's ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 - Every sign-off run in `make signoff` takes one lock, so that two top sign-offs never share the machine's memory,
   and the chain is split into phase targets so that a stopped chain resumes at its next phase. The third phase now
   runs the project's checks and the views beside the revision tops' sign-offs.
