@@ -76,6 +76,7 @@
       "+test=reset_engine",
       "+test=reset_fabric",
       "+test=reset_both",
+      "+test=reset_kept_grants",
       "+test=errors",
       "+test=back_to_back",
       "+test=random_latency"

@@ -251,13 +251,14 @@ granted when a reduce slot set is reserved for the chunk, and the parent of each
 reserved. The engine grants only for the running message and only after it has started, so a correct peer never
 sends a flit that has no slot. At most one grant leaves per cycle.
 
-We are granted. The engine keeps a 9-bit counter for each tree and destination, with room for one message besides the
-running one. A grant for the running message adds to its counter. A grant for another message is kept apart and
-becomes the counter's value when that message starts, so that a peer that starts before us loses nothing. A grant for
-a third message number replaces the kept grants of every destination, and those are counted once as
-``STALE_CREDIT``. Grants from one peer arrive in order, so the newest message number is the one to keep: after an
-engine reset a grant of the aborted message may still arrive before the new message's. A grant for the message that
-has just completed, a grant with role 3, and one that would take a counter beyond 511 are dropped and counted
+We are granted. The engine keeps a 9-bit counter for each tree and destination, and beside it a kept grant with its
+own message number, for one message besides the running one. A grant for the running message adds to its counter. A
+grant for another message is kept apart and becomes the counter's value when that message starts, so that a peer
+that starts before us loses nothing. A grant for another number than its destination's kept one replaces that kept
+grant alone, which is counted as ``STALE_CREDIT``. Grants from one peer arrive in order, so the newest message number
+is the one to keep: after an engine reset a grant of the aborted message may still arrive before the new message's.
+Grants from different peers arrive in any order, so each destination keeps its own. A grant for the message that has
+just completed, a grant with role 3, and one that would take a counter beyond 511 are dropped and counted
 (``STALE_CREDIT`` or ``CREDIT_OVERFLOW``). Every flit sent on ``trn_tx`` uses one credit of its destination. A start
 drops every kept grant whose message is not the new one.
 
@@ -448,7 +449,7 @@ protocol requires.
      - ``COUNT_DONE``
      - RO
      - 0
-     - bits 15:0, messages completed since the engine's reset
+     - bits 15:0, messages completed since the engine's reset, modulo 65,536
 
 ``ahb_irq`` is 1 while any bit of ``EVENTS & IRQ_ENABLE`` is 1.
 

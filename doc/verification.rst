@@ -107,12 +107,20 @@ of them together, because the mutant and gate-level checks repeat them many time
    * - ``reset_both``
      - both resets together at 20 ns from random points in random traffic, then a clean message, and ``rst_n`` in
        each cycle of the start crossing
+   * - ``reset_kept_grants``
+     - ``rst_n`` at 20 ns in a message, then at a link latency of 2 cycles the interior parent's grant for the new
+       message, the leaf parent's grant of the aborted one and the leaf parent's grant for the new one: only the
+       aborted message's grant is dropped and counted, and the new message completes
    * - ``errors``
      - flits with a wrong chunk, role or ``tlast``, a grant beyond 511, a DMA tag mismatch and stale message numbers,
        with their counters, ``EVENTS`` bits, ``ahb_irq`` and the W1C clear
+   * - ``back_to_back``
+     - six messages queued back to back with grants ahead of each start, kept grants that serve one start only, and
+       kept grants of a message that never starts replaced destination by destination
+   * - ``random_latency``
+     - messages at random link and credit latencies, grant sizes, windows and DMA timing
 
-Up to three further runs may be added within the twelve, for example more seeds of the workload with random link
-latencies.
+The twelve runs are sign-off's limit.
 
 Assertions
 ----------
@@ -143,7 +151,10 @@ Unit tests
 - ``tests/slice`` checks the slice and its adders with Verilator, bit for bit against a numpy reference for random
   values and every special class, and the SRAM, bypass, operand queue and sum FIFO paths at their latencies. An
   adder that truncates instead of rounding must make it fail.
-- ``tests/control`` checks the control registers, the crossings and the reset synchronizers with Verilator.
+- ``tests/control`` checks the control registers, the crossings and the reset synchronizers with Verilator, with
+  every counter against a reference: an error counter saturates, and ``COUNT_DONE`` wraps at 65,536 with
+  ``EVENTS.DONE`` and ``ahb_irq`` for each message across the wrap. The 65,536 messages that the wrap needs are
+  beyond the engine bench's 40 s.
 
 Own scripts
 -----------

@@ -1,4 +1,4 @@
-// Transmit credits granted to this node, per destination, with grants kept for the next message.
+// Transmit credits granted to this node, per destination, with grants kept for another message.
 module credit_counters (
   input  logic       clk,
   input  logic       reset_n,
@@ -30,10 +30,10 @@ module credit_counters (
   // Live counters by role of the tree: interior child 0, child 1, parent, then leaf child 0, child 1, parent
   logic [8:0] live [6];
 
-  // Grants of the one other message, by tree and destination
+  // Grants of one other message, by tree and destination, each with its own message number
   logic [8:0] kept [2][3];
-  logic       kept_valid;
-  logic [3:0] kept_message;
+  logic       kept_valid [2][3];
+  logic [3:0] kept_message [2][3];
   logic       started;
 
   // GRANT CLASSIFICATION
@@ -46,23 +46,31 @@ module credit_counters (
   logic       replace;
   logic       finished;
   logic [2:0] live_index;
-  logic       transfer;
+  logic       transfer [2][3];
 
   assign role_legal         = grant_role != 2'd3;
   assign effective_running  = running | start;
   assign effective_message  = start ? start_message : message;
   assign effective_interior = start ? start_interior_tree : interior_tree;
 
-  // A grant for the message that has just finished is stale. A grant for a third message number replaces the kept
-  // grants, which are then stale: after an engine reset a grant of the aborted message can still arrive first, and
-  // dropping the new message's grant instead would leave that message without credits.
+  // A grant for the message that has just finished is stale while no message runs. A grant for another message
+  // number than its destination's kept one replaces that destination's kept grant, which is then stale: grants from
+  // one peer arrive in order, so after an engine reset a grant of the aborted message can still arrive first, and
+  // dropping the new message's grant instead would leave that message without credits. Grants from different peers
+  // arrive in any order, so each destination keeps its own message number.
   assign finished = !effective_running & started & (grant_message == message);
   assign to_live  = grant_valid & role_legal & effective_running & (grant_message == effective_message);
   assign to_kept  = grant_valid & role_legal & !to_live & !finished;
-  assign replace  = to_kept & !start & kept_valid & (kept_message != grant_message);
+  assign replace  = to_kept & !start & kept_valid[grant_tree][grant_role]
+                  & (kept_message[grant_tree][grant_role] != grant_message);
 
   assign live_index = (grant_tree == effective_interior) ? {1'b0, grant_role} : 3'd3 + {1'b0, grant_role};
-  assign transfer   = kept_valid & (kept_message == start_message);
+
+  for (genvar t = 0; t < 2; t++) begin : g_transfer_tree
+    for (genvar d = 0; d < 3; d++) begin : g_transfer
+      assign transfer[t][d] = kept_valid[t][d] & (kept_message[t][d] == start_message);
+    end
+  end
 
   // LIVE COUNTERS
   logic [5:0] live_overflow;
@@ -85,8 +93,11 @@ module credit_counters (
                   (i == 2) ? consume[2] :
                   (i == 5) ? consume[3] : 1'b0;
 
-    assign base = start ? (transfer ? {1'b0, kept[(i < 3) ? start_interior_tree : !start_interior_tree][i % 3]} : 10'd0)
-                        : {1'b0, live[i]};
+    logic kept_tree;
+
+    assign kept_tree = (i < 3) ? start_interior_tree : !start_interior_tree;
+    assign base      = start ? (transfer[kept_tree][i % 3] ? {1'b0, kept[kept_tree][i % 3]} : 10'd0)
+                             : {1'b0, live[i]};
     assign added = base + ((to_live && live_index == 3'(i)) ? {4'd0, grant_count} : 10'd0);
 
     // Both outcomes of the pick are prepared, so that the consume select comes last
@@ -126,27 +137,25 @@ module credit_counters (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      kept_valid <= 1'b0;
-      kept_message <= 4'd0;
       started <= 1'b0;
       for (int t = 0; t < 2; t++)
-        for (int d = 0; d < 3; d++)
+        for (int d = 0; d < 3; d++) begin
+          kept_valid[t][d] <= 1'b0;
+          kept_message[t][d] <= 4'd0;
           kept[t][d] <= 9'd0;
+        end
     end else begin
       if (start) begin
         started <= 1'b1;
-        kept_valid <= 1'b0;
         for (int t = 0; t < 2; t++)
-          for (int d = 0; d < 3; d++)
+          for (int d = 0; d < 3; d++) begin
+            kept_valid[t][d] <= 1'b0;
             kept[t][d] <= 9'd0;
+          end
       end
-      if (replace)
-        for (int t = 0; t < 2; t++)
-          for (int d = 0; d < 3; d++)
-            kept[t][d] <= 9'd0;
       if (to_kept && !kept_overflow) begin
-        kept_valid <= 1'b1;
-        kept_message <= grant_message;
+        kept_valid[grant_tree][grant_role] <= 1'b1;
+        kept_message[grant_tree][grant_role] <= grant_message;
         kept[grant_tree][grant_role] <= kept_sum[8:0];
       end
     end

@@ -1,4 +1,5 @@
-// Saturating counters of the engine's events, with the busy level delayed to match them.
+// Counters of the engine's events, with the busy level delayed to match them. COUNT_DONE (index 0) counts modulo
+// 65,536, so that every completed message changes it; the error counters saturate at 0xFFFF.
 module event_counters (
   input  logic             clk,
   input  logic             engine_reset_n,
@@ -41,7 +42,7 @@ module event_counters (
     always_ff @(posedge count_clk) begin
       if (!engine_reset_n) begin
         count <= '0;
-      end else if (count != 16'hFFFF) begin
+      end else if (k == 0 || count != 16'hFFFF) begin
         count <= count + 16'd1;
       end
     end

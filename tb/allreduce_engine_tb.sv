@@ -1015,6 +1015,58 @@ module allreduce_engine_tb;
     dma_hold_stale = 0;
   endtask
 
+  // Grants from different peers arrive in any order. After an engine reset the interior parent grants for the new
+  // message, the leaf parent's grant of the aborted message arrives, and then the leaf parent's grant for the new
+  // message. Only the aborted message's grant is dropped and counted, and the new message sends the sum of chunk 0
+  // with the interior parent's credits and completes.
+  task automatic test_reset_kept_grants();
+    message_context first;
+    message_context message;
+    int waited;
+    link_latency = 2;
+    credit_latency = 2;
+    first = new_message(2048, 0, 0, DATA_NUMERIC);
+    open_session(first);
+    start_message(first);
+    engine_cycles(600);
+
+    // the peers stop granting the first message, so that no grant of it is in flight at the reset
+    for (int p = 0; p < 4; p++)
+      u_transport.limit_grants(p, u_transport.granted_to_engine[p]);
+    waited = 0;
+    while (u_transport.credit_link.size() > 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    engine_cycles(4);
+    wait_cycle_fraction();
+    pulse_engine_reset(20.0);
+    wait_links_idle(4000);
+    settle();
+    reg_expect(EVENTS, 32'h80, 32'h80, "EVENTS.ABORTED");
+    clear_events();
+
+    message = new_message(64, 0, 0, DATA_NUMERIC);
+    @(negedge clk);
+    u_transport.inject_grant(1'b0, 2'd2, 32, message.number, -1);
+    engine_cycles(6);
+    @(negedge clk);
+    u_transport.inject_grant(1'b1, 2'd2, 32, first.number, STALE_CREDIT);
+    engine_cycles(6);
+    @(negedge clk);
+    u_transport.inject_grant(1'b1, 2'd2, 32, message.number, -1);
+    engine_cycles(8);
+    open_session(message);
+    for (int p = 0; p < 4; p++)
+      u_transport.limit_grants(p, NEVER);
+    u_transport.take_grants(2, 32);
+    u_transport.take_grants(3, 32);
+    start_message(message);
+    wait_done(5000);
+    check_counters();
+    check_events(0);
+  endtask
+
   // FABRIC RESET
   task automatic test_reset_fabric();
     message_context message;
@@ -1409,15 +1461,17 @@ module allreduce_engine_tb;
     wait_done(40000);
     check_counters();
 
-    // A grant for a third message number replaces the kept grants of every destination, and the replaced ones
-    // count once as STALE_CREDIT. Grants of a message that never starts are kept first, then the next message's
-    // own grants arrive ahead of its start and replace them.
+    // A grant for another message number than its destination's kept one replaces that destination's kept grant,
+    // which counts once as STALE_CREDIT. Grants of a message that never starts are kept first for all six
+    // destinations. The next message's own grants then arrive ahead of its start and replace them at the four
+    // destinations that they reach, and the start drops the two leaf-child ones without counting them.
     message = new_message(256, 1, 0, DATA_NUMERIC);
     stale_number = (message.number + 1) % 16;
     @(negedge clk);
     for (int tree = 0; tree < 2; tree++)
       for (int role = 0; role < 3; role++)
-        u_transport.inject_grant(1'(tree), 2'(role), 32, stale_number, (tree == 1 && role == 2) ? STALE_CREDIT : -1);
+        u_transport.inject_grant(1'(tree), 2'(role), 32, stale_number,
+                                 (tree == int'(message.interior_tree) || role == 2) ? STALE_CREDIT : -1);
     engine_cycles(20);
     @(negedge clk);
     u_transport.pregrant_next(message);
@@ -1487,6 +1541,7 @@ module allreduce_engine_tb;
       "reset_engine": test_reset_engine();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
+      "reset_kept_grants": test_reset_kept_grants();
       "errors": test_errors();
       "back_to_back": test_back_to_back();
       "random_latency": test_random_latency();

@@ -8,7 +8,7 @@
  
    // EVENTS
    output logic       event_stale,
-@@ -114,6 +115,27 @@
+@@ -125,6 +126,27 @@
          else
            available[(i == 5) ? 3 : i] <= fits ? (added != 10'd0) : (base != 10'd0);
        end
@@ -36,7 +36,7 @@
      end
    end
  
-@@ -163,11 +185,13 @@
+@@ -172,11 +194,13 @@
      end
    end
  

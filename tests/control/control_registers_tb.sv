@@ -184,14 +184,24 @@ module control_registers_tb;
     for (int k = 0; k <= 6; k++) begin
       if (!engine_reset_n) begin
         expected_count[k] <= 16'd0;
-      end else if (event_pulse[k] && expected_count[k] != 16'hFFFF) begin
+      end else if (event_pulse[k] && (k == 0 || expected_count[k] != 16'hFFFF)) begin
         expected_count[k] <= expected_count[k] + 16'd1;
       end
     end
   end
 
-  // DONE pulses in the cycle in which busy falls
-  assign event_pulse = {error_pulse, done_pulse};
+  // DONE pulses in the cycle in which busy falls, and in each of done_burst_left cycles without a message
+  int   done_burst_left = 0;
+  logic done_burst_pulse = 1'b0;
+
+  always @(posedge clk) begin
+    done_burst_pulse <= engine_reset_n && done_burst_left > 0;
+    if (done_burst_left > 0) begin
+      done_burst_left <= done_burst_left - 1;
+    end
+  end
+
+  assign event_pulse = {error_pulse, done_pulse | done_burst_pulse};
 
   always @(posedge clk) begin
     for (int k = 1; k <= 6; k++) begin
@@ -863,6 +873,34 @@ module control_registers_tb;
     check(!value[6], "STALE_DMA set by a saturated counter");
   endtask
 
+  // COUNT_DONE counts modulo 65,536: each message across its wrap sets EVENTS.DONE and raises ahb_irq
+  task automatic test_done_wrap();
+    logic [31:0] value;
+
+    clear_events();
+    @(posedge clk);
+    #0.25;
+    done_burst_left = 32'h0000_FFFC - int'(expected_count[0]);
+    wait (done_burst_left == 0);
+    repeat (4) @(posedge clk);
+    checkpoint("COUNT_DONE before its wrap");
+    expect_register(ADDRESS_COUNT_DONE, 32'h0000_FFFC, "COUNT_DONE before its wrap");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h1);
+    for (int i = 0; i < 6; i++) begin
+      clear_events();
+      start_message(4'(i), 20);
+      wait_engine_idle();
+      fabric_cycles(status_limit + 4);
+      expect_register(ADDRESS_COUNT_DONE, {16'd0, 16'hFFFD + 16'(i)}, $sformatf("COUNT_DONE after message %0d", i));
+      read_register(ADDRESS_EVENTS, value);
+      check(value[0], $sformatf("EVENTS.DONE not set by message %0d, COUNT_DONE %h", i, expected_count[0]));
+      check(ahb_irq, $sformatf("ahb_irq low after message %0d, COUNT_DONE %h", i, expected_count[0]));
+    end
+    clear_events();
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    checkpoint("after the COUNT_DONE wrap");
+  endtask
+
   task automatic engine_reset_pulse(real extra = 0.0);
     rst_n = 1'b0;
     #(reset_length + extra);
@@ -1112,6 +1150,7 @@ module control_registers_tb;
     test_events();
     if (!$test$plusargs("skip_saturation")) begin
       test_saturation();
+      test_done_wrap();
     end
     test_engine_reset();
     test_engine_reset_sweep();
