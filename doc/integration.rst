@@ -158,9 +158,11 @@ Both clocks carry 28 ps of setup and 8 ps of hold uncertainty. Paths between the
 gives 482.7 ps of insertion delay for it (``clock_latency_ns`` in ``build/signoff/engine-base/report.json``). The
 Liberty views include it in every arc.
 
-Both resets may be asserted at any time, without regard to either clock. Each is released through a two-stage
-synchronizer in its own domain, so its release needs no timing from outside. In the SDC each reset is an input
-bounded by its domain's period (943 ps for ``rst_n``, 2.0 ns for ``frst_n`` in ``func``), without a hold check.
+Each reset is released through a two-stage synchronizer in its own domain, so its release needs no timing from
+outside. In the SDC each reset is an input bounded by its domain's period (943 ps for ``rst_n``, 2.0 ns for
+``frst_n`` in ``func``), without a hold check. While the transport, the DMA engine or the AHB-Lite bus stay out of
+reset, ``rst_n`` must be asserted synchronously to ``clk`` and ``frst_n`` to ``fclk``, as the SDC times them, because
+the handshake outputs follow the reset combinationally.
 What each reset clears is given in the specification (Reset).
 
 The handshake outputs (``trn_rx_tready``, ``trn_rx_credit_valid``, ``trn_tx_tvalid``, ``dma_rd_req_valid``,

@@ -170,7 +170,7 @@ registers at the port, except the reset gating described under Reset.
    * - ``dma_rd_req_valid``
      - out
      - 1
-     - request for one host chunk
+     - request for one host chunk; held, with its tag, until taken
    * - ``dma_rd_req_ready``
      - in
      - 1
@@ -258,9 +258,10 @@ that starts before us loses nothing. A grant for another number than its destina
 grant alone, which is counted as ``STALE_CREDIT``. Grants from one peer arrive in order, so the newest message number
 is the one to keep: after an engine reset a grant of the aborted message may still arrive before the new message's.
 Grants from different peers arrive in any order, so each destination keeps its own. A grant for the message that has
-just completed, a grant with role 3, and one that would take a counter beyond 511 are dropped and counted
-(``STALE_CREDIT`` or ``CREDIT_OVERFLOW``). Every flit sent on ``trn_tx`` uses one credit of its destination. A start
-drops every kept grant whose message is not the new one.
+just completed while no message runs, and a grant with role 3, are dropped and counted as ``STALE_CREDIT``. Once the
+next message runs, a grant for the completed one is a grant for another message, as above. A grant that would take a
+counter beyond 511 is dropped and counted as ``CREDIT_OVERFLOW``. Every flit sent on ``trn_tx`` uses one credit of its
+destination. A start drops every kept grant whose message is not the new one, without counting it.
 
 Receive dispatch
 ----------------
@@ -392,8 +393,10 @@ Registers
 ---------
 
 The registers sit on the AHB-Lite port at ``fclk``. Every register is 32 bits wide and word aligned. Any ``hsize``
-of 32 bits or less reads the whole word. Writes of less than 32 bits are treated as 32-bit writes. Unmapped
-addresses read 0, and writes to them are ignored with an OKAY response. An ERROR response takes two cycles, as the
+of 32 bits or less reads the whole word. A write of less than 32 bits writes the whole ``hwdata`` word to the
+register at the word address. Bits that the table does not name read 0, and writes to them are ignored. Writes to RO
+registers are ignored with an OKAY response. Unmapped addresses read 0, and writes to them are ignored with an OKAY
+response. An ERROR response takes two cycles, as the
 protocol requires.
 
 .. list-table::
@@ -443,12 +446,12 @@ protocol requires.
    * - ``0x020`` to ``0x034``
      - ``COUNT_RX_MISMATCH``, ``COUNT_CREDIT_OVERFLOW``, ``COUNT_DMA_MISMATCH``, ``COUNT_STALE_RX``, ``COUNT_STALE_CREDIT``, ``COUNT_STALE_DMA``
      - RO
-     - 0
+     - 0 (see Reset)
      - bits 15:0, events since the engine's reset, saturating at ``0xFFFF``
    * - ``0x038``
      - ``COUNT_DONE``
      - RO
-     - 0
+     - 0 (see Reset)
      - bits 15:0, messages completed since the engine's reset, modulo 65,536
 
 ``ahb_irq`` is 1 while any bit of ``EVENTS & IRQ_ENABLE`` is 1.
@@ -461,9 +464,10 @@ write to ``CONTROL`` gets an ERROR response, and has no effect, when a start is 
 ``STATUS.ENGINE_RESET`` is 1, or when ``LENGTH`` is 0. The response is decided in the address phase, before the write
 data is known, so this holds for a write of 0 too. A write to ``CONFIG`` or ``LENGTH`` while a start is pending gets an ERROR response and
 leaves the register unchanged. The engine takes the start when it is idle, so a start written while a message runs
-waits until that message is done. The pending flag clears when the engine has taken the configuration, within about
-ten ``fclk`` cycles of an idle engine. ``STATUS`` and the counters follow the engine within about twenty ``fclk``
-cycles.
+waits until that message is done. The pending flag clears when the engine has taken the configuration, within 10
+``fclk`` cycles of a START to an idle engine. ``STATUS``, the counters and ``EVENTS`` follow the engine within 20
+``fclk`` cycles (the status lag). ``BUSY`` can therefore rise after ``START_PENDING`` has cleared: ``START_PENDING``
+and ``BUSY`` both 0 do not show that a message is done. ``EVENTS.DONE`` and ``COUNT_DONE`` do.
 
 A message is done when its last result flit has been accepted on ``dma_wr`` and its last forward has left on
 ``trn_tx``, since a child short of credits can hold a forward back after the host has its last chunk. The engine then
@@ -473,9 +477,14 @@ grants and DMA data of an earlier or aborted message are told apart.
 Events and counters
 ~~~~~~~~~~~~~~~~~~~
 
-An ``EVENTS`` bit is set when its counter (or ``COUNT_DONE``) is seen to change, and cleared by writing 1 to it.
-A change seen in the same cycle as the clearing write leaves the bit set. ``ABORTED`` is set when the engine is reset
-while ``STATUS.BUSY`` is 1.
+An ``EVENTS`` bit is set when its counter (or ``COUNT_DONE``) is seen to count up, and cleared by writing 1 to it.
+A count seen in the same cycle as the clearing write leaves the bit set. A counter's return to 0 at an engine reset
+sets no bit, nor does its return to the engine's count after a fabric reset. ``ABORTED`` is set when the engine is
+reset while ``STATUS.BUSY`` is 1.
+
+An engine reset clears the counters, so an event less than the status lag before it may never be counted or set its
+bit. A message done in that time can end with ``ABORTED`` and without ``DONE``, and a message taken in that time can
+end with neither.
 
 Reset
 -----
@@ -493,12 +502,14 @@ With ``test_mode`` at 1 the synchronizers are bypassed.
      - 20 ns
      - the running message is aborted, every slot, credit, request and counter of the engine is cleared; the
        fabric side sees ``ENGINE_RESET``, cancels a pending start and answers a new start with ERROR until the
-       engine is out of reset; ``CONFIG``, ``LENGTH`` and ``IRQ_ENABLE`` keep their values
+       engine is out of reset; ``CONFIG``, ``LENGTH``, ``IRQ_ENABLE`` and ``EVENTS`` keep their values
    * - ``frst_n`` alone
      - 20 ns
-     - the registers return to their reset values; a running message goes on undisturbed, and only its status
-       updates are lost; a start whose handshake was under way may or may not have been taken, which ``STATUS.BUSY``
-       shows
+     - the registers return to their reset values; ``STATUS`` and the counters read 0 until the status has
+       followed the engine, and from then on the engine's state and its counts since its own reset; a running
+       message goes on undisturbed, and only its status updates are lost; a start whose handshake was under way may
+       or may not have been taken. A taken start shows in ``STATUS.BUSY`` while its message runs, and afterwards as
+       a step of ``COUNT_DONE``
    * - both
      - 20 ns
      - everything is cleared
@@ -507,12 +518,16 @@ From the edge at which a reset is asserted until its synchronizer releases it, e
 is 0: ``trn_rx_tready``, ``trn_rx_credit_valid``, ``trn_tx_tvalid``, ``dma_rd_req_valid``, ``dma_rd_tready`` and
 ``dma_wr_tvalid`` for ``rst_n``, and ``ahb_hreadyout`` for ``frst_n``. No transfer completes on a port while its
 domain is in reset. The outputs are gated by the asynchronously asserted reset, so this holds from the first edge.
+While the transport, the DMA engine or the AHB-Lite bus stay out of reset, ``rst_n`` must therefore be asserted
+synchronously to ``clk`` and ``frst_n`` to ``fclk``, since the handshake outputs follow the reset combinationally.
 The 20 ns minimum covers ten ``fclk`` cycles, long enough for the ``rst_n`` synchronizer on the fabric side to see the
 reset and for both crossing handshakes to return to idle, and more than the twelve ``clk`` cycles that flush the
 slices' pipelines.
 
-After a reset ends, an access in the first cycle in which its port is ready is taken normally. Host data and grants
-that belong to no open request or message are dropped and counted, as above.
+After a reset ends, an access in the first cycle in which its port is ready is taken normally. ``trn_tx_credit``
+has no ready: a grant is taken from the first cycle in which ``trn_rx_tready`` is 1, and one offered a cycle earlier
+may be taken. A grant offered while ``trn_rx_tready`` is 0 is lost, so the transport holds it back until then. Host
+data and grants that belong to no open request or message are dropped and counted, as above.
 
 Where requests meet
 -------------------
@@ -545,3 +560,7 @@ Where requests meet
    * - ``CONTROL.START``
      - a start while one is pending or the engine is in reset
      - ERROR, no effect
+   * - a transfer and the write before it
+     - a transfer whose address phase is the data phase of a write
+     - the transfer sees that write: a START right after a ``LENGTH`` write sees the new ``LENGTH``, and a
+       ``CONFIG`` or ``LENGTH`` write right after an accepted START gets ERROR
