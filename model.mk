@@ -52,6 +52,7 @@ endef
 $(eval $(call murphi_run,messages,messages,stuck,RESET=0 LENGTH_FIRST=9,pass,$(MODEL_THREADS)))
 $(eval $(call murphi_run,messages-reset,messages,stuck,,pass,$(MODEL_THREADS)))
 $(eval $(call murphi_run,messages-fault-kept,messages,stuck,KEEP_NEWEST_GRANT=0,deadlock,1))
+$(eval $(call murphi_run,messages-fault-kept-shared,messages,stuck,KEPT_PER_DESTINATION=0,deadlock,1))
 $(eval $(call murphi_run,messages-fault-done,messages,stuck,DONE_AFTER_FORWARDS=0,message done with a forward or send still pending,1))
 $(eval $(call murphi_run,messages-fault-message,messages,stuck,MESSAGE_CHECK=0,host word out of order,1))
 

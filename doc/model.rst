@@ -43,7 +43,13 @@ mismatches. It also checks that chunks on ``dma_wr`` never interleave. ``random_
 share of special values, and ``receive_drop`` gives the counter for the receive dispatch cases that do not depend
 on slot timing.
 
-``python3 -m pytest model`` runs 26 tests in about 15 s. FP32 addition is compared with numpy ``float32`` on one
+``Credits`` holds the transmit credit rule of the specification (Credits), one grant, start, flit or reset at a
+time: six 9-bit counters, a kept grant with its own message number for each tree and role, and the counter that each
+dropped grant raises. ``shared_kept=True`` gives a rule with one kept message number for all destinations, which
+loses a peer's grant when grants of two peers cross. ``EventCounters`` holds the counters and ``EVENTS``:
+``COUNT_DONE`` counts modulo 65,536, the error counters saturate, and a bit is set when its counter counts up.
+
+``python3 -m pytest model`` runs 52 tests in about 30 s. FP32 addition is compared with numpy ``float32`` on one
 million random pairs drawn from random encodings, small values, values near one and special values. NaN results
 are compared by class, since the host's NaN rules differ. BF16 addition is compared with exact rational
 arithmetic on 200,000 random pairs and on every finite BF16 value added to ``1.0``. Numpy is not used for BF16, because
@@ -103,8 +109,9 @@ the host-write stream takes one whole chunk at a time. The parents broadcast a w
 the DMA engine answers its requests in order.
 
 A run may reset the engine while the first message is running. The peers then abort that message one at a time
-and start the second, and the engine's start is written after all of them have. Until a peer aborts it can go on
-sending flits and grants of the old message, and the DMA engine goes on answering the old requests. These reach
+and start the second, and the engine's start is written after all of them have. Until it aborts, child 0 can go on
+sending flits and grants of the old message, the interior parent broadcasts and grants, and the leaf parent
+grants, so that grants of two peers can cross. The DMA engine goes on answering the old requests. These reach
 the engine after the reset, ahead of anything of the new message on the same link. Both messages use the same chunk
 numbers, so only the message number tells the old flits apart.
 
@@ -181,11 +188,11 @@ Runs
    * - ``messages``
      - no reset, first message 9 flits
      - 5,543,603
-     - 82 s
+     - 122 s
    * - ``messages-reset``
      - reset, messages of 5 and 3 flits
-     - 3,044,821
-     - 20 s
+     - 4,745,969
+     - 56 s
    * - ``issue``
      - DMA may hold back a chunk, ``dma_wr_tready`` high
      - 972,572
@@ -194,6 +201,8 @@ Runs
      - DMA eager, ``dma_wr_tready`` free
      - 272,398
      - 35 s
+
+The ``messages`` runs' times were taken at a machine load of about 10.
 
 Each model also has rule choices that a fault run reverses. A fault run passes only when the verifier stops with
 its expected error, which shows that the check can fire.
@@ -206,6 +215,9 @@ its expected error, which shows that the check can fire.
      - error
    * - ``messages-fault-kept``
      - a grant for a third message is dropped
+     - deadlock
+   * - ``messages-fault-kept-shared``
+     - one kept message number for all destinations
      - deadlock
    * - ``messages-fault-done``
      - done at the last host write
@@ -229,7 +241,10 @@ What the models leave out
 - Data values. A word is known by its position in its stream, so the models check where words go, and the reference
   model checks what they hold.
 - Latency before a reset in the message model. Flits and grants arrive in the cycle they are sent until the
-  reset, which keeps the run small, and only child 0 and the interior parent have old traffic in flight after it.
+  reset, which keeps the run small. After it only child 0 and the interior parent have old flits and broadcasts in
+  flight, and child 0 and both parents old grants.
+- The credit limit of 511, role 3 and the grant for a just-completed message in the message model. The reference
+  model's ``Credits`` holds them.
 - Our transmit links in the message model. Our flits and grants reach the peer at once, so the peers never see old
   traffic of ours.
 - More than one reset, and resets of the fabric clock domain, the start handshake and the registers.
@@ -244,13 +259,13 @@ Findings
 --------
 
 Kept grants
-  The specification's Credits section keeps the grants of one message besides the running one and drops a grant for a third. After
-  an engine reset no message runs. A grant of the aborted message that was still in flight is then kept, and the
-  peer's first grant for the new message, which arrives behind it, is dropped as a third. The start then discards
-  the old grant, the engine never learns of the new one, and the peer waits for a chunk that is never sent. We
-  therefore let a grant for a message that is neither running nor kept replace the kept grant, which is counted as
-  ``STALE_CREDIT``. Grants from one peer arrive in the order they were sent, so the newest message number is always
-  the one to keep.
+  After an engine reset no message runs, and a grant of the aborted message that was still in flight is kept. If
+  the peer's first grant for the new message, which arrives behind it, were dropped, the start would discard the old
+  grant and the peer would wait for a chunk that is never sent (``messages-fault-kept``). Grants from one peer
+  arrive in order, so a grant for a message that is neither running nor kept replaces the kept grant. Grants from
+  different peers arrive in any order, so each destination keeps its own message number: with one number for all,
+  one peer's old grant wipes another peer's kept grant for the new message (``messages-fault-kept-shared``, whose
+  trace crosses child 0's old grant with child 1's new one).
 
 Done
   A message was done when its last result flit was accepted on ``dma_wr``. The last forwards to the children can
@@ -274,6 +289,8 @@ Each counterexample above, including those of the fault runs, is a scenario that
 
 - An engine reset while a parent's grant is in flight, with the parent starting the new message and granting
   before the engine's start is taken. The engine must send the new message's sums with the new grant.
+- After an engine reset, one peer's grant for the new message kept before another peer's grant of the aborted
+  message arrives (bench ``reset_kept_grants``).
 - The last chunk's forward to child 1 held back by withheld credits after ``dma_wr`` has accepted the whole last
   chunk. ``EVENTS.DONE`` and ``COUNT_DONE`` must wait for the forward.
 - An engine reset followed by a new message with the same chunk numbers, while the DMA engine still returns the

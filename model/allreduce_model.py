@@ -405,3 +405,139 @@ def transmit_pick(state, credits, bypass=False, forwards=(False, False), drain=F
     elif pick in ("bypass", "forward0"):
         state.child_turn = True
     return pick
+
+
+# TRANSMIT CREDITS
+# The credit counters for grants on trn_tx_credit, one grant, start, flit or reset at a time. The live counters are
+# by role of the tree: interior child 0, child 1 and parent, then leaf child 0, child 1 and parent. Kept grants are
+# by tree and role as on trn_tx_credit_role, each with its own message number. With shared_kept one message number
+# is kept for all destinations and a grant for another one clears every kept grant, the rule under which a grant of
+# one peer is lost when grants of two peers cross.
+
+CREDIT_MAX = 511                # 9-bit counters
+GRANT_COUNT_MAX = 63            # 6-bit trn_tx_credit_count
+ROLE_ILLEGAL = 3                # no destination has this trn_tx_credit_role
+LIVE_OF_PICK = (0, 1, 2, 5)     # live counter of each of the pick's four counters
+
+
+@dataclass
+class Credits:
+    shared_kept: bool = False
+    live: list = field(default_factory=lambda: [0] * 6)
+    kept: dict = field(default_factory=dict)        # (tree, role) -> Grant
+    running: bool = False
+    started: bool = False       # a message has started since the engine reset
+    message: int = 0            # the running message, or the last one started
+    interior_tree: int = 0
+    counts: dict = field(default_factory=lambda: {"STALE_CREDIT": 0, "CREDIT_OVERFLOW": 0})
+
+    def live_index(self, tree, role):
+        return role if tree == self.interior_tree else 3 + role
+
+    def live_count(self, tree, role):
+        return self.live[self.live_index(tree, role)]
+
+    def _drop(self, counter):
+        self.counts[counter] += 1
+        return counter
+
+    def grant(self, tree, role, count, message):
+        """Take one grant. Return the counter that counts it, 'STALE_CREDIT' or 'CREDIT_OVERFLOW', or None."""
+        if tree not in (0, 1) or not 0 <= role <= 3 or not 0 <= count <= GRANT_COUNT_MAX \
+                or not 0 <= message <= MESSAGE_MAX:
+            raise ValueError(f"grant tree {tree} role {role} count {count} message {message} does not fit its port")
+        if role == ROLE_ILLEGAL:
+            return self._drop("STALE_CREDIT")
+        if self.running and message == self.message:
+            index = self.live_index(tree, role)
+            if self.live[index] + count > CREDIT_MAX:
+                return self._drop("CREDIT_OVERFLOW")
+            self.live[index] += count
+            return None
+        if not self.running and self.started and message == self.message:
+            return self._drop("STALE_CREDIT")
+
+        key = (tree, role)
+        kept = self.kept.get(key)
+        if kept is not None and kept.message == message:
+            if kept.count + count > CREDIT_MAX:
+                return self._drop("CREDIT_OVERFLOW")
+            self.kept[key] = Grant(kept.count + count, message)
+            return None
+        if self.shared_kept:
+            replaced = any(other.message != message for other in self.kept.values())
+            if replaced:
+                self.kept.clear()
+        else:
+            replaced = kept is not None
+        self.kept[key] = Grant(count, message)
+        return self._drop("STALE_CREDIT") if replaced else None
+
+    def start(self, message, interior_tree):
+        """Each live counter takes its destination's kept grant of the new message, or 0. Other kept grants are dropped
+        without being counted."""
+        for index in range(6):
+            tree = interior_tree if index < 3 else 1 - interior_tree
+            kept = self.kept.get((tree, index % 3))
+            self.live[index] = kept.count if kept is not None and kept.message == message else 0
+        self.kept.clear()
+        self.running = True
+        self.started = True
+        self.message = message
+        self.interior_tree = interior_tree
+
+    def consume(self, counter):
+        """One flit sent, on one of the pick's four counters (INTERIOR_CHILD0 to LEAF_PARENT)."""
+        index = LIVE_OF_PICK[counter]
+        if not self.running or self.live[index] == 0:
+            raise ValueError(f"flit on counter {counter} without a credit")
+        self.live[index] -= 1
+
+    def end(self):
+        self.running = False
+
+    def engine_reset(self):
+        self.live = [0] * 6
+        self.kept = {}
+        self.running = False
+        self.started = False
+        self.message = 0
+        self.interior_tree = 0
+        self.counts = {name: 0 for name in self.counts}
+
+
+# EVENT COUNTERS
+# COUNT_DONE counts modulo 65,536 and the six error counters saturate at 0xFFFF. An EVENTS bit is set when its counter
+# counts up and cleared by writing 1 to it. An engine reset clears the counters and not EVENTS, and sets ABORTED
+# when STATUS.BUSY is 1.
+
+EVENT_NAMES = ("DONE", "RX_MISMATCH", "CREDIT_OVERFLOW", "DMA_MISMATCH", "STALE_RX", "STALE_CREDIT", "STALE_DMA",
+               "ABORTED")
+COUNT_MAX = 0xFFFF
+
+
+def event_bit(name):
+    return 1 << EVENT_NAMES.index(name)
+
+
+@dataclass
+class EventCounters:
+    counts: dict = field(default_factory=lambda: {name: 0 for name in EVENT_NAMES[:7]})
+    events: int = 0
+
+    def count(self, name):
+        before = self.counts[name]
+        if name == "DONE":
+            self.counts[name] = (before + 1) & COUNT_MAX
+        else:
+            self.counts[name] = min(before + 1, COUNT_MAX)
+        if self.counts[name] != before:
+            self.events |= event_bit(name)
+
+    def clear(self, mask):
+        self.events &= ~mask
+
+    def engine_reset(self, busy):
+        self.counts = {name: 0 for name in self.counts}
+        if busy:
+            self.events |= event_bit("ABORTED")

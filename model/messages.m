@@ -15,6 +15,7 @@ const
   KEEP_NEWEST_GRANT: 1;         -- a grant for a third message replaces the kept one
   DONE_AFTER_FORWARDS: 1;       -- done waits for the last forward as well as the last host write
   MESSAGE_CHECK: 1;             -- flits, grants and host data are matched on their message
+  KEPT_PER_DESTINATION: 1;      -- a grant for another message replaces the kept grant of its destination only
 
 type
   Message: 0..1;
@@ -211,8 +212,9 @@ begin
   return m = 0 & after_reset();
 end;
 
--- Only child 0 and the interior tree's parent go on with the aborted message after the
--- reset, which keeps one stale source of each kind.
+-- After the reset child 0 and the interior tree's parent go on with the aborted message,
+-- and both parents go on granting for it. This keeps one stale source of flits and of
+-- broadcasts, and two of grants, so that grants of two peers can cross.
 function may_send(stale_source: boolean; m: Message): boolean;
 begin
   return stale_source | !delayed(m);
@@ -255,6 +257,16 @@ begin
   return running() & (m = message() | MESSAGE_CHECK = 0);
 end;
 
+-- A kept grant of a message other than m at d, or at any destination while one message is
+-- kept for all
+function kept_other(d: Destination; m: Message): boolean;
+begin
+  if KEPT_PER_DESTINATION = 1 then
+    return kept[d].valid & kept[d].message != m;
+  end;
+  return exists e: Destination do kept[e].valid & kept[e].message != m end;
+end;
+
 procedure take_grant(d: Destination; m: Message; count: Fill);
 begin
   if current(m) then
@@ -263,7 +275,10 @@ begin
   elsif kept[d].valid & kept[d].message = m then
     assert kept[d].count + count <= MAX_CREDIT "kept credits beyond the peer's slots";
     kept[d].count := kept[d].count + count;
-  elsif !kept[d].valid | KEEP_NEWEST_GRANT = 1 then
+  elsif !kept_other(d, m) | KEEP_NEWEST_GRANT = 1 then
+    if KEPT_PER_DESTINATION = 0 & kept_other(d, m) then
+      for e: Destination do clear_kept(e); end;
+    end;
     kept[d].valid := true;
     kept[d].message := m;
     kept[d].count := count;
@@ -642,8 +657,7 @@ ruleset t: Tree do
   end;
 
   rule "parent grants"
-    may_send(t = 0, parent[t].message)
-    & parent[t].granted < chunks(parent[t].message, t)
+    parent[t].granted < chunks(parent[t].message, t)
     & parent[t].granted - chunks_done(parent[t].message, t, parent[t].received) < POOL
     & (delayed(parent[t].message) | stale_parent_grant[t].count = 0)
   ==>
@@ -807,6 +821,9 @@ cover "a stale broadcast in flight after the new start"
 
 cover "a stale grant in flight after the new start"
   RESET = 0 | (running() & message() = 1 & stale_parent_grant[0].count > 0);
+
+cover "a new grant kept while another parent's old grant is in flight"
+  RESET = 0 | (kept[PARENT0].valid & kept[PARENT0].message = 1 & stale_parent_grant[1].count > 0);
 
 cover "stale host data after the new start"
   RESET = 0 | (running() & message() = 1 & dma_count > 0 & dma_queue[0].message = 0);

@@ -359,3 +359,126 @@ def test_config_limits():
         model.Config(format=0, interior_tree=0, message=0, length=0)
     with pytest.raises(ValueError):
         model.node_outbound(model.Config(0, 0, 0, 40), model.Inbound())
+
+
+# TRANSMIT CREDITS
+
+def crossed_grants_after_reset(shared_kept):
+    """Interior parent's grant for message 1, the leaf parent's late grant of the aborted message 0, then the leaf
+    parent's grant for message 1, and the start of message 1."""
+    credits = model.Credits(shared_kept=shared_kept)
+    interior, leaf = 0, 1
+    credits.start(0, interior)
+    assert credits.grant(interior, model.PARENT, 32, 0) is None
+    credits.engine_reset()
+    events = [credits.grant(interior, model.PARENT, 32, 1), credits.grant(leaf, model.PARENT, 32, 0),
+              credits.grant(leaf, model.PARENT, 32, 1)]
+    credits.start(1, interior)
+    return credits, events
+
+
+def test_credits_keep_crossed_grants_after_a_reset():
+    credits, events = crossed_grants_after_reset(shared_kept=False)
+    assert credits.live_count(0, model.PARENT) == 32 and credits.live_count(1, model.PARENT) == 32
+    assert events == [None, None, "STALE_CREDIT"]
+    assert credits.counts == {"STALE_CREDIT": 1, "CREDIT_OVERFLOW": 0}
+    credits.consume(model.INTERIOR_PARENT)
+    credits.consume(model.LEAF_PARENT)
+    assert credits.live_count(0, model.PARENT) == 31 and credits.live_count(1, model.PARENT) == 31
+
+    counters = model.EventCounters()
+    for event in events:
+        if event is not None:
+            counters.count(event)
+    assert counters.counts["STALE_CREDIT"] == 1 and counters.events == model.event_bit("STALE_CREDIT")
+
+
+def test_shared_kept_grant_loses_crossed_grants():
+    credits, events = crossed_grants_after_reset(shared_kept=True)
+    assert credits.live_count(0, model.PARENT) == 0 and credits.live_count(1, model.PARENT) == 32
+    assert events == [None, "STALE_CREDIT", "STALE_CREDIT"]
+    with pytest.raises(ValueError):
+        credits.consume(model.INTERIOR_PARENT)
+
+
+def test_credit_start_drops_other_kept_grants_uncounted():
+    credits = model.Credits()
+    assert credits.grant(1, model.CHILD0, 32, 2) is None
+    assert credits.grant(1, model.CHILD1, 20, 3) is None
+    assert credits.grant(1, model.CHILD1, 12, 3) is None
+    assert credits.grant(0, model.PARENT, 5, 2) is None
+    credits.start(3, interior_tree=1)
+    assert credits.live == [0, 32, 0, 0, 0, 0]
+    assert credits.kept == {} and credits.counts["STALE_CREDIT"] == 0
+    with pytest.raises(ValueError):
+        credits.consume(model.INTERIOR_CHILD0)
+
+
+def test_credit_grant_for_the_completed_message():
+    credits = model.Credits()
+    credits.start(4, interior_tree=0)
+    assert credits.grant(0, model.CHILD0, 8, 4) is None
+    credits.end()
+    assert credits.grant(0, model.CHILD0, 8, 4) == "STALE_CREDIT"
+    assert credits.kept == {} and credits.counts["STALE_CREDIT"] == 1
+
+    # Kept, not counted, while the next message runs, and dropped uncounted by the start after it
+    credits.start(5, interior_tree=0)
+    assert credits.grant(0, model.CHILD0, 8, 4) is None
+    assert credits.kept == {(0, model.CHILD0): model.Grant(8, 4)}
+    credits.end()
+    credits.start(6, interior_tree=0)
+    assert credits.live == [0] * 6 and credits.counts["STALE_CREDIT"] == 1
+
+    # After an engine reset no message has completed
+    credits.engine_reset()
+    assert credits.grant(0, model.CHILD0, 8, 6) is None
+    assert credits.kept == {(0, model.CHILD0): model.Grant(8, 6)} and credits.counts["STALE_CREDIT"] == 0
+
+
+def test_credit_grant_with_role_3():
+    credits = model.Credits()
+    assert credits.grant(0, 3, 32, 0) == "STALE_CREDIT"
+    credits.start(0, interior_tree=0)
+    assert credits.grant(0, 3, 32, 0) == "STALE_CREDIT"
+    assert credits.live == [0] * 6 and credits.kept == {} and credits.counts["STALE_CREDIT"] == 2
+
+
+def test_credit_overflow_at_511():
+    credits = model.Credits()
+    for _ in range(15):
+        assert credits.grant(1, model.PARENT, 32, 7) is None
+    assert credits.grant(1, model.PARENT, 31, 7) is None
+    assert credits.grant(1, model.PARENT, 1, 7) == "CREDIT_OVERFLOW"
+    assert credits.kept[(1, model.PARENT)] == model.Grant(511, 7)
+
+    credits.start(7, interior_tree=0)
+    assert credits.live_count(1, model.PARENT) == 511
+    assert credits.grant(1, model.PARENT, 1, 7) == "CREDIT_OVERFLOW"
+    credits.consume(model.LEAF_PARENT)
+    assert credits.grant(1, model.PARENT, 2, 7) == "CREDIT_OVERFLOW"
+    assert credits.grant(1, model.PARENT, 1, 7) is None
+    assert credits.live_count(1, model.PARENT) == 511
+    assert credits.counts == {"STALE_CREDIT": 0, "CREDIT_OVERFLOW": 3}
+
+
+# EVENT COUNTERS
+
+def test_count_done_wraps_and_errors_saturate():
+    counters = model.EventCounters()
+    for _ in range(0xFFFF):
+        counters.count("DONE")
+        counters.count("STALE_CREDIT")
+    assert counters.counts["DONE"] == 0xFFFF and counters.counts["STALE_CREDIT"] == 0xFFFF
+    counters.clear(0xFF)
+
+    counters.count("DONE")
+    counters.count("STALE_CREDIT")
+    assert counters.counts["DONE"] == 0 and counters.counts["STALE_CREDIT"] == 0xFFFF
+    assert counters.events == model.event_bit("DONE")
+
+    counters.count("DONE")
+    assert counters.counts["DONE"] == 1
+    counters.engine_reset(busy=True)
+    assert set(counters.counts.values()) == {0}
+    assert counters.events == model.event_bit("DONE") | model.event_bit("ABORTED")

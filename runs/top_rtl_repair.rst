@@ -40,3 +40,50 @@ without counting them.
 The wrap needs 65,536 completed messages, which is beyond the engine bench's 40 s for all its runs (the mutant and
 gate-level checks repeat them), so it is checked by the control-register bench, where the engine side is a model and
 ``COUNT_DONE`` is brought to ``0xFFFC`` by done pulses before six real starts.
+
+Models
+------
+
+The Murphi message model (``model/messages.m``) gained the rule choice ``KEPT_PER_DESTINATION`` and lets the leaf
+parent, too, send grants of the aborted message after the reset. A new cover requires a kept grant of the new
+message at the interior parent while the leaf parent's old grant is still in flight. Runs by
+``make -f model.mk model-NAME``, at a machine load of about 10:
+
+==============================  =================================================  ==========  =======
+run                             result                                             states      time
+==============================  =================================================  ==========  =======
+messages                        No error found                                     5,543,603   122 s
+messages-reset                  No error found, every cover reached                4,745,969   56 s
+messages-fault-kept-shared      deadlock, as meant (one kept number for all)       4,339,213   137 s
+messages-fault-kept             deadlock, as meant                                 5,721,874   ~165 s
+messages-fault-done             done with a forward or send still pending          4,501,526   ~137 s
+messages-fault-message          host word out of order                             26,948      1 s
+==============================  =================================================  ==========  =======
+
+The shortest deadlock of ``messages-fault-kept-shared`` crosses child 0's old grant with child 1's kept grant for
+the new message: child 0 already sent old grants after the reset, so the shared rule failed in the model before the
+leaf parent's grants were added. A copy of the model with the children's old grants turned off (in the build
+folder only) deadlocks on the issue's case step for step: the interior parent's grant for message 1 is kept, the
+leaf parent's grant of message 0 clears it, the leaf parent's grant for message 1 is kept, and after the start the
+interior parent's counter is 0 (1,460,792 states, 41 s).
+
+The reference model (``model/allreduce_model.py``) now holds the credit rule (``Credits``) and the counters
+(``EventCounters``). Its tests take the issue's case under the repaired rule (both parents hold 32 credits,
+``STALE_CREDIT`` counted once) and under the shared rule (the interior parent holds 0, and a flit to it raises),
+the start's uncounted drop, a grant for the just-completed message while idle and while the next one runs, role 3,
+the 511 limit, and ``COUNT_DONE`` wrapping with ``DONE`` set while an error counter stays at ``0xFFFF``.
+``python3 -m pytest model``: 52 passed. The tests were also run against eleven deliberately broken copies of the
+model (the shared rule always on, the overflow check removed and others), and each break failed its test.
+
+Not covered by these models: a grant in the same cycle as a start, a grant and a flit in the same cycle, and the
+setting of an ``EVENTS`` bit once per status snapshot rather than once per event. The RTL cases are in the bench
+(``errors``, ``back_to_back``) and the control bench.
+
+Sign-off function checks
+------------------------
+
+``signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 6`` on 4144f60: ``SIGNOFF
+PARTIAL engine-base``, 5 passed (the rest not run). Bench 16 of 16 items; coverage lines 100% (1,099), branches
+99.42% (512 of 515; not covered: the two overflow else-arms of the live counters and the error counters'
+saturated arm, which the control bench reaches); mutants 29 of 30 and 19 of 20, with the same two survivors as
+before (README, Weaknesses).
