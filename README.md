@@ -17,41 +17,36 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 ## Status
 
-The closure milestone (issue 8) and the late changes and release (issue 9) are under way, and neither is closed.
+Open: issue 24 (two faults of the top's RTL, and the layout and sign-off of the repaired top) and issue 25
+(documents). Issues 8 and 9 (closure, and the late changes with release 1.0) have ended.
 
-`engine-base` is signed off: `SIGNOFF PASS engine-base: 29 passed`, in a `--record` run from the checkout at
-83aa1f6 on the top after the new slew stage ("slew sign-off", [runs/engine_slew_eco.rst](runs/engine_slew_eco.rst)),
-and `SIGNOFF PASS engine-base: 30 passed` under `--release` at 57dc726. `engine-qnan` passes on the same top with
-the qnan slices (28 checks, setup +8.5 ps at SS, hold +2.2 ps at FF, IR 1.96%), and 29 under `--release` at a9234c5.
-That top is make signoff 1's (clean build 2 at e0c7978, [runs/make_signoff_1.rst](runs/make_signoff_1.rst)) with
-the slew stage's attempt 15 run on it by `make engine-eco-slew` at 175949b. The slice figures are make signoff 1's,
-and make signoff 2's slice sign-off in a clean clone gave the same figures.
+Issue 24. The top's RTL is repaired at 4144f60: each destination's kept grant has its own message number, and
+`COUNT_DONE` counts modulo 65,536 ([runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)). The new bench run
+`reset_kept_grants`, `back_to_back` and the control bench's wrap check fail on the RTL before the repair and pass
+on the repaired one, and `signoff run --only lock,design,bench,coverage,mutants` passes on it (29 of 30 and 19 of 20
+mutants, the same two survivors). The Murphi and reference models hold the repaired rule (38bfd0b). The yield
+revision's patch to `credit_counters` is rebased onto the repaired file.
 
-`engine-yield` now has a revision whose function is right. The yield ECO decides by proof which endpoints change,
-which nets it reuses and whether its edited database equals the revision
-([runs/engine_yield_eco.rst](runs/engine_yield_eco.rst)). Its routed result, after a stage of in-place
-threshold-voltage swaps, passes sign-off: `SIGNOFF PASS engine-yield: 29 passed` ("yield sign-off 3", setup
-+7.3 ps at SS, hold +2.3 ps at FF, pick loop 748.7 ps against the plan's 754 ps). Its first full run ("yield sign-off
-2") had failed `levels` alone, since the base slice's run had read the base top's RTL; the revision now has a slice
-run of its own. Its views pass `views-check`, and under `--release` it gives `SIGNOFF PASS engine-yield: 30 passed`.
-No `make signoff` has yet run to its end. make signoff 2, from a clean clone, has passed both slices (`SIGNOFF PASS
-slice-base: 28 passed` and `slice-qnan: 28 passed`, each with the same figures and `--record` rows as make signoff
-1, and 29 under `--release`) and the slice checks. Its phase 1 has ended: its routed top, timing ECO and slew
-stage give the same files as the signed-off top's. The top sign-offs, the yield ECO, the checks and the views are
-still to run, from `make signoff-phase-2`
-([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
+The layout is a new run of the base top from the repaired RTL, by `make signoff SIGNOFF_FLAGS=--record` in this
+checkout's empty build folder ("make signoff 3", [runs/make_signoff_3.rst](runs/make_signoff_3.rst)). The machine
+is new and held no earlier build, so an ECO on the routed top would first have needed the old top rebuilt, which
+takes as long as the new run. Until that run ends, **no top configuration is signed off for the repaired RTL**:
+`engine-base`, `engine-qnan` and `engine-yield`, and every top figure below, come from the RTL before the repair
+(838a76d and earlier). The slices' RTL is unchanged.
 
-| configuration | verdict | `--release` from the checkout | open |
-|---|---|---|---|
-| slice-base | `SIGNOFF PASS`, 27 passed (make signoff 1, lock N/A in the clone) | `SIGNOFF PASS slice-base: 29 passed` | none |
-| slice-qnan | `SIGNOFF PASS`, 28 passed (make signoff 1, lock N/A in the copy) | `SIGNOFF PASS slice-qnan: 29 passed` from the copy, lock PASS from the checkout | none |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6, `--record`) | `SIGNOFF PASS engine-base: 30 passed` (57dc726) | none |
-| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`make signoff-engine-qnan`, `--record`, 57dc726, from the patched copy on the same top; lock PASS from the checkout) | `SIGNOFF PASS engine-qnan: 29 passed` from the copy (a9234c5), lock PASS from the checkout | none |
-| engine-yield | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, `make eco-yield-signoff --record` from the checkout at c1d9a12, from the patched copy; lock PASS from the checkout) | `SIGNOFF PASS engine-yield: 30 passed` (from the copy at c8a58b0; lock PASS from the checkout) | none |
+Issue 25. The specification and the integration notes are corrected and completed (56c0707), except the top's M7
+strap counts in the integration notes' pin table, which are read on the new run's floorplan.
 
-A configuration with an open item is not signed off. The project's own checks on the signed-off top: scan flush
-(44,038 flops, 56 chains) and four-state reset pass, the level figures pass, the base views pass `views-check`,
-and flat timing fails by 1.9 ps at SS on three receive inputs (below).
+| configuration | verdict on the repaired RTL | last verdict, on the RTL before the repair |
+|---|---|---|
+| slice-base | not yet run | `SIGNOFF PASS slice-base: 28 passed`, 29 under `--release` (make signoff 2) |
+| slice-qnan | not yet run | `SIGNOFF PASS slice-qnan: 28 passed`, 29 under `--release` (make signoff 2) |
+| engine-base | open: layout under way | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6), 30 under `--release` (57dc726) |
+| engine-qnan | open: layout under way | `SIGNOFF PASS engine-qnan: 28 passed` (57dc726), 29 under `--release` (a9234c5) |
+| engine-yield | open: layout under way | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, c1d9a12), 30 under `--release` (c8a58b0) |
+
+A configuration with an open item is not signed off. The figures below are those of the last full sign-off, on the
+RTL before the repair; the top's are replaced as make signoff 3 gives them.
 
 The figures name their run in [runs/README.md](runs/README.md).
 
@@ -199,12 +194,20 @@ Done in the session of 2026-12-27:
   already written one corner a session (`flow/slice/abstract.tcl`, `views.mk`), and `signoff/pending` has no
   `tool:` row to try again.
 
+Done in the session of 2026-12-27 (afternoon), for issues 24 and 25:
+
+- The two faults of the top's RTL repaired, each with a test that fails before and passes after the repair, and the
+  models brought up to date ([runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)).
+- The specification's and the integration notes' statements on status around resets, registers, credits, reset
+  assertion and the DMA request corrected or completed.
+
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- No `make signoff` has ended. Every configuration has passed `--release` once, but not from
-  one clean build. make signoff 2 has passed both slices and their `--release` runs; the rest of it runs on.
-  The chain needs about 9 hours now (the slew stage adds about an hour) and has to be resumed across sessions from
-  its keyed stages.
+- Issue 24's layout: make signoff 3, a new run of the whole chain on the repaired RTL, and with it the sign-off
+  of all five configurations, the yield ECO rebuilt on the new top, the project's checks and the views. No
+  `make signoff` has yet run to its end in one go: the chain needs about 12 hours and is resumed across sessions
+  from its keyed stages and phase targets.
+- Issue 25: the M7 strap counts in `doc/integration.rst`, to be read on the new top's floorplan.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
   slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
