@@ -344,8 +344,9 @@ The rules are in `Interface of the allreduce engine`_ (Credits, Receive dispatch
   transport ``tuser`` fields and the DMA tags.
 - We grant a peer exactly ``n(c)`` credits when we reserve a slot for its chunk, one grant per cycle, only for the
   running message. Grants of exactly ``n(c)`` leave no credit over after a short last chunk.
-- We keep a 9-bit counter per tree and destination. A grant for the next message is kept apart until that message
-  starts, and a grant for any other message, or one beyond 511, is dropped and counted.
+- We keep a 9-bit counter per tree and destination, and beside each a kept grant for one other message with its own
+  message number, since grants of different peers arrive in any order (specification, Credits). A grant beyond 511
+  is dropped and counted.
 - Flits, grants and DMA data of another message are dropped and counted, never taken for the running one.
 - The message number is software's and lives in ``CONFIG``, so it survives an engine reset.
 
