@@ -87,3 +87,12 @@ PARTIAL engine-base``, 5 passed (the rest not run). Bench 16 of 16 items; covera
 99.42% (512 of 515; not covered: the two overflow else-arms of the live counters and the error counters'
 saturated arm, which the control bench reaches); mutants 29 of 30 and 19 of 20, with the same two survivors as
 before (README, Weaknesses).
+
+Yield revision
+--------------
+
+``eco/yield/credit_counters.patch`` was regenerated against the repaired ``credit_counters.sv`` (its hunks moved by
+9 and 11 lines; the patch applies with ``--fuzz=0``). ``make eco-yield-test`` at 85bc014: the case file matches the
+model, the low-flag proof passes and fails on its seeded fault, the base pick bench fails all five directed cases
+against the revision's picks and passes against its own, the revision passes its own, and every engine bench run
+of the revision passes (workload 4,483 cycles for 2,048 flits, 2.189 a flit): ``eco-yield-test: PASS``.
