@@ -226,8 +226,8 @@ Pins and layers
    * - top
      - 2,400, on M4 at the west (``trn_*``) and east (``dma_*``) edges, and on M5 at the south edge (``ahb_*``,
        ``scan_*``, ``test_mode``, both clocks and both resets)
-     - ``VDD`` and ``VSS``, vertical M7 straps of 0.544 um across the whole height, 10.8 um apart on each net
-       (68 for ``VDD``, 70 for ``VSS``)
+     - ``VDD`` and ``VSS``, vertical M7 straps of 0.544 um across the whole height, one pair every 2.176 um (336
+       for ``VDD``, 337 for ``VSS``)
      - M1 to M7 over the whole block
    * - slice
      - 347, on M5 along the south edge
