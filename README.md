@@ -17,8 +17,8 @@ The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_
 
 ## Status
 
-Open: issue 24 (two faults of the top's RTL, and the layout and sign-off of the repaired top) and issue 25
-(documents). Issues 8 and 9 (closure, and the late changes with release 1.0) have ended.
+Open: issue 24 (two faults of the top's RTL, and the layout and sign-off of the repaired top). Issue 25 (documents)
+is done. Issues 8 and 9 (closure, and the late changes with release 1.0) have ended.
 
 Issue 24. The top's RTL is repaired at 4144f60: each destination's kept grant has its own message number, and
 `COUNT_DONE` counts modulo 65,536 ([runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)). The new bench run
@@ -34,8 +34,8 @@ takes as long as the new run. Until that run ends, **no top configuration is sig
 `engine-base`, `engine-qnan` and `engine-yield`, and every top figure below, come from the RTL before the repair
 (838a76d and earlier). The slices' RTL is unchanged.
 
-Issue 25. The specification and the integration notes are corrected and completed (56c0707), except the top's M7
-strap counts in the integration notes' pin table, which are read on the new run's floorplan.
+Issue 25 is done. The specification and the integration notes are corrected and completed (56c0707), and the top's
+M7 strap counts in the integration notes' pin table were read on make signoff 3's floorplan (82b3948).
 
 | configuration | verdict on the repaired RTL | last verdict, on the RTL before the repair |
 |---|---|---|
@@ -207,7 +207,6 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   of all five configurations, the yield ECO rebuilt on the new top, the project's checks and the views. No
   `make signoff` has yet run to its end in one go: the chain needs about 12 hours and is resumed across sessions
   from its keyed stages and phase targets.
-- Issue 25: the M7 strap counts in `doc/integration.rst`, to be read on the new top's floorplan.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
   slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
