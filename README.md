@@ -32,7 +32,9 @@ checkout's empty build folder ("make signoff 3", [runs/make_signoff_3.rst](runs/
 is new and held no earlier build, so an ECO on the routed top would first have needed the old top rebuilt, which
 takes as long as the new run. Until that run ends, **no top configuration is signed off for the repaired RTL**:
 `engine-base`, `engine-qnan` and `engine-yield`, and every top figure below, come from the RTL before the repair
-(838a76d and earlier). The slices' RTL is unchanged.
+(838a76d and earlier). The slices' RTL is unchanged. The new run uses the same flow, so every ECO stage in the tree
+still runs in it (the top's timing ECO and slew stage, the qnan slice ECO, the yield ECO and its swap stage); none
+became unneeded.
 
 Issue 25 is done. The specification and the integration notes are corrected and completed (56c0707), and the top's
 M7 strap counts in the integration notes' pin table were read on make signoff 3's floorplan (82b3948).
