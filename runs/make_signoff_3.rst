@@ -21,7 +21,11 @@ slice sign-off              15:28 to 15:44   ``SIGNOFF PASS slice-base: 28 passe
                                              antenna, rebuilt, levels, faults, record`` (lock PASS); every
                                              figure and ``--record`` row equal to make signoff 2's
 phase 1, main lane          15:44 to         the top from synthesis (below); detailed routing from 17:20
-phase 1, side lane          15:44 to         the qnan slice ECO rebuilt, then its sign-off and the slice checks
+phase 1, side lane          15:44 to 18:25   the qnan slice ECO rebuilt (15:44 to 18:04 at 4 threads beside
+                                             the top), ``SIGNOFF PASS slice-qnan: 28 passed`` with make signoff
+                                             2's figures and ``--record`` rows (lock PASS from the checkout);
+                                             the slice scan flush (4 chains), four-state reset and the qnan
+                                             slice's scan flush (3,696 flops): all PASS
 ==========================  ===============  =================================================================
 
 The top's stages against engine route 10, the last run of the base top from synthesis (RTL before the repair,
