@@ -11,7 +11,8 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 
 ![Placed top level](runs/pictures/engine_placed.png)
 
-The placed top: eight slices in two mirrored rows about the spine, transport on the west edge, DMA on the east.
+The placed top of make signoff 3 (repaired RTL): eight slices in two mirrored rows about the spine, transport on the
+west edge, DMA on the east.
 The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) and
 [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
 
@@ -30,7 +31,10 @@ revision's patch to `credit_counters` is rebased onto the repaired file.
 The layout is a new run of the base top from the repaired RTL, by `make signoff SIGNOFF_FLAGS=--record` in this
 checkout's empty build folder ("make signoff 3", [runs/make_signoff_3.rst](runs/make_signoff_3.rst)). The machine
 is new and held no earlier build, so an ECO on the routed top would first have needed the old top rebuilt, which
-takes as long as the new run. Until that run ends, **no top configuration is signed off for the repaired RTL**:
+takes as long as the new run. make signoff 3 has passed both slices, whose figures and record rows equal make signoff 2's, and the slice
+checks, and has routed the new top with no violation (setup -72.8 ps at SS before the timing ECO, as engine route
+10's -71.8 ps). It was stopped in the timing ECO at the end of the session and resumes from its keyed stages.
+Until it ends, **no top configuration is signed off for the repaired RTL**:
 `engine-base`, `engine-qnan` and `engine-yield`, and every top figure below, come from the RTL before the repair
 (838a76d and earlier). The slices' RTL is unchanged. The new run uses the same flow, so every ECO stage in the tree
 still runs in it (the top's timing ECO and slew stage, the qnan slice ECO, the yield ECO and its swap stage); none
@@ -41,8 +45,8 @@ M7 strap counts in the integration notes' pin table were read on make signoff 3'
 
 | configuration | verdict on the repaired RTL | last verdict, on the RTL before the repair |
 |---|---|---|
-| slice-base | not yet run | `SIGNOFF PASS slice-base: 28 passed`, 29 under `--release` (make signoff 2) |
-| slice-qnan | not yet run | `SIGNOFF PASS slice-qnan: 28 passed`, 29 under `--release` (make signoff 2) |
+| slice-base | `SIGNOFF PASS slice-base: 28 passed` (make signoff 3, `--record`, lock PASS), 29 under `--release` (make signoff 3's build) | `SIGNOFF PASS slice-base: 28 passed`, 29 under `--release` (make signoff 2) |
+| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (make signoff 3, `--record`, lock PASS from the checkout) | `SIGNOFF PASS slice-qnan: 28 passed`, 29 under `--release` (make signoff 2) |
 | engine-base | open: layout under way | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6), 30 under `--release` (57dc726) |
 | engine-qnan | open: layout under way | `SIGNOFF PASS engine-qnan: 28 passed` (57dc726), 29 under `--release` (a9234c5) |
 | engine-yield | open: layout under way | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, c1d9a12), 30 under `--release` (c8a58b0) |
@@ -202,6 +206,9 @@ Done in the session of 2026-12-27 (afternoon), for issues 24 and 25:
   models brought up to date ([runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)).
 - The specification's and the integration notes' statements on status around resets, registers, credits, reset
   assertion and the DMA request corrected or completed.
+- make signoff 3 from an empty build folder: both slices signed off again with make signoff 2's figures, the slice
+  checks pass, and the new top routed with no violation; stopped in the timing ECO
+  ([runs/make_signoff_3.rst](runs/make_signoff_3.rst)).
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
