@@ -13,8 +13,8 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 
 The placed top of make signoff 3 (repaired RTL): eight slices in two mirrored rows about the spine, transport on the
 west edge, DMA on the east.
-The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) and
-[runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
+The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 3's top,
+routed, before the timing ECO) and [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
 
 ## Status
 
