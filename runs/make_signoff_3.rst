@@ -59,7 +59,7 @@ gating check: ``u_message.message`` through the host buffer's message compare to
 gate (``u_host_buffer.g_entry[3].u_gate.u_icg_clone108``), whose clock arrives 150 ps before the launching flop's.
 The repair after global routing took it to -1.7 ps (787 s of ``repair_timing``). The hold misses at FF are input
 ports to their registers (``dma_rd_tdata`` to ``u_host_buffer.port_data``); the input-hold pass at global routing
-reported none (FLW-0996, 0 misses; why it saw none is not yet read), and the timing ECO delays input misses at their registers on the routed database.
+reported none (FLW-0996, 0 misses; the stage and the report both load the fast corner, and why the stage saw none is not yet read), and the timing ECO delays input misses at their registers on the routed database.
 
 
 The routed database (before the timing ECO) has the same worst setup class as engine route 10: the host buffer's
