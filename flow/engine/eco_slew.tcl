@@ -32,12 +32,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ENGINE_SLEW_SOURCE)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
-set ::clock_tree_built 1
-source $::env(ENGINE_SDC)
-set_propagated_clock [all_clocks]
+# The extraction is read before the SDC: the port budgets take the register nearest the mean clock
+# arrival as it stands when the SDC is read, and without wires that register was about 20 ps early.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ENGINE_SLEW_SOURCE)/6_final.spef
 }
+set ::clock_tree_built 1
+source $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

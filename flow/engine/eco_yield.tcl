@@ -4,6 +4,9 @@ source $::env(ENGINE_LIB_DIR)/scan.tcl
 read_db $::env(ENGINE_YIELD_SOURCE)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
+# Wires are estimated before the SDC is read: the port budgets take the register nearest the mean
+# clock arrival as it stands then, and without wires that register was about 20 ps early.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]

@@ -9,30 +9,30 @@ if {![dict exists $databases $stage]} {
   utl::error FLW 961 "unknown report stage $stage"
 }
 read_db $::env(RESULTS_DIR)/[dict get $databases $stage]
+# The parasitics are loaded before the SDC: the port budgets take the register nearest the mean
+# clock arrival as it stands when the SDC is read, and without wires that register was about 20 ps
+# early (make signoff 3's global-route report read hold at FF 13 ps worse than the stage had it).
+source $::env(LAYER_PARASITICS_FILE)
+switch $stage {
+  place - cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  final {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+  }
+}
 set ::env(SIGNOFF_MODE) func
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ENGINE_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-switch $stage {
-  place {
-    estimate_parasitics -placement
-  }
-  cts {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-  }
-  grt {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-  }
-  final {
-    set_propagated_clock [all_clocks]
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-    }
-  }
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
 }
 puts "Engine figures at $stage, func mode"
 
