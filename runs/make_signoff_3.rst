@@ -76,3 +76,51 @@ keys skip the top up to its routed database: the timing ECO, the slew stage and 
 then ``make signoff-phase-2 signoff-phase-3 signoff-verdicts SIGNOFF_FLAGS=--record`` (about 4 hours). Phase 1's
 side lane and the slice sign-off have ended and need no rerun. The slice-base release is done; the other four
 releases follow the chain.
+
+Resumed, 2026-12-27 evening
+---------------------------
+
+``make engine-build`` was started at 19:43 at dc79916 with the same build folder. Every top stage through
+``finish`` was skipped by its key, and the timing ECO started. While it ran, the global-route report's hold miss
+(-8.3 ps at FF, the one the input-hold pass had not seen) was read on the keyed ``5_1_grt.odb``
+(``openroad`` by ORFS's ``make run``, 3 threads, beside the ECO):
+
+- With the SDC that the stage wrote, or with ``flow/engine/engine.sdc`` read after the wire estimates, hold at FF is
+  +5.1 ps and no input misses: the stage's 0 misses were right.
+- ``flow/engine/report.tcl`` read the SDC before it estimated wires. The port budgets count from the register that
+  ``at_mean_arrival`` finds nearest the mean clock arrival at the time the SDC is read; without wires that was a
+  register whose arrival with wires is about 15 ps before the mean (325.9 ps at FF where the stage's reference has
+  339.4 ps), so every input looked 13 ps earlier.
+
+The ECO stages read the SDC in the same order: the extraction came after it. On the routed top before the ECO,
+with the same files, the two orders give (worst slack from the input or to the output ports, ps):
+
+=========================  ====================  ====================
+ports, corner              SDC, then extraction  extraction, then SDC
+=========================  ====================  ====================
+dma inputs, hold FF        -5.6                  +14.0
+dma inputs, setup SS       +24.8                 -5.1
+transport inputs, hold FF  -15.9                 +3.7
+transport inputs, setup SS +38.7                 +8.7
+scan inputs, hold FF       -36.4                 -16.8
+scan inputs, hold SS       -44.3                 -20.0
+transport outputs, setup   +14.2                 +44.1
+=========================  ====================  ====================
+
+With the SDC read first the reference register is ``u_dispatch.dispatch_lane[236]``; with the extraction loaded
+it is ``u_host_buffer.g_entry[1].data[234]``, about 20 ps later at SS. So the ECO saw input hold 20 ps worse and
+input setup 30 ps better than the extraction gives: it would have added input delay that was not needed and left
+a real setup miss on a DMA input unseen. The ECO was stopped at 20:26 in round 1's detailed routing. Commit
+86b6d39 reads the extraction (or, in the yield ECO, the wire estimates) before the SDC in the timing ECO, the slew
+stage, the yield ECO, its swap stage and the report. The slices' stages already read the extraction first
+(``flow/slice/abstract.tcl``) or take their reference from the SDC that the flow wrote (``flow/slice/eco_qnan.tcl``),
+and ``scripts/flat_timing.tcl`` reads every extraction before its budgets.
+
+The report, corrected, on the same databases (``report_grt_s16`` and ``report_final_s16`` in the build's log
+folder): at global routing setup -2.7 ps at SS (TNS -9.5), hold +5.1 ps at FF and +21.2 ps at SS; routed before the
+ECO, setup -72.8 ps (TNS -2,131.3), hold -16.8 ps at FF and -20.0 ps at SS, all on scan inputs to the first flop of
+their chain. The table above, from the earlier report, stands for comparison with engine route 10, whose figures
+came from the same report.
+
+``make engine-build`` was started again at 20:28 at 86b6d39; the stages through ``finish`` were skipped by key and
+the ECO ran from its start.
