@@ -288,13 +288,13 @@ flat-timing-qnan: $(QNAN_FLAT_SIGNOFF)/parasitics/SS.spef
 # YIELD TOP AS A LAYOUT ECO
 # The revision is synthesized from the patched copy with the top flow's own settings, and
 # eco_yield.tcl patches its changed cones and the four low-credit flags into the routed base as the
-# yield variant. The routed base is the slew stage's result (after the timing ECO) and its netlist
-# the flow's synthesis netlist. YIELD_ENGINE_SOURCE names the folder that holds its 6_final.odb and
+# yield variant. The routed base is the gate threshold-voltage stage's result (after the timing ECO
+# and the slew stage) and its netlist the flow's synthesis netlist. YIELD_ENGINE_SOURCE names the folder that holds its 6_final.odb and
 # 6_final.spef.
 # Sign-off reads build/engine/yield.
 YIELD_ENGINE_WORK         ?= $(YIELD_BUILD)/engine_eco
 YIELD_ENGINE_FILES        ?= $(ROOT)/build/engine/yield
-YIELD_ENGINE_SOURCE       ?= $(ENGINE_SLEW_RESULTS)
+YIELD_ENGINE_SOURCE       ?= $(ENGINE_GATE_VT_RESULTS)
 YIELD_ENGINE_BASE_NETLIST ?= $(ENGINE_RESULTS)/1_2_yosys.v
 YIELD_ENGINE_THREADS      ?= 4
 YIELD_ENGINE_MOVE_LIMIT   ?= 2
@@ -328,6 +328,9 @@ $(ENGINE_ECO_RESULTS)/6_final.odb:
 
 $(ENGINE_SLEW_RESULTS)/6_final.odb: | $(ENGINE_ECO_RESULTS)/6_final.odb
 	$(MAKE) -f $(ROOT)/Makefile engine-eco-slew
+
+$(ENGINE_GATE_VT_RESULTS)/6_final.odb: | $(ENGINE_SLEW_RESULTS)/6_final.odb
+	$(MAKE) -f $(ROOT)/Makefile engine-eco-gate-vt
 
 # The ECO moves at most YIELD_ENGINE_MOVE_LIMIT percent of the base's placed cells, and its resizer works to
 # YIELD_ENGINE_SLEW_MARGIN percent inside the slew and capacitance limits. It needs ABC (yosys-abc) for its

@@ -204,6 +204,59 @@ engine-eco-slew-test:
 	grep -q 'FLW-0971' $(ENGINE_WORK)/logs/asap7/engine/slew/eco_slew_test.log
 	@echo "engine-eco-slew-test: FLW-0971 fails the stage when a base cell moves"
 
+# GATE THRESHOLD-VOLTAGE STAGE
+# The setup misses that the timing ECO and the slew stage leave at clock-gate enables, swapped in
+# place at the launching registers and the gates (flow/engine/eco_gate_vt.tcl), in the gate_vt
+# variant, with no cell added or moved and every wire kept. On make signoff 3 the timing ECO left
+# 34 gating checks at up to -19.1 ps that its own round, which swaps only combinational cells,
+# could not reach. A stage of its own, keyed to its script, its variables and the slew stage's
+# database. Its result is the base top, copied to build/engine/base for sign-off.
+ENGINE_GATE_VT_RESULTS = $(ENGINE_WORK)/results/asap7/engine/gate_vt
+ENGINE_GATE_VT_SOURCE ?= $(ENGINE_SLEW_RESULTS)
+ENGINE_GATE_VT = $(ENGINE_ORFS) FLOW_VARIANT=gate_vt
+ENGINE_GATE_VT_VARIABLES = RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/eco_gate_vt.tcl RUN_LOG_NAME_STEM=eco_gate_vt \
+  ENGINE_GATE_VT_SOURCE=$(ENGINE_GATE_VT_SOURCE) ENGINE_GATE_VT_MARGIN=5
+ENGINE_GATE_VT_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py gate_vt --level engine \
+  --flow-home $(FLOW_HOME) --key $(ENGINE_GATE_VT_RESULTS)/keys/gate_vt.json --tool openroad \
+  --input $(ENGINE_ROOT)/flow/engine/eco_gate_vt.tcl \
+  --input '$(ENGINE_SLICE_VIEWS)/*.lib' --input '$(ENGINE_SLICE_VIEWS)/*.lef' \
+  --upstream $(ENGINE_GATE_VT_SOURCE)/6_final.odb --upstream $(ENGINE_GATE_VT_SOURCE)/6_final.spef \
+  --output $(ENGINE_GATE_VT_RESULTS)/6_final.odb --output $(ENGINE_GATE_VT_RESULTS)/6_final.gds \
+  --output $(ENGINE_GATE_VT_RESULTS)/6_final.spef \
+  $(ENGINE_ORFS_VARIABLES) FLOW_VARIANT=gate_vt $(ENGINE_GATE_VT_VARIABLES)
+
+.PHONY: engine-eco-gate-vt engine-eco-gate-vt-steps engine-eco-gate-vt-test
+engine-eco-gate-vt: | $(ENGINE_GATE_VT_SOURCE)/6_final.odb
+	$(ENGINE_GATE_VT_KEY) -- $(ENGINE_STEPS) engine-eco-gate-vt-steps
+	mkdir -p $(ENGINE_WORK)/base
+	$(call engine_copy,$(ENGINE_GATE_VT_RESULTS)/6_final.odb,$(ENGINE_WORK)/base/final.odb)
+	$(call engine_copy,$(ENGINE_GATE_VT_RESULTS)/6_final.gds,$(ENGINE_WORK)/base/final.gds)
+
+engine-eco-gate-vt-steps:
+	mkdir -p $(ENGINE_GATE_VT_RESULTS)
+	rm -f $(ENGINE_GATE_VT_RESULTS)/6_*
+	$(ENGINE_GATE_VT) run $(ENGINE_GATE_VT_VARIABLES)
+	test -f $(ENGINE_GATE_VT_RESULTS)/6_1_fill.odb
+	$(ENGINE_GATE_VT) do-6_report do-gds
+	$(ENGINE_GATE_VT) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+	  RUN_LOG_NAME_STEM=report_gate_vt
+
+# Each of the stage's own checks must fail once on a fault injected after the swaps. The test writes
+# nothing but its logs, in a folder of its own. ENGINE_GATE_VT_TEST_SOURCE names a routed database.
+ENGINE_GATE_VT_TEST_SOURCE ?= $(ENGINE_GATE_VT_SOURCE)
+ENGINE_GATE_VT_TEST = $(ENGINE_ORFS) FLOW_VARIANT=gate_vt_test $(ENGINE_GATE_VT_VARIABLES) \
+  ENGINE_GATE_VT_SOURCE=$(ENGINE_GATE_VT_TEST_SOURCE)
+engine-eco-gate-vt-test:
+	mkdir -p $(ENGINE_WORK)/results/asap7/engine/gate_vt_test
+	for fault in move:FLW-0951 family:FLW-0952 wire:FLW-0953; do \
+	  ! $(ENGINE_GATE_VT_TEST) run ENGINE_GATE_VT_INJECT=$${fault%%:*} \
+	    RUN_LOG_NAME_STEM=eco_gate_vt_test_$${fault%%:*} > /dev/null 2>&1 || exit 1; \
+	  grep -q "$${fault#*:}" $(ENGINE_WORK)/logs/asap7/engine/gate_vt_test/eco_gate_vt_test_$${fault%%:*}.log || \
+	    { echo "FAIL engine-eco-gate-vt-test: $${fault%%:*} did not give $${fault#*:}"; exit 1; }; \
+	  echo "engine-eco-gate-vt-test: the injected $${fault%%:*} fault gives $${fault#*:}"; \
+	done
+	test ! -e $(ENGINE_WORK)/results/asap7/engine/gate_vt_test/6_1_fill.odb
+
 $(ENGINE_RESULTS)/6_final.odb:
 	$(MAKE) -f $(ENGINE_ROOT)/flow/engine.mk engine-final
 
