@@ -124,3 +124,46 @@ came from the same report.
 
 ``make engine-build`` was started again at 20:28 at 86b6d39; the stages through ``finish`` were skipped by key and
 the ECO ran from its start.
+
+The timing ECO, from 20:28 (8 threads):
+
+=====================================  ==================================================================
+round                                  result
+=====================================  ==================================================================
+1, on the routed top's extraction      40 scan-enable cluster buffers, no port register delayed, 471 slew
+                                       buffers and 104 drivers sized, setup sizing, 34 input-hold cells
+                                       for 20 misses (1,120 misses and 2,029 cells in the run stopped at
+                                       20:26, with the SDC read first); 714 cells changed, all 64,910
+                                       nets routed again, 0 violations at 21:35
+round 1's extraction (func, own read)  setup -66.4 ps at SS (TNS -1,639.9), hold -0.8 ps at FF
+2                                      84 slew buffers, 8 cells sized for setup (-66.4 to +2.7 ps on
+                                       round 1's wires), 5 hold buffers; 118 cells, 227 nets routed,
+                                       0 violations at 23:00
+3, threshold voltage on round 2's      42 cells swapped in two passes, worst setup -19.1 ps left as it
+extraction                             was; 3 slew drivers to SLVT
+=====================================  ==================================================================
+
+The ECO's final report (``report_eco``): setup -19.1 ps at SS (TNS -350.5), hold +1.7 ps at FF and +19.3 ps at
+SS, 62,807 cells, 3,293 hold cells, SLVT 10.1%. Engine route 10's ECO had reached +8.4 ps at this point. Every
+one of the 34 misses is a clock-gating check on the ENA pin of a cloned entry gate of the host buffer
+(``u_host_buffer.g_entry[*].u_gate.u_icg_clone*``, ICGx5 RVT), launched by ``u_message.message[0]``, whose
+clock arrives about 175 ps after the gates' (574.9 against 400.5 ps at SS), through a compare and a chain of
+wire buffers that were SLVT already. Round 3 tries only combinational cells, so it could not reach them. This is
+the class that the clock tree stage had at -169.9 ps.
+
+A trial on the ECO's result (scratch variant, nothing kept; ``openroad`` at 3 threads beside the slew stage)
+swapped the 34 gates to SLVT: setup 0.0 ps, hold -2.1 ps at FF from entry registers that the faster gates clock
+into the DMA words; with LVT gates and the launching register in SLVT: setup +8.4 ps, hold -0.4 ps. That became a
+stage of its own after the slew stage, ``flow/engine/eco_gate_vt.tcl`` (9ea5857), which swaps launching
+registers and capturing gates within 5 ps of setup to their faster twins in place, and answers a hold miss that a
+faster gate causes with the launching register's slower twin. On the ECO's result it gave setup +5.9 ps in func
+and hold +1.4 ps with ``scan_en`` free (15 gates RVT to LVT, ``u_message.message[0]`` LVT to SLVT,
+``u_host_buffer.g_entry[3].data[504]`` LVT to RVT). ``make engine-eco-gate-vt-test`` ran on the same database and
+saw the stage's checks fail on an injected move (FLW-0951), change of family (FLW-0952) and removed wire
+(FLW-0953).
+
+While the ECO ran, the flow-mode figure in its log (``worst slack max -900.3``) was read: it is ``scan_en`` to
+the SE pins of the two ``fclk`` clock gates in the control block, under the ``clk``-to-``fclk`` bound of 943 ps,
+which counts the input budget (377 ps) and the reference register's latency. The flow times ``scan_en`` as an
+input only so that shift paths get hold repair; func and shift hold it constant, so sign-off has no such path.
+It has been in every ECO log, and the rounds' setup repair works with ``scan_en`` at 0, so it steers nothing.
