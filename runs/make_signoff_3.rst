@@ -166,4 +166,4 @@ While the ECO ran, the flow-mode figure in its log (``worst slack max -900.3``) 
 the SE pins of the two ``fclk`` clock gates in the control block, under the ``clk``-to-``fclk`` bound of 943 ps,
 which counts the input budget (377 ps) and the reference register's latency. The flow times ``scan_en`` as an
 input only so that shift paths get hold repair; func and shift hold it constant, so sign-off has no such path.
-It has been in every ECO log, and the rounds' setup repair works with ``scan_en`` at 0, so it steers nothing.
+It is in both ECO logs of this session (-870.4 ps in the stopped run), and the rounds' setup repair works with ``scan_en`` at 0, so it steers nothing.
