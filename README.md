@@ -14,7 +14,8 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 The placed top of make signoff 3 (repaired RTL): eight slices in two mirrored rows about the spine, transport on the
 west edge, DMA on the east.
 The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 3's top,
-routed, before the timing ECO) and [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
+after the timing ECO, the slew stage and the gate threshold-voltage stage) and
+[runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
 
 ## Status
 
@@ -31,14 +32,28 @@ revision's patch to `credit_counters` is rebased onto the repaired file.
 The layout is a new run of the base top from the repaired RTL, by `make signoff SIGNOFF_FLAGS=--record` in this
 checkout's empty build folder ("make signoff 3", [runs/make_signoff_3.rst](runs/make_signoff_3.rst)). The machine
 is new and held no earlier build, so an ECO on the routed top would first have needed the old top rebuilt, which
-takes as long as the new run. make signoff 3 has passed both slices, whose figures and record rows equal make signoff 2's, and the slice
-checks, and has routed the new top with no violation (setup -72.8 ps at SS before the timing ECO, as engine route
-10's -71.8 ps). It was stopped in the timing ECO at the end of the session and resumes from its keyed stages.
-Until it ends, **no top configuration is signed off for the repaired RTL**:
+takes as long as the new run. make signoff 3 has passed both slices, whose figures and record rows equal make
+signoff 2's, and the slice checks, and has routed the new top with no violation (setup -72.8 ps at SS before the
+timing ECO, as engine route 10's -71.8 ps).
+
+The top's stages after routing, in the session of 2026-12-27 (evening):
+
+- The timing ECO and the flow report read the SDC before the extraction, so the port budgets' reference register
+  was chosen on latencies without wires, about 20 ps before the mean arrival. The ECO then saw input hold 20 ps
+  worse and input setup 30 ps better than the extraction gives. They now read the extraction first (86b6d39); the
+  ECO's input-hold cells went from 2,029 to 34.
+- The timing ECO left setup at -19.1 ps at SS, all on clock-gating checks of the host buffer's entry gates, which
+  its threshold-voltage round cannot reach. A new stage after the slew stage,
+  `flow/engine/eco_gate_vt.tcl` (9ea5857), swaps the launching register and the gates to faster twins in place,
+  with every wire kept. The flow's report on its result reads setup +5.7 ps at SS (TNS 0) and hold +1.0 ps at FF
+  and +19.1 ps at SS.
+- The top's sign-off and the yield ECO (phase 2) started at 00:32 on that result.
+
+Until the sign-offs end, **no top configuration is signed off for the repaired RTL**:
 `engine-base`, `engine-qnan` and `engine-yield`, and every top figure below, come from the RTL before the repair
 (838a76d and earlier). The slices' RTL is unchanged. The new run uses the same flow, so every ECO stage in the tree
 still runs in it (the top's timing ECO and slew stage, the qnan slice ECO, the yield ECO and its swap stage); none
-became unneeded.
+became unneeded. The gate threshold-voltage stage is new in it.
 
 Issue 25 is done. The specification and the integration notes are corrected and completed (56c0707), and the top's
 M7 strap counts in the integration notes' pin table were read on make signoff 3's floorplan (82b3948).
