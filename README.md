@@ -289,16 +289,18 @@ its main process, and one was killed for want of memory beside a slice sign-off.
 (`signoff-phase-1` to `signoff-phase-3`, then `signoff-verdicts`), so a chain stopped after a phase resumes at the
 next. A side lane writes `build/signoff-lane-N.log`. It takes hours and runs outside CI. The
 checker tests of the own checks are `make scan-flush-test reset-four-state-test levels-test`; `make eco-vt-test`
-tests the ECO's threshold-voltage round on the routed slice, and `make engine-eco-slew-test` the slew stage's
-check that no base cell moves. `make signoff SIGNOFF_FLAGS=--record` writes each configuration's figures to
+tests the ECO's threshold-voltage round on the routed slice, `make engine-eco-slew-test` the slew stage's
+check that no base cell moves, and `make engine-eco-gate-vt-test` the gate threshold-voltage stage's checks on an
+injected move, change of family and removed wire. `make signoff SIGNOFF_FLAGS=--record` writes each configuration's figures to
 `runs/signoff.csv`, and `make release` applies the release bars; the command takes the two flags only in separate
 runs.
 
 Other targets: `make model` (Murphi models and the model tests, outside CI), `make slice-place`, `make slice-cts`,
 `make slice-route`, `make slice-final`, `make slice-abstract`, `make engine-place`, `make engine-cts`,
 `make engine-route`, `make engine-final`, `make engine-eco` (the timing ECO; `ENGINE_ECO_SCRIPT=eco.tcl` for attempt
-5's single round), `make engine-eco-slew` (the slew stage on the timing ECO's result, whose result becomes
-`build/engine/base`; `make engine-eco-slew-place` splits and places without routing), `make views`,
+5's single round), `make engine-eco-slew` (the slew stage on the timing ECO's result; `make engine-eco-slew-place` splits and places
+without routing), `make engine-eco-gate-vt` (the gate threshold-voltage stage on the slew stage's result, whose
+result becomes `build/engine/base`), `make views`,
 `make slice-picture`, `make engine-picture`.
 
 ### Rerunning the flow
