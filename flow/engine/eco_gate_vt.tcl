@@ -241,6 +241,151 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
+# SLEW BY THRESHOLD VOLTAGE
+# make signoff 3's first sign-off of this stage's result failed on two kinds of slew that the ECO
+# stages do not read: four data pins at FF up to 0.8 ps over the Liberty's 320 ps (the stages judge
+# slew at SS, where the same net reads 289 ps), and twelve clock pins up to 0.6 ps over sign-off's
+# 60 ps at TT, behind the clock gate of an event counter. The flow loads no TT corner, so a register
+# clock pin over ENGINE_GATE_VT_CLOCK_SLEW ps at SS stands for it (that gate's pins read 82.7 ps at
+# SS for 60.6 ps at TT). The driver of each such net takes its faster twin, and where it has none,
+# the driver of its input does, which sharpens the edge it passes on. A data net still over
+# ENGINE_GATE_VT_DATA_SLEW ps then has loads take their slower twin, whose input pins are lighter,
+# where their outputs keep the setup margin. A swap stays where the net's worst slew falls. Should
+# hold then be negative and worse than before, every slew swap is undone.
+proc net_slews {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc net_driver {net} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_cells -of_objects $pin]
+  }
+  return ""
+}
+# Violating pins of one corner, read from the report; a line that does not parse stops the stage.
+proc slew_violators {corner} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 959 "Gate threshold voltage: a slew report line does not parse: $line"
+    }
+  }
+  return $pins
+}
+proc try_faster {cell net slewed} {
+  upvar $slewed done
+  set name [get_full_name $cell]
+  foreach twin [faster_twins [get_property $cell ref_name]] {
+    set before [net_slews $net]
+    set master [get_property $cell ref_name]
+    replace_cell $cell $twin
+    if {[net_slews $net] < $before} {
+      if {![dict exists $done $name]} {
+        dict set done $name $master
+      }
+    } else {
+      replace_cell $cell $master
+      break
+    }
+  }
+  return [dict exists $done $name]
+}
+set slewed {}
+set slew_nets {}
+set hold_slew_before [sta::worst_slack -min]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ENGINE_GATE_VT_CLOCK_SLEW)} {
+    dict set slew_nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+  }
+}
+set clock_nets [dict size $slew_nets]
+foreach corner $::env(CORNERS) {
+  foreach name [slew_violators $corner] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set slew_nets [get_full_name $net] $net
+    }
+  }
+}
+set improved 0
+dict for {name net} $slew_nets {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match *_ASAP7_75t_* [get_property $driver ref_name]]} {
+    continue
+  }
+  set slew_before [net_slews $net]
+  if {![try_faster $driver $net slewed]} {
+    foreach input [get_pins -quiet -of_objects $driver -filter "direction == input"] {
+      set upstream [net_driver [get_nets -quiet -of_objects $input]]
+      if {$upstream ne "" && [string match *_ASAP7_75t_* [get_property $upstream ref_name]]} {
+        try_faster $upstream $net slewed
+      }
+    }
+  }
+  # Still over the data target: loads take their slower twin, whose input pins are lighter, where
+  # their outputs keep the setup margin, until the net is under the target
+  if {[net_slews $net] > $::env(ENGINE_GATE_VT_DATA_SLEW)} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[net_slews $net] <= $::env(ENGINE_GATE_VT_DATA_SLEW)} {
+        break
+      }
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      set twin [slower_twin $master]
+      if {[is_register $cell] || [is_gate $cell] || $twin eq "" ||
+          [llength [get_lib_cells -quiet */$twin]] == 0} {
+        continue
+      }
+      set slew [net_slews $net]
+      replace_cell $cell $twin
+      if {[net_slews $net] < $slew && [output_setup $cell] >= $margin} {
+        if {![dict exists $slewed [get_full_name $cell]]} {
+          dict set slewed [get_full_name $cell] $master
+        }
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  if {[net_slews $net] < $slew_before} {
+    incr improved
+  }
+}
+# A faster clock driver moves its registers' clock: should hold then be negative and worse than
+# before the slew swaps, all of them are undone.
+if {[sta::worst_slack -min] < 0 && [sta::worst_slack -min] < $hold_slew_before} {
+  set undone [dict size $slewed]
+  dict for {name master} $slewed {
+    replace_cell [get_cells $name] $master
+  }
+  set slewed {}
+  utl::warn FLW 948 "Gate threshold voltage, slew: hold fell below [format %.1f $hold_slew_before] ps; $undone\
+    swaps undone."
+}
+set left {}
+foreach corner $::env(CORNERS) {
+  set left [concat $left [slew_violators $corner]]
+}
+utl::info FLW 949 "Gate threshold voltage, slew: $clock_nets clock nets over\
+  $::env(ENGINE_GATE_VT_CLOCK_SLEW) ps at SS and [expr {[dict size $slew_nets] - $clock_nets}] over a Liberty\
+  limit; [dict size $slewed] drivers swapped, $improved nets faster, [llength $left] pins still over a limit,\
+  hold now [format %.1f [sta::worst_slack -min]] ps."
+
 # INJECTED FAULTS, for make engine-eco-gate-vt-test
 if {[info exists ::env(ENGINE_GATE_VT_INJECT)] && $::env(ENGINE_GATE_VT_INJECT) ne ""} {
   # the first swapped cell, or else the first cell
