@@ -167,3 +167,52 @@ the SE pins of the two ``fclk`` clock gates in the control block, under the ``cl
 which counts the input budget (377 ps) and the reference register's latency. The flow times ``scan_en`` as an
 input only so that shift paths get hold repair; func and shift hold it constant, so sign-off has no such path.
 It is in both ECO logs of this session (-870.4 ps in the stopped run), and the rounds' setup repair works with ``scan_en`` at 0, so it steers nothing.
+
+The slew stage, 23:12 to 00:17 (8 threads): 47 nets over 310 ps on the extracted wires, 5 split, 10 nets routed
+by the stage and 104 for pin access, 114 other nets' wires changed by the router, no violation left. Its report:
+setup -19.4 ps at SS (TNS -353.9), hold +1.6 ps at FF.
+
+The gate threshold-voltage stage (9ea5857), 00:18 to 00:31: 46 endpoints within 5 ps, 16 cells swapped, setup
+-19.4 to +5.7 ps in func; one hold miss (-0.9 ps, from an entry register that a faster gate clocks into a DMA
+word) answered by that register's slower twin, hold +1.0 ps with ``scan_en`` free. Its report: setup +5.7 ps
+at SS (TNS 0), hold +1.0 ps at FF and +19.1 ps at SS, 62,812 cells, 3,293 hold cells, SLVT 10.1%. The routed
+picture was made from it.
+
+Phase 2 (``make signoff-phase-2 SIGNOFF_FLAGS=--record``) started at 00:32:
+
+- The yield ECO stopped at once: ``[ERROR FLW-0974] u_credits.live[1][17]/CLK is not in the revision's
+  netlist``. The repaired RTL's synthesis names the six 9-bit ``live`` counters as three 18-bit rows
+  (``u_credits.live[0..2][0..17]``), and the yield revision's synthesis keeps six 9-bit rows
+  (``u_credits.live[0..5][0..8]``): Yosys shaped the same array differently for the two read patterns. The
+  registers are the same; only their names differ, and the ECO matches registers by name, so it stops, as it
+  should. The ECO needs a name map for such arrays (row and bit to word and bit), or synthesis settings that keep
+  the words as declared; neither is written yet.
+- engine-base's sign-off on the gate stage's result (6 threads, ``--record``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 4 pins over; worst place31475/A 0.3208 ns (at most 0.32), _66031_/A1 0.3202 ns (at most 0.32)
+           fail slew/shift/FF: 4 pins over; worst place31475/A 0.3208 ns (at most 0.32), _66031_/A1 0.3202 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 60.586 ps (at most 60), u_control.u_counters.g_counter[5].count[6]$_SDFFE_PN0P_/CLK; 12 of 14609 pins over
+           fail slew/shift/TT: 60.586 ps (at most 60), u_control.u_counters.g_counter[5].count[6]$_SDFFE_PN0P_/CLK; 12 of 14609 pins over
+
+  Setup and hold pass at every corner and mode. Every other check reported so far passes (lock, size, placement,
+  design, structure, crossings, grid, equiv, bench, parasitics, corners, macros, coverage, lvs, power, gatesim, ir,
+  exceptions, constrained, sdc, routing, rtl).
+
+The two slew failures, read on the stage's result (``openroad``, 3 threads): the four data pins are loads of one
+net (``net31474``, 77 loads: 32 NAND2x1 and 32 OA211x2 in RVT, a BUFx12f and buffers) driven by a BUFx24 SLVT,
+the largest driver there is; it reads 289 ps at SS and 320.8 ps at FF, where the Liberty's limit is 320 ps. The
+slew stage judges slew at SS only (310 ps), so it never split this net. The twelve clock pins are the sixteen
+registers behind the clock gate of event counter 5 (ICGx5 RVT): 82.7 ps at SS, 60.6 ps at TT at sign-off. The
+flow loads no TT corner.
+
+The gate stage now also swaps slew drivers (8e36092): a register clock net over 78 ps at SS or a net over a
+Liberty limit at SS or FF has its driver, or its driver's driver, take a faster twin, and loads of a data net
+still over 317 ps take their slower, lighter twins where their outputs keep the setup margin. A trial on the slew
+stage's result: counter 5's gate to SLVT, three loads slower, setup +5.7 ps and hold +1.0 ps unchanged, and two
+pins of ``net31474`` still over at FF (-0.65 and -0.00 ps). That net needs a split, which is a routing change:
+the slew stage is to read slew at every corner against each corner's limit.
