@@ -75,5 +75,5 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | yield pick-loop trial | cd2c680, outside the build | swap stage with the loop pass | +7.3 (flow) | | +2.3 | | | loop 748.7 ps (budget 754), 114 swaps | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | yield sign-off 3 | c1d9a12, swap stage with the loop pass (114 swaps) | slice run from the yield copy, then whole sign-off with --record | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF PASS engine-yield, 29 passed; lock PASS from the checkout; pick loop 748.7 ps; scan flush pass | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | engine-yield release | c8a58b0 (patched copy), yield sign-off 3's database | `make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--release` | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF PASS engine-yield: 30 passed; not applicable: lock, antenna, rebuilt, faults; lock PASS from the checkout | [engine_yield_eco.rst](engine_yield_eco.rst) |
-| make signoff 3 (started) | 38bfd0b (repaired RTL) | slice sign-offs `SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`, slice checks PASS; top routed with no violation; stopped in the timing ECO | top -72.8 routed before the ECO (slice +18.7) | -2,126.1 | -36.4 (FF), -44.3 (SS), before the ECO | 0 at global routing | 0 (router) | 62,135 cells, 3,216 hold cells; to be resumed | [make_signoff_3.rst](make_signoff_3.rst) |
+| make signoff 3 (resumed) | 38bfd0b (repaired RTL), 86b6d39 to 8e36092 (top ECO stages) | slices signed off (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`), slice checks PASS; top routed, timing ECO, slew stage, gate threshold-voltage stage; engine-base sign-off FAIL on slew alone (electrical: 4 pins at FF up to 0.84 ps over; clocks: 12 pins at TT up to 0.59 ps over), slack PASS; yield ECO stopped on register names (FLW-0974) | top +5.7 (flow report; -72.8 before the ECO, -19.1 after it) | 0 | +1.0 (FF), +19.1 (SS) | 0 at global routing | 0 (router) | 62,812 cells, 3,293 hold cells, SLVT 10.1% | [make_signoff_3.rst](make_signoff_3.rst) |
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
