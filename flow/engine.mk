@@ -215,7 +215,8 @@ ENGINE_GATE_VT_RESULTS = $(ENGINE_WORK)/results/asap7/engine/gate_vt
 ENGINE_GATE_VT_SOURCE ?= $(ENGINE_SLEW_RESULTS)
 ENGINE_GATE_VT = $(ENGINE_ORFS) FLOW_VARIANT=gate_vt
 ENGINE_GATE_VT_VARIABLES = RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/eco_gate_vt.tcl RUN_LOG_NAME_STEM=eco_gate_vt \
-  ENGINE_GATE_VT_SOURCE=$(ENGINE_GATE_VT_SOURCE) ENGINE_GATE_VT_MARGIN=5
+  ENGINE_GATE_VT_SOURCE=$(ENGINE_GATE_VT_SOURCE) ENGINE_GATE_VT_MARGIN=5 ENGINE_GATE_VT_CLOCK_SLEW=78 \
+  ENGINE_GATE_VT_DATA_SLEW=317
 ENGINE_GATE_VT_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py gate_vt --level engine \
   --flow-home $(FLOW_HOME) --key $(ENGINE_GATE_VT_RESULTS)/keys/gate_vt.json --tool openroad \
   --input $(ENGINE_ROOT)/flow/engine/eco_gate_vt.tcl \

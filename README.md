@@ -47,9 +47,17 @@ The top's stages after routing, in the session of 2026-12-27 (evening):
   `flow/engine/eco_gate_vt.tcl` (9ea5857), swaps the launching register and the gates to faster twins in place,
   with every wire kept. The flow's report on its result reads setup +5.7 ps at SS (TNS 0) and hold +1.0 ps at FF
   and +19.1 ps at SS.
-- The top's sign-off and the yield ECO (phase 2) started at 00:32 on that result.
+- engine-base's sign-off on that result (phase 2, `--record`): setup and hold pass at every corner and mode
+  (`slack` 36 of 36), and so does every other check reported, except slew: `electrical` fails on four data pins
+  of one net at FF, up to 0.84 ps over the Liberty's 320 ps, and `clocks` on twelve clock pins at TT, up to
+  0.59 ps over 60 ps, behind an event counter's clock gate. The slew stage judges slew at SS only, and the flow
+  loads no TT corner. The gate stage now also swaps slew drivers (8e36092); a trial cleared the clock pins and
+  left two data pins of that net up to 0.65 ps over at FF, which need the net split by the slew stage.
+- The yield ECO stopped at its start on register names (FLW-0974): synthesis of the repaired RTL names the six
+  9-bit `live` credit counters as three 18-bit rows, and that of the yield revision as six 9-bit rows. The ECO
+  matches registers by name and needs a name map for such arrays.
 
-Until the sign-offs end, **no top configuration is signed off for the repaired RTL**:
+So far **no top configuration is signed off for the repaired RTL**:
 `engine-base`, `engine-qnan` and `engine-yield`, and every top figure below, come from the RTL before the repair
 (838a76d and earlier). The slices' RTL is unchanged. The new run uses the same flow, so every ECO stage in the tree
 still runs in it (the top's timing ECO and slew stage, the qnan slice ECO, the yield ECO and its swap stage); none
@@ -228,9 +236,11 @@ Done in the session of 2026-12-27 (afternoon), for issues 24 and 25:
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - Issue 24's layout: make signoff 3, a new run of the whole chain on the repaired RTL, and with it the sign-off
-  of all five configurations, the yield ECO rebuilt on the new top, the project's checks and the views. No
+  of the three tops, the yield ECO rebuilt on the new top, the project's checks and the views. No
   `make signoff` has yet run to its end in one go: the chain needs about 12 hours and is resumed across sessions
-  from its keyed stages and phase targets.
+  from its keyed stages and phase targets. Left on the new top: slew at FF on one data net (the slew stage is to
+  judge every corner against its limit), a run of the gate stage's slew swaps with a sign-off on its result, and
+  the yield ECO's name map for the `live` counters.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
   slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
