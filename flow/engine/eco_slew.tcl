@@ -14,7 +14,11 @@
 # farther from the driver moves to a new buffer (ENGINE_SLEW_BUFFER) at that centre, whose input
 # joins the old net. The scan enable is held constant in both of sign-off's modes, so the extra
 # delay on it is never timed. Any other net over the target is split only where its driver has
-# at least ENGINE_SLEW_SETUP_ROOM ps of setup slack at SS, room for the new buffer's delay.
+# at least ENGINE_SLEW_SETUP_ROOM ps of setup slack at SS, room for the new buffer's delay. With
+# ENGINE_SLEW_CLONE=1, a net with less room whose driver is a buffer is split by a clone of that
+# buffer instead, fed from the driver's input, so that no load gains a stage: make signoff 3's
+# sign-off found net31474 (77 loads, a BUFx24 SLVT driver, 8.4 ps of setup slack) at 320.8 ps at
+# FF, over the Liberty's 320 ps, which the stage had left for want of room.
 #
 # The target is sign-off's limit of 320 ps less the 6 ps by which the flow's extraction read the
 # worst pin above sign-off's on attempt 13 (372 against 366 ps): 310 ps. On attempt 13 that takes
@@ -137,10 +141,6 @@ foreach entry $over {
   }
   set driver_pins [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
   set room [expr {[llength $driver_pins] == 1 ? [get_property [lindex $driver_pins 0] slack_max] : -1e9}]
-  if {![dict exists $enable_nets $name] && $room < $::env(ENGINE_SLEW_SETUP_ROOM)} {
-    lappend left "$name ([format %.0f $slew] ps): off the scan enable's tree, with [format %.1f $room] ps of setup slack"
-    continue
-  }
   set drivers {}
   set loads {}
   foreach iterm [$net getITerms] {
@@ -159,6 +159,22 @@ foreach entry $over {
     continue
   }
   lassign [lindex $drivers 0] driver driver_x driver_y
+  # A net with too little setup room for a buffer in series is split by a clone of its driver, when
+  # that is a buffer: the clone takes the driver's input, so the far loads gain no stage. The
+  # driver's input net gains one load.
+  set clone_of ""
+  if {![dict exists $enable_nets $name] && $room < $::env(ENGINE_SLEW_SETUP_ROOM)} {
+    set driver_inst [$driver getInst]
+    set inputs [lmap iterm [$driver_inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    if {$::env(ENGINE_SLEW_CLONE) ne "1" || ![regexp {^BUF} [[$driver_inst getMaster] getName]] ||
+        [llength $inputs] != 1} {
+      lappend left "$name ([format %.0f $slew] ps): off the scan enable's tree, with [format %.1f $room] ps of setup slack"
+      continue
+    }
+    set clone_of $driver_inst
+  }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -179,23 +195,34 @@ foreach entry $over {
     lassign [list $second_x $second_y] far_x far_y
   }
   set index [expr {[llength $created] + 1}]
-  set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
-  set output [odb::dbNet_create $block eco_slew_net_$index]
-  [$buffer findITerm A] connect $net
+  if {$clone_of ne ""} {
+    set master [$clone_of getMaster]
+    set buffer [odb::dbInst_create $block $master eco_slew_clone_$index]
+    set output [odb::dbNet_create $block eco_slew_net_$index]
+    set source [[lindex $inputs 0] getNet]
+    [$buffer findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $source
+    dict set touched [$source getName] $source
+  } else {
+    set master $buffer_master
+    set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
+    set output [odb::dbNet_create $block eco_slew_net_$index]
+    [$buffer findITerm A] connect $net
+  }
   [$buffer findITerm Y] connect $output
   foreach load $far {
     set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $output
   }
-  $buffer setLocation [expr {$far_x - [$buffer_master getWidth] / 2}] \
-    [expr {$far_y - [$buffer_master getHeight] / 2}]
+  $buffer setLocation [expr {$far_x - [$master getWidth] / 2}] \
+    [expr {$far_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   lappend created $buffer
   dict set touched $name $net
   dict set touched [$output getName] $output
-  puts $report [format "%s %.0f ps, setup slack %.1f ps%s: driver %s at (%.1f, %.1f) um, %d loads; %d moved to %s at (%.1f, %.1f) um" \
-    $name $slew $room [expr {[dict exists $enable_nets $name] ? " (scan enable)" : ""}] [[$driver getInst] getName] [expr {$driver_x / double($::dbu)}] [expr {$driver_y / double($::dbu)}] \
+  puts $report [format "%s %.0f ps, setup slack %.1f ps%s%s: driver %s at (%.1f, %.1f) um, %d loads; %d moved to %s at (%.1f, %.1f) um" \
+    $name $slew $room [expr {[dict exists $enable_nets $name] ? " (scan enable)" : ""}] \
+    [expr {$clone_of ne "" ? " (driver cloned)" : ""}] [[$driver getInst] getName] [expr {$driver_x / double($::dbu)}] [expr {$driver_y / double($::dbu)}] \
     [llength $loads] [llength $far] [$buffer getName] [expr {$far_x / double($::dbu)}] [expr {$far_y / double($::dbu)}]]
 }
 foreach line $left {
