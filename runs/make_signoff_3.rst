@@ -199,9 +199,16 @@ Phase 2 (``make signoff-phase-2 SIGNOFF_FLAGS=--record``) started at 00:32:
            fail slew/func/TT: 60.586 ps (at most 60), u_control.u_counters.g_counter[5].count[6]$_SDFFE_PN0P_/CLK; 12 of 14609 pins over
            fail slew/shift/TT: 60.586 ps (at most 60), u_control.u_counters.g_counter[5].count[6]$_SDFFE_PN0P_/CLK; 12 of 14609 pins over
 
-  Setup and hold pass at every corner and mode. Every other check reported so far passes (lock, size, placement,
-  design, structure, crossings, grid, equiv, bench, parasitics, corners, macros, coverage, lvs, power, gatesim, ir,
-  exceptions, constrained, sdc, routing, rtl).
+  Setup and hold pass at every corner and mode, and every other check passes. The verdict, at 01:56 (84 minutes):
+
+  .. code-block:: text
+
+     SIGNOFF FAIL engine-base (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Its figures (``--record``): setup slack +5.682 ps, hold slack +0.962 ps, cell area 10,344.6 um2, wire length
+  1,431,200 um, power 290.3 mW, 47,160 synthesized cells, 67,046 timed and 4,208 excepted endpoints. The run
+  wrote them into ``runs/signoff.csv``; they were not committed there, since that file holds the figures of
+  signed-off configurations, and this run failed.
 
 The two slew failures, read on the stage's result (``openroad``, 3 threads): the four data pins are loads of one
 net (``net31474``, 77 loads: 32 NAND2x1 and 32 OA211x2 in RVT, a BUFx12f and buffers) driven by a BUFx24 SLVT,
