@@ -47,8 +47,9 @@ The top's stages after routing, in the session of 2026-12-27 (evening):
   `flow/engine/eco_gate_vt.tcl` (9ea5857), swaps the launching register and the gates to faster twins in place,
   with every wire kept. The flow's report on its result reads setup +5.7 ps at SS (TNS 0) and hold +1.0 ps at FF
   and +19.1 ps at SS.
-- engine-base's sign-off on that result (phase 2, `--record`): setup and hold pass at every corner and mode
-  (`slack` 36 of 36), and so does every other check reported, except slew: `electrical` fails on four data pins
+- engine-base's sign-off on that result (phase 2, `--record`): `SIGNOFF FAIL engine-base (not signed off): 27
+  passed; failed: clocks, electrical`. Setup (+5.7 ps) and hold (+1.0 ps) pass at every corner and mode, and so
+  does every other check, DRC and LVS included, except slew: `electrical` fails on four data pins
   of one net at FF, up to 0.84 ps over the Liberty's 320 ps, and `clocks` on twelve clock pins at TT, up to
   0.59 ps over 60 ps, behind an event counter's clock gate. The slew stage judges slew at SS only, and the flow
   loads no TT corner. The gate stage now also swaps slew drivers (8e36092); a trial cleared the clock pins and
@@ -70,9 +71,9 @@ M7 strap counts in the integration notes' pin table were read on make signoff 3'
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (make signoff 3, `--record`, lock PASS), 29 under `--release` (make signoff 3's build) | `SIGNOFF PASS slice-base: 28 passed`, 29 under `--release` (make signoff 2) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (make signoff 3, `--record`, lock PASS from the checkout) | `SIGNOFF PASS slice-qnan: 28 passed`, 29 under `--release` (make signoff 2) |
-| engine-base | open: layout under way | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6), 30 under `--release` (57dc726) |
-| engine-qnan | open: layout under way | `SIGNOFF PASS engine-qnan: 28 passed` (57dc726), 29 under `--release` (a9234c5) |
-| engine-yield | open: layout under way | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, c1d9a12), 30 under `--release` (c8a58b0) |
+| engine-base | `SIGNOFF FAIL engine-base (not signed off): 27 passed; failed: clocks, electrical` (slew by under 1 ps; setup +5.7 ps, hold +1.0 ps; make signoff 3, gate stage of 9ea5857) | `SIGNOFF PASS engine-base: 29 passed` (slew sign-off, 83aa1f6), 30 under `--release` (57dc726) |
+| engine-qnan | open: waits for engine-base | `SIGNOFF PASS engine-qnan: 28 passed` (57dc726), 29 under `--release` (a9234c5) |
+| engine-yield | open: the yield ECO stops on register names (FLW-0974) | `SIGNOFF PASS engine-yield: 29 passed` (yield sign-off 3, c1d9a12), 30 under `--release` (c8a58b0) |
 
 A configuration with an open item is not signed off. The figures below are those of the last full sign-off, on the
 RTL before the repair; the top's are replaced as make signoff 3 gives them.
