@@ -223,3 +223,14 @@ still over 317 ps take their slower, lighter twins where their outputs keep the 
 stage's result: counter 5's gate to SLVT, three loads slower, setup +5.7 ps and hold +1.0 ps unchanged, and two
 pins of ``net31474`` still over at FF (-0.65 and -0.00 ps). That net needs a split, which is a routing change:
 the slew stage is to read slew at every corner against each corner's limit.
+
+The slew stage and the gate stage again, after that verdict (ceab0dc, 8 threads, the stages' key commands run
+directly so that the copy into ``build/engine/base`` waited for the sign-off to end):
+
+- The slew stage (01:18 to 02:35) split six nets; ``net31474`` by a clone of its BUFx24 driver fed from the
+  driver's input (``eco_slew_clone_3``, 38 of its 76 loads): 13 nets routed by the stage, 104 for pin access, 109
+  other nets' wires changed by the router, no violation left. Its report: setup -19.4 ps at SS, hold +1.6 ps at
+  FF, as before the clone.
+- The gate stage (8e36092's slew swaps, to 02:50): the same 16 setup swaps and hold answer (setup +5.7 ps, hold
+  +1.0 ps), event counter 5's clock gate to a faster twin, and no pin over a Liberty limit at SS or FF. Its
+  report: setup +5.7 ps at SS (TNS 0), hold +1.0 ps at FF and +19.1 ps at SS, 62,813 cells.
