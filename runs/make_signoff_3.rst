@@ -234,3 +234,13 @@ directly so that the copy into ``build/engine/base`` waited for the sign-off to 
 - The gate stage (8e36092's slew swaps, to 02:50): the same 16 setup swaps and hold answer (setup +5.7 ps, hold
   +1.0 ps), event counter 5's clock gate to a faster twin, and no pin over a Liberty limit at SS or FF. Its
   report: setup +5.7 ps at SS (TNS 0), hold +1.0 ps at FF and +19.1 ps at SS, 62,813 cells.
+- ``signoff run signoff/engine.toml --only electrical,clocks,slack -j 12 --out build/signoff/engine-base-slew-check``
+  on that result, from 02:51 (a check run, no sign-off):
+
+  .. code-block:: text
+
+     PASS  electrical   13 of 13 items passed, 244 s
+     PASS  slack        36 of 36 items passed, 245 s
+
+  ``clocks`` had not reported when this record was written at 03:13. A full sign-off of engine-base on this
+  result is the next step.

@@ -52,8 +52,11 @@ The top's stages after routing, in the session of 2026-12-27 (evening):
   does every other check, DRC and LVS included, except slew: `electrical` fails on four data pins
   of one net at FF, up to 0.84 ps over the Liberty's 320 ps, and `clocks` on twelve clock pins at TT, up to
   0.59 ps over 60 ps, behind an event counter's clock gate. The slew stage judges slew at SS only, and the flow
-  loads no TT corner. The gate stage now also swaps slew drivers (8e36092); a trial cleared the clock pins and
-  left two data pins of that net up to 0.65 ps over at FF, which need the net split by the slew stage.
+  loads no TT corner. The gate stage now also swaps slew drivers (8e36092), and the slew stage splits a net with
+  no setup room by a clone of its buffer driver (ceab0dc). Both stages ran again: no pin over a Liberty limit,
+  setup +5.7 ps, hold +1.0 ps in the flow's report, and a check run (`--only electrical,clocks,slack`) passed
+  `electrical` and `slack`; its `clocks` had not reported when this was written. A full sign-off on this result
+  is next.
 - The yield ECO stopped at its start on register names (FLW-0974): synthesis of the repaired RTL names the six
   9-bit `live` credit counters as three 18-bit rows, and that of the yield revision as six 9-bit rows. The ECO
   matches registers by name and needs a name map for such arrays.
@@ -239,9 +242,9 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 - Issue 24's layout: make signoff 3, a new run of the whole chain on the repaired RTL, and with it the sign-off
   of the three tops, the yield ECO rebuilt on the new top, the project's checks and the views. No
   `make signoff` has yet run to its end in one go: the chain needs about 12 hours and is resumed across sessions
-  from its keyed stages and phase targets. Left on the new top: slew at FF on one data net (the slew stage is to
-  judge every corner against its limit), a run of the gate stage's slew swaps with a sign-off on its result, and
-  the yield ECO's name map for the `live` counters.
+  from its keyed stages and phase targets. Left on the new top: a full sign-off of engine-base on the result of
+  ceab0dc's slew stage and 8e36092's gate stage (in the build folder, copied to `build/engine/base`), then the
+  qnan top, the yield ECO's name map for the `live` counters, the project's checks and the releases.
 - Flat timing (`flat_timing`): setup -1.9 ps at SS on three receive inputs to their top registers with the base
   slices, a path that sign-off passes, and +1.7 ps and a pass with the qnan slices. The cause is the port
   budgets' reference: flat timing takes a slice register nearest the mean clock arrival, 9.3 ps later than the top
