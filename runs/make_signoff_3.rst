@@ -241,6 +241,9 @@ directly so that the copy into ``build/engine/base`` waited for the sign-off to 
 
      PASS  electrical   13 of 13 items passed, 244 s
      PASS  slack        36 of 36 items passed, 245 s
+     PASS  clocks       16 of 16 items passed, 1339 s
+     figures: period_ns=0.943 setup_slack_ns=0.005682 hold_slack_ns=0.000962
+     SIGNOFF PARTIAL engine-base (not signed off): 3 passed; not run: lock, design, bench, coverage, ...
 
-  ``clocks`` had not reported when this record was written at 03:13. A full sign-off of engine-base on this
-  result is the next step.
+  The three checks that failed or decide timing pass. A full sign-off of engine-base on this result is the next
+  step; it is not signed off until then.

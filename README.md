@@ -55,8 +55,7 @@ The top's stages after routing, in the session of 2026-12-27 (evening):
   loads no TT corner. The gate stage now also swaps slew drivers (8e36092), and the slew stage splits a net with
   no setup room by a clone of its buffer driver (ceab0dc). Both stages ran again: no pin over a Liberty limit,
   setup +5.7 ps, hold +1.0 ps in the flow's report, and a check run (`--only electrical,clocks,slack`) passed
-  `electrical` and `slack`; its `clocks` had not reported when this was written. A full sign-off on this result
-  is next.
+  all three (`SIGNOFF PARTIAL`, not a sign-off). A full sign-off on this result is next.
 - The yield ECO stopped at its start on register names (FLW-0974): synthesis of the repaired RTL names the six
   9-bit `live` credit counters as three 18-bit rows, and that of the yield revision as six 9-bit rows. The ECO
   matches registers by name and needs a name map for such arrays.
