@@ -113,6 +113,9 @@ proc read_netlist {file prefix} {
     } elseif {[regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\S*)\s+\($} $line -> cell name]} {
       if {$cell ni {module wire reg}} {
         set inst [string trimleft $name \\]
+        if {[info exists ::instance_map($prefix)] && [dict exists $::instance_map($prefix) $inst]} {
+          set inst [dict get $::instance_map($prefix) $inst]
+        }
         set master($inst) $cell
         set pins($inst) {}
       }
@@ -357,6 +360,84 @@ proc net_sinks {prefix net} {
 
 source $::env(ENGINE_FLOW_DIR)/eco_formal.tcl
 
+# REGISTER ARRAYS OF ANOTHER SHAPE
+# Synthesis can shape one array of words differently in the two netlists. The repaired RTL's six
+# 9-bit live credit counters come out of the base's synthesis as three 18-bit rows
+# (u_credits.live[0..2][0..17]) and out of the revision's as six 9-bit rows (live[0..5][0..8]):
+# Yosys joins neighbouring words into one row, word 2r in bits 0 to 8 of row r and word 2r+1 in bits
+# 9 to 17, so every bit keeps its place in the array's flat order. Where an array of registers is in
+# both netlists with the same number of bits in another shape, the revision's names are given the
+# base's shape in that order.
+# The ECO's result does not rest on the map: its last check proves the edited database equal to the
+# revision at every endpoint under these names, so a wrong map would cost changed cones, not a wrong
+# design. The map is still checked where the revision allows a proof (FLW-0903). The revision
+# changes the pick's consume signals, so the counters that they decrement change next state
+# (words 0, 1 and 5 of live); the others (words 2, 3 and 4) do not. Each word of the revision must
+# therefore prove equal to, or differ from, its base twin in all of its bits, and at least one mapped
+# word must prove equal. A map that splits a word over the base's rows in another order fails that.
+# ENGINE_YIELD_MAP_FAULT=1 maps in column order, to see the check fail.
+proc register_arrays {file} {
+  set arrays {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*[A-Za-z]\w*\s+\\(\S+)\[(\d+)\]\[(\d+)\](\$_[A-Z0-9_]+_)\s+\($} $line -> array row bit suffix]} {
+      dict lappend arrays $array [list $row $bit $suffix]
+    }
+  }
+  close $channel
+  return $arrays
+}
+proc array_shape {entries} {
+  set rows [lsort -integer -unique [lmap entry $entries {lindex $entry 0}]]
+  set bits [lsort -integer -unique [lmap entry $entries {lindex $entry 1}]]
+  # Only whole rectangles from zero are mapped
+  if {[lindex $rows 0] != 0 || [lindex $bits 0] != 0 || [lindex $rows end] != [llength $rows] - 1
+      || [lindex $bits end] != [llength $bits] - 1 || [llength $entries] != [llength $rows] * [llength $bits]} {
+    return {}
+  }
+  return [list [llength $rows] [llength $bits]]
+}
+set base_arrays [register_arrays $::env(ENGINE_YIELD_BASE_NETLIST)]
+set yield_arrays [register_arrays $::env(ENGINE_YIELD_NETLIST)]
+set instance_map(yield) {}
+set mapped_registers {}
+set mapped_words {}
+set map_fault [expr {[info exists ::env(ENGINE_YIELD_MAP_FAULT)] && $::env(ENGINE_YIELD_MAP_FAULT) eq "1"}]
+dict for {array entries} $yield_arrays {
+  if {![dict exists $base_arrays $array]} {
+    continue
+  }
+  set base_shape [array_shape [dict get $base_arrays $array]]
+  set yield_shape [array_shape $entries]
+  if {$base_shape eq $yield_shape} {
+    continue
+  }
+  if {$base_shape eq "" || $yield_shape eq ""
+      || [lindex $base_shape 0] * [lindex $base_shape 1] != [lindex $yield_shape 0] * [lindex $yield_shape 1]} {
+    utl::error FLW 902 "register array $array has shape [join $base_shape x] in the base and\
+      [join $yield_shape x] in the revision, which no map joins"
+  }
+  lassign $base_shape base_rows base_width
+  lassign $yield_shape yield_rows yield_width
+  foreach entry $entries {
+    lassign $entry row bit suffix
+    if {$map_fault} {
+      set flat [expr {$bit * $yield_rows + $row}]
+      set to_row [expr {$flat % $base_rows}]
+      set to_bit [expr {$flat / $base_rows}]
+    } else {
+      set flat [expr {$row * $yield_width + $bit}]
+      set to_row [expr {$flat / $base_width}]
+      set to_bit [expr {$flat % $base_width}]
+    }
+    dict set instance_map(yield) "$array\[$row\]\[$bit\]$suffix" "$array\[$to_row\]\[$to_bit\]$suffix"
+    lappend mapped_registers "$array\[$to_row\]\[$to_bit\]"
+    dict lappend mapped_words "$array\[$row\]" "$array\[$to_row\]\[$to_bit\]"
+  }
+  utl::info FLW 902 "register array $array: the revision's [join $yield_shape x] names mapped to the\
+    base's [join $base_shape x] in flat order[expr {$map_fault ? { (fault: column order)} : {}}]"
+}
+
 # READ BOTH NETLISTS
 read_netlist $::env(ENGINE_YIELD_BASE_NETLIST) base
 read_netlist $::env(ENGINE_YIELD_NETLIST) yield
@@ -439,6 +520,34 @@ dict for {endpoint entry} $base_endpoints {
   if {![endpoint_right $endpoint] && ![dict exists $wrong $endpoint]} {
     utl::error FLW 939 "[join $endpoint /] differs under the random patterns but was proved unchanged"
   }
+}
+# The map of register arrays: whole words prove equal or differ, and at least one proves equal
+set changed_registers {}
+foreach endpoint [dict keys $wrong] {
+  dict set changed_registers [lindex $endpoint 0] 1
+}
+set split_words {}
+set equal_words 0
+set changed_words 0
+dict for {word registers} $mapped_words {
+  set changed [llength [lmap register $registers {
+    expr {[dict exists $changed_registers $register] ? 1 : [continue]}
+  }]]
+  if {$changed == 0} {
+    incr equal_words
+  } elseif {$changed == [llength $registers]} {
+    incr changed_words
+  } else {
+    lappend split_words "$word ($changed of [llength $registers] bits change)"
+  }
+}
+if {[dict size $mapped_words] && ([llength $split_words] || $equal_words == 0)} {
+  utl::error FLW 903 "the map of register arrays is wrong: [llength $split_words] words split between equal and\
+    changed bits, $equal_words words equal: [join [lrange $split_words 0 9] {, }]"
+}
+if {[dict size $mapped_words]} {
+  utl::info FLW 903 "mapped register words: $equal_words prove equal to their base twins, $changed_words change\
+    in every bit with the revision's logic, none split"
 }
 set simulated 0
 foreach endpoint [dict keys $wrong] {
