@@ -247,3 +247,72 @@ directly so that the copy into ``build/engine/base`` waited for the sign-off to 
 
   The three checks that failed or decide timing pass. A full sign-off of engine-base on this result is the next
   step; it is not signed off until then.
+
+Session of 2026-12-28
+---------------------
+
+The build folder of the last session was still in ``/var/cache/allreduce/build``, so the chain went on from its
+keyed stages.
+
+engine-base's full sign-off on the result of ceab0dc's slew stage and 8e36092's gate stage
+(``make signoff-engine-run SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12``, 04:13 to 05:16 at da41c58, beside the
+yield ECO's first steps and the scan flush):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 504 s
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  lvs          7 of 7 items passed, 933 s
+   PASS  ir           2 of 2 items passed, 1733 s
+   PASS  clocks       16 of 16 items passed, 1916 s
+   PASS  drc          3 of 3 items passed, 3137 s
+   SIGNOFF PASS engine-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+**engine-base is signed off on the repaired RTL.** Its figures (``--record``, committed to ``runs/signoff.csv``):
+setup slack +5.682 ps at SS (``u_message.message[0]`` to a host-buffer entry gate's clone), hold slack +0.962 ps,
+cell area 10,345 um2, wire length 1,431,240 um, power 290.3 mW on the workload at TT, 47,160 synthesized cells,
+67,046 timed and 4,208 excepted endpoints, 4,483 cycles for 2,048 flits (2.19 a flit). From its report: clock
+slew 51.9 ps at TT (limit 60), port registers up to 40.0 ps from the mean arrival at SS (sign-off's limit
+47.15 ps; the plan's 25 ps is not met), static drop 1.96% on VDD and 1.74% on VSS (limit 2%), worst data slew
+308.8 ps at FF (limit 320), 0 router violations, DRC and LVS pass.
+
+The yield ECO's name map (ba8ea9e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's synthesis netlist and the revision's were read for the cones of the ``available`` flags, each of which
+reads one ``live`` counter, by a short Python reader of the two netlists that is not kept in the repository. The base's
+``available[1]`` reads ``live[0][9..17]``, ``available[2]`` reads ``live[1][0..8]`` and ``available[3]`` (word 5)
+reads ``live[2][9..17]``; the revision's read ``live[1]``, ``live[2]`` and ``live[5]``. Yosys has joined words 2r and
+2r+1 into row r, so each bit keeps its place in the array's flat order.
+
+``flow/engine/eco_yield.tcl`` now gives the revision's registers the base's shape in that order wherever an array
+of registers is in both netlists with the same bits in another shape (FLW-0902). The ECO's result does not rest on
+the map, since its last check proves the edited database equal to the revision at every endpoint under those
+names; a wrong map would cost changed cones. The map is checked by proof anyway (FLW-0903): each revision word
+must prove equal to its base twin in every bit, or differ in every bit, and one word at least must prove equal.
+A first form of the check, which wanted every mapped register to prove equal, failed on the right map: the yield
+rule changes the pick's ``consume`` signals, and the three counters that they decrement (words 0, 1 and 5)
+change next state in every bit.
+
+``make eco-yield-engine YIELD_ENGINE_THREADS=4`` at ba8ea9e's script, from 04:34, beside the sign-off:
+
+.. code-block:: text
+
+   [INFO FLW-0902] register array u_credits.live: the revision's 6x9 names mapped to the base's 3x18 in flat order
+   [INFO FLW-0946] Formal 01_endpoints: 32451 pairs, 181 differ (16929 inputs).
+   [INFO FLW-0903] mapped register words: 3 prove equal to their base twins, 3 change in every bit with the revision's logic, none split
+   [INFO FLW-0976] 181 endpoints change function (111 of them under the random patterns), new registers: u_credits.low[0]$_SDFF_PN1_, ...
+   [INFO FLW-0935] Check 1: 17684 endpoints compared, 0 differ.
+   [INFO FLW-0984] 637 cells added, 439 removed.
+   [INFO FLW-0985] ECO added 745 cells, removed 439, moved 178 of 73869 placed base cells (limit 1477); 1620 nets are routed again.
+
+181 changed endpoints, as on the top before the repair. The same ECO with ``ENGINE_YIELD_MAP_FAULT=1`` (the map
+in column order; the ECO's command run directly in a work folder outside the build) stopped as it should:
+
+.. code-block:: text
+
+   [INFO FLW-0902] register array u_credits.live: the revision's 6x9 names mapped to the base's 3x18 in flat order (fault: column order)
+   [INFO FLW-0946] Formal 03_endpoints: 32449 pairs, 207 differ (16929 inputs).
+   [ERROR FLW-0903] the map of register arrays is wrong: 0 words split between equal and changed bits, 0 words equal:
+
+(All six words changed under that map, so it failed on the rule that one word at least proves equal.)
