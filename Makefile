@@ -115,6 +115,7 @@ engine-build:
 	$(MAKE) engine-eco ENGINE_THREADS=8
 	$(MAKE) engine-eco-slew ENGINE_THREADS=8
 	$(MAKE) engine-eco-gate-vt ENGINE_THREADS=8
+	$(MAKE) engine-eco-slice-hold ENGINE_THREADS=8
 	$(MAKE) engine-picture engine-routed-picture
 
 signoff-engine-run:

@@ -369,7 +369,7 @@ YIELD_LOOP_BUDGET ?= 754
 YIELD_VT_RESULTS  = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_vt
 YIELD_VT_ORFS     = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_vt ,$(YIELD_ENGINE_ORFS))
 
-$(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_yield_vt.tcl
+$(YIELD_VT_RESULTS)/6_final.odb: $(YIELD_ENGINE_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_yield_vt.tcl
 	rm -f $(YIELD_VT_RESULTS)/6_*
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield_vt.tcl RUN_LOG_NAME_STEM=eco_yield_vt \
 	  ENGINE_YIELD_VT_SOURCE=$(YIELD_ENGINE_RESULTS) ENGINE_YIELD_VT_MARGIN=$(YIELD_VT_MARGIN) \
@@ -378,9 +378,24 @@ $(YIELD_ENGINE_FILES)/final.odb: $(YIELD_ENGINE_RESULTS)/6_final.odb $(ROOT)/flo
 	$(YIELD_VT_ORFS) do-6_report do-gds
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
 	  RUN_LOG_NAME_STEM=report_final
+
+# The slice-output hold stage (flow/engine/eco_slice_hold.tcl, as on the base top) on the swap stage's
+# result, as the yield_slice_hold variant, with the base's settings. Sign-off reads its result.
+YIELD_HOLD_RESULTS = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_slice_hold
+YIELD_HOLD_ORFS    = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_slice_hold ,$(YIELD_ENGINE_ORFS))
+
+$(YIELD_ENGINE_FILES)/final.odb: $(YIELD_VT_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_slice_hold.tcl
+	rm -f $(YIELD_HOLD_RESULTS)/6_*
+	$(YIELD_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_slice_hold.tcl RUN_LOG_NAME_STEM=eco_slice_hold \
+	  ENGINE_SLICE_HOLD_SOURCE=$(YIELD_VT_RESULTS) $(ENGINE_SLICE_HOLD_SETTINGS) \
+	  ENGINE_SLICE_HOLD_ROUTE_WAIT_FOR='FLOW_VARIANT=eco FLOW_VARIANT=slew FLOW_VARIANT=slice_hold'
+	test -f $(YIELD_HOLD_RESULTS)/6_1_fill.odb
+	$(YIELD_HOLD_ORFS) do-6_report do-gds
+	$(YIELD_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+	  RUN_LOG_NAME_STEM=report_final
 	mkdir -p $(YIELD_ENGINE_FILES)
-	cp $(YIELD_VT_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb
-	cp $(YIELD_VT_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds
+	cp $(YIELD_HOLD_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb
+	cp $(YIELD_HOLD_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds
 
 
 # FIGURES OF THE PICK LOOP AND THE NEW FLAGS
@@ -446,7 +461,8 @@ eco-yield-figures: | $(YIELD_ENGINE_FILES)/final.odb
 	$(file >$(YIELD_BUILD)/figures.tcl,$(value YIELD_FIGURES_SCRIPT))
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_ENGINE_SOURCE) \
 	  RUN_LOG_NAME_STEM=figures_base > /dev/null
-	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RUN_LOG_NAME_STEM=figures > /dev/null
+	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_HOLD_RESULTS) \
+	  RUN_LOG_NAME_STEM=figures > /dev/null
 	@for name in figures_base figures; do grep -q '^figure pick_loop_ps [0-9]' $(YIELD_FIGURES_LOGS)/$$name.log || \
 	  { echo "FAIL no pick loop figure in $(YIELD_FIGURES_LOGS)/$$name.log"; exit 1; }; \
 	  grep '^figure' $(YIELD_FIGURES_LOGS)/$$name.log | sed "s/^/$$name: /"; done

@@ -210,7 +210,7 @@ engine-eco-slew-test:
 # variant, with no cell added or moved and every wire kept. On make signoff 3 the timing ECO left
 # 34 gating checks at up to -19.1 ps that its own round, which swaps only combinational cells,
 # could not reach. A stage of its own, keyed to its script, its variables and the slew stage's
-# database. Its result is the base top, copied to build/engine/base for sign-off.
+# database. The slice-output hold stage runs on its result, and the yield ECO starts from it.
 ENGINE_GATE_VT_RESULTS = $(ENGINE_WORK)/results/asap7/engine/gate_vt
 ENGINE_GATE_VT_SOURCE ?= $(ENGINE_SLEW_RESULTS)
 ENGINE_GATE_VT = $(ENGINE_ORFS) FLOW_VARIANT=gate_vt
@@ -229,9 +229,6 @@ ENGINE_GATE_VT_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py gate_vt --level
 .PHONY: engine-eco-gate-vt engine-eco-gate-vt-steps engine-eco-gate-vt-test
 engine-eco-gate-vt: | $(ENGINE_GATE_VT_SOURCE)/6_final.odb
 	$(ENGINE_GATE_VT_KEY) -- $(ENGINE_STEPS) engine-eco-gate-vt-steps
-	mkdir -p $(ENGINE_WORK)/base
-	$(call engine_copy,$(ENGINE_GATE_VT_RESULTS)/6_final.odb,$(ENGINE_WORK)/base/final.odb)
-	$(call engine_copy,$(ENGINE_GATE_VT_RESULTS)/6_final.gds,$(ENGINE_WORK)/base/final.gds)
 
 engine-eco-gate-vt-steps:
 	mkdir -p $(ENGINE_GATE_VT_RESULTS)
@@ -257,6 +254,58 @@ engine-eco-gate-vt-test:
 	  echo "engine-eco-gate-vt-test: the injected $${fault%%:*} fault gives $${fault#*:}"; \
 	done
 	test ! -e $(ENGINE_WORK)/results/asap7/engine/gate_vt_test/6_1_fill.odb
+
+# SLICE-OUTPUT HOLD STAGE
+# Every path from a slice output gets ENGINE_SLICE_HOLD_MARGIN ps of hold at the fast corner in the
+# slice's view, by delay at the capturing register (flow/engine/eco_slice_hold.tcl), since the
+# view's single arc reads about 10 ps later than the slice's own cells give at the top. It runs on
+# the gate threshold-voltage stage's result, as the slice_hold variant, and its result becomes
+# build/engine/base. The yield ECO starts from the gate stage's result and runs this stage on its
+# own result (eco.mk). Only the new cells move and only their nets are routed again.
+ENGINE_SLICE_HOLD_RESULTS = $(ENGINE_WORK)/results/asap7/engine/slice_hold
+ENGINE_SLICE_HOLD_SOURCE ?= $(ENGINE_GATE_VT_RESULTS)
+ENGINE_SLICE_HOLD_STOP ?=
+ENGINE_SLICE_HOLD_ROUTE_WAIT_FOR ?= FLOW_VARIANT=eco FLOW_VARIANT=slew FLOW_VARIANT=yield
+ENGINE_SLICE_HOLD = $(ENGINE_ORFS) FLOW_VARIANT=slice_hold
+ENGINE_SLICE_HOLD_SETTINGS = ENGINE_SLICE_HOLD_MARGIN=15 ENGINE_SLICE_HOLD_SETUP_ROOM=5 \
+  ENGINE_SLICE_HOLD_DELAY_CELL=HB4xp67_ASAP7_75t_SL ENGINE_SLICE_HOLD_BUFFER=BUFx2_ASAP7_75t_SL \
+  ENGINE_SLICE_HOLD_ROUTE_MEMORY_MB=26000
+ENGINE_SLICE_HOLD_VARIABLES = RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/eco_slice_hold.tcl \
+  RUN_LOG_NAME_STEM=eco_slice_hold ENGINE_SLICE_HOLD_SOURCE=$(ENGINE_SLICE_HOLD_SOURCE) \
+  $(ENGINE_SLICE_HOLD_SETTINGS) ENGINE_SLICE_HOLD_ROUTE_WAIT_FOR='$(ENGINE_SLICE_HOLD_ROUTE_WAIT_FOR)' \
+  ENGINE_SLICE_HOLD_STOP=$(ENGINE_SLICE_HOLD_STOP)
+ENGINE_SLICE_HOLD_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py slice_hold --level engine \
+  --flow-home $(FLOW_HOME) --key $(ENGINE_SLICE_HOLD_RESULTS)/keys/slice_hold.json --tool openroad \
+  --input $(ENGINE_ROOT)/flow/engine/eco_slice_hold.tcl --input $(ENGINE_ROOT)/flow/engine/pin_split.tcl \
+  --input '$(ENGINE_SLICE_VIEWS)/*.lib' --input '$(ENGINE_SLICE_VIEWS)/*.lef' \
+  --upstream $(ENGINE_SLICE_HOLD_SOURCE)/6_final.odb --upstream $(ENGINE_SLICE_HOLD_SOURCE)/6_final.spef \
+  --output $(ENGINE_SLICE_HOLD_RESULTS)/6_final.odb --output $(ENGINE_SLICE_HOLD_RESULTS)/6_final.gds \
+  --output $(ENGINE_SLICE_HOLD_RESULTS)/6_final.spef \
+  $(ENGINE_ORFS_VARIABLES) FLOW_VARIANT=slice_hold $(ENGINE_SLICE_HOLD_VARIABLES)
+
+.PHONY: engine-eco-slice-hold engine-eco-slice-hold-steps engine-eco-slice-hold-test
+engine-eco-slice-hold: | $(ENGINE_SLICE_HOLD_SOURCE)/6_final.odb
+	$(ENGINE_SLICE_HOLD_KEY) -- $(ENGINE_STEPS) engine-eco-slice-hold-steps
+	mkdir -p $(ENGINE_WORK)/base
+	$(call engine_copy,$(ENGINE_SLICE_HOLD_RESULTS)/6_final.odb,$(ENGINE_WORK)/base/final.odb)
+	$(call engine_copy,$(ENGINE_SLICE_HOLD_RESULTS)/6_final.gds,$(ENGINE_WORK)/base/final.gds)
+
+engine-eco-slice-hold-steps:
+	mkdir -p $(ENGINE_SLICE_HOLD_RESULTS)
+	rm -f $(ENGINE_SLICE_HOLD_RESULTS)/6_*
+	$(ENGINE_SLICE_HOLD) run $(ENGINE_SLICE_HOLD_VARIABLES)
+	test -f $(ENGINE_SLICE_HOLD_RESULTS)/6_1_fill.odb
+	$(ENGINE_SLICE_HOLD) do-6_report do-gds
+	$(ENGINE_SLICE_HOLD) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+	  RUN_LOG_NAME_STEM=report_slice_hold
+
+# The check that no base cell moves must fail once when one is moved; nothing is written.
+engine-eco-slice-hold-test:
+	mkdir -p $(ENGINE_WORK)/results/asap7/engine/slice_hold_test
+	! $(ENGINE_ORFS) FLOW_VARIANT=slice_hold_test run $(ENGINE_SLICE_HOLD_VARIABLES) ENGINE_SLICE_HOLD_STOP=place \
+	  ENGINE_SLICE_HOLD_INJECT=move RUN_LOG_NAME_STEM=eco_slice_hold_test
+	grep -q 'FLW-0905' $(ENGINE_WORK)/logs/asap7/engine/slice_hold_test/eco_slice_hold_test.log
+	@echo "engine-eco-slice-hold-test: FLW-0905 fails the stage when a base cell moves"
 
 $(ENGINE_RESULTS)/6_final.odb:
 	$(MAKE) -f $(ENGINE_ROOT)/flow/engine.mk engine-final
