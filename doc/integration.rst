@@ -128,6 +128,13 @@ clock port's driving cell into every arc. The constraints are those of the flow,
 ``test_mode`` at 0, so the models hold the functional and scan shift arcs but not the reset synchronizer bypass. The
 top's views are written with the slice's views of the same corner.
 
+The SDC's derates (0.95 early, 1.05 late, on cells and wires) are applied when a view is written, and each arc holds
+one table, the late one. A level above that applies its own early derate to the view therefore reads an output's
+earliest change at about the block's late path, some 5% of the arc later than the block's own cells give: about
+10 ps on a 200 ps clock-to-output. Hold at the block's outputs needs that margin one level up. The engine's own top
+keeps 15 ps of hold at FF on every path from a slice output for this reason (``flow/engine/eco_slice_hold.tcl``),
+and flat timing, which times the slices' cells, judges the result.
+
 In the ``base`` views of make signoff 1's build the slice's LEF and its three Liberty views are identical to the
 slice flow's own abstract in ``build/slice/base/abstract``, against which the top was built and signed off.
 
@@ -295,7 +302,8 @@ These figures are estimates, and the chip should hold margin against them.
   ``build/signoff/slice-base/power/instances.tsv``). Sign-off notes that power and IR drop are estimates for that
   reason.
 - The IR drop is static, with ideal supplies at the feed points.
-- The Liberty views are timing models of one netlist and extraction, without the SDC's driving cells. The LEF
+- The Liberty views are timing models of one netlist and extraction, without the SDC's driving cells, and with its
+  late derate in every arc (see Timing models). The LEF
   obstructions cover every layer that each level uses, whatever lies under them.
 - The SPEF is one extraction for all three corners, as described under Parasitics.
 

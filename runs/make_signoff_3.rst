@@ -316,3 +316,94 @@ in column order; the ECO's command run directly in a work folder outside the bui
    [ERROR FLW-0903] the map of register arrays is wrong: 0 words split between equal and changed bits, 0 words equal:
 
 (All six words changed under that map, so it failed on the rule that one word at least proves equal.)
+
+The top's checks on engine-base (4327daa)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on ``build/engine/base`` (the gate stage's result) beside the yield ECO, one after the other:
+
+- ``make scan-flush-engine``: ``PASS coverage: all 44063 scan flops on chains`` and each of the 56 chains passes
+  (921 flops a chain where full, inverting, 985 bits matched). 18 flops have no scan input, the synchronizers'.
+- ``make reset-four-state-engine``: every output known 20 cycles after release (PASS).
+- ``make level-figures``: ``PASS level figures``: slice utilization 45.2%, widest channel 11.49 um (limit 12),
+  SLVT 11.0% in the slice and 10.1% at the top (limit 25%), 62,836 placed top cells, 226,732 in all levels.
+- ``make flat-timing`` (4 jobs, 05:40 to 05:59): ``FAIL flat timing: 4 problems``.
+
+.. code-block:: text
+
+   func slow: setup +2.8 ps (trn_rx_tdata[357] to its input register), hold +19.1 ps; across the slices setup +6.2 ps
+   func fast: worst hold -3.8 ps u_slice_6/tx_word[4]$_DFF_P_/QN (u_slice_6) to g_column[6].u_column.tx_return[4]$_DFF_P_/D (top)
+   FAIL hold across u_slice_6 (out) -3.8 ps from u_slice_6/tx_word[4]$_DFF_P_/QN to g_column[6].u_column.tx_return[4]$_DFF_P_/D
+   shift slow and fast: as func (setup +838.7 and +1280.0 ps; hold +19.1 and -3.8 ps)
+
+Setup passes now; the earlier receive-input miss (-1.9 ps on the previous top) is gone. The hold miss is one path
+from a slice output. Timed at the top through the slice's fast view (an ``openroad`` session on sign-off's layout
+and FF extraction, not kept), the same path reads +8.55 ps: the view's arc from ``u_slice_6/clk`` to ``tx_word[4]``
+is 208.3 ps, where the slice's cells give 197.1 ps in the flat session. The view's single table holds the slice's
+late path with the slice SDC's late derate (1.05), and the top applies its early derate (0.95) to it; the flat
+session applies 0.95 to the slice's own cells. The view is thus about 5% of the arc late for hold. The slice's
+extraction is not the cause: the slice flow's SPEF and sign-off's are the same file in content (24.12 pF in 20,635
+nets). The next slice output reads +24.4 ps in the view, so one path alone is short.
+
+The slice-output hold stage (8322992)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/engine/eco_slice_hold.tcl`` gives every path from a slice output 15 ps of hold at FF in the view (the view's
+10 ps and 5 ps to spare) by delay at the capturing register's D pin, while setup at SS keeps its room; only new
+cells move (FLW-0905) and only their nets are routed again. It runs on the gate stage's result as the
+``slice_hold`` variant, whose result becomes ``build/engine/base``; the yield ECO still starts from the gate stage's
+result and runs the stage on its own result. The routing part is the slew stage's.
+
+- A place-only trial (``ENGINE_SLICE_HOLD_STOP=place``): 1 endpoint under 15 ps, one BUFx2 SLVT at its D pin, hold
+  +8.55 to +16.19 ps at FF, setup +691.3 to +679.3 ps at SS, no base cell moved, 2 nets to route.
+- ``make engine-eco-slice-hold-test``: ``FLW-0905 fails the stage when a base cell moves``.
+
+The slice's views are left as they are: writing them without the derates would change every stage of the top,
+which reads them from synthesis on. The integration notes now state that every Liberty view carries the late
+derate.
+
+The yield ECO on the gate stage's result (ba8ea9e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-yield-engine YIELD_ENGINE_THREADS=4`` (04:34 to 07:07): after the name map and the proof (above),
+29 patch points and 65 endpoints fixed at the endpoint; 637 cells added and 439 removed; 178 of 73,869 placed base
+cells moved (limit 1,477). Detailed routing waited for memory while engine-base's sign-off ran, and routed from
+05:25 to 06:37 at 4 threads: violations 4,011, 572, 483, 34, 8, 8, 0, no DRT-1231 stop. The ECO's final report:
+setup -27.9 ps at SS (TNS -344.5 ps), hold +0.4 ps at FF and +19.1 ps at SS, 63,120 cells.
+
+The swap stage (``eco_yield_vt.tcl``): four passes to -13.9 ps, with 47 endpoints still within 10 ps, then the
+pick-loop pass (2 loop paths over 754 ps, 10 swaps); 65 swaps in all. Its report: setup -13.9 ps at SS (TNS
+-83.8 ps), hold +0.4 ps at FF. Timed at SS with the flow's extraction (an ``openroad`` session, not kept), the
+worst endpoints are the yield rule's credit counters and the host buffer's entry gates:
+
+.. code-block:: text
+
+   u_credits.live[2][11]$_DFFE_PP_/D                          -13.9 (VIOLATED)
+   u_credits.live[2][15]$_DFFE_PP_/D                          -13.7 (VIOLATED)
+   u_credits.live[2][10]$_DFFE_PP_/D                          -10.7 (VIOLATED)
+   u_credits.live[2][16]$_DFFE_PP_/D                           -8.9 (VIOLATED)
+   u_credits.low[3]$_SDFF_PN1_/D                               -6.9 (VIOLATED)
+   u_host_buffer.g_entry[0].u_gate.u_icg_clone107/ENA          -4.3 (VIOLATED)
+
+The worst runs from ``u_transport_ports.grant_message[2]`` through the grant's message compare
+(``place30586``, a BUFx3 with 11 loads, 131 ps) and 17 more cells, all of them SLVT already, to word 5 of the
+``live`` counter (``live[2][9..17]``), which the yield rule decrements by the leaf parent's consume signal. The
+swap stage has nothing left to swap on it. The ECO's repair holds the base's cells apart from those on its own
+nets (178 resized), and the base nets of this path now carry the new flags' loads. The host-buffer gates are the base's own worst endpoints (+5.7 ps in the base), slowed by the
+same loads. This yield top is therefore not signed off; the ECO needs its repair to size the base cells on the
+changed cones within the move limit, or the gate stage's swaps of launching registers, before the slice-output
+hold stage and sign-off. Neither ran in this session.
+
+The slice-output hold stage on the base (8322992)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make engine-eco-slice-hold ENGINE_THREADS=8`` (06:22 to 08:00; its routing waited for the yield ECO's processes
+until 06:54): one endpoint under 15 ps, one BUFx2 SLVT, and no base cell moved. Detailed routing of the 2 nets and
+68 nets for pin access: violations 399, then 0 after the passes, no DRT-1231 stop; 66 other nets' wires changed by
+the router, of 64,988. Its report: setup +6.1 ps at SS (TNS 0), hold +0.9 ps at FF and +19.1 ps at SS, 62,814
+cells, SLVT 10.1%. Its result is now ``build/engine/base``. The routed picture was made again from it.
+
+The pick loop, by ``eco-yield-figures``' script (the revision's run pointed at the swap stage's result, since the
+yield's slice-output hold stage has not run): the base's gate-stage result 780.1 ps at SS (``available[0]`` to
+``window_picked[1]``, slack +69.6 ps), over the plan's 754 ps; it was 726.1 ps on the top before the repair. The
+yield revision's swap stage result 741.0 ps, with its new flags' loop at 714.0 ps.

@@ -76,4 +76,9 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | yield sign-off 3 | c1d9a12, swap stage with the loop pass (114 swaps) | slice run from the yield copy, then whole sign-off with --record | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF PASS engine-yield, 29 passed; lock PASS from the checkout; pick loop 748.7 ps; scan flush pass | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | engine-yield release | c8a58b0 (patched copy), yield sign-off 3's database | `make eco-yield-signoff YIELD_SIGNOFF_FLAGS=--release` | +7.3 | 0 | +2.3 | 0 | 0 | SIGNOFF PASS engine-yield: 30 passed; not applicable: lock, antenna, rebuilt, faults; lock PASS from the checkout | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | make signoff 3 (resumed) | 38bfd0b (repaired RTL), 86b6d39 to 8e36092 (top ECO stages) | slices signed off (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`), slice checks PASS; top routed, timing ECO, slew stage, gate threshold-voltage stage; engine-base sign-off FAIL on slew alone (electrical: 4 pins at FF up to 0.84 ps over; clocks: 12 pins at TT up to 0.59 ps over), slack PASS; yield ECO stopped on register names (FLW-0974) | top +5.7 (flow report; -72.8 before the ECO, -19.1 after it) | 0 | +1.0 (FF), +19.1 (SS) | 0 at global routing | 0 (router) | 62,812 cells, 3,293 hold cells, SLVT 10.1% | [make_signoff_3.rst](make_signoff_3.rst) |
+| engine-base sign-off, make signoff 3 | 4327daa, ceab0dc's slew stage and 8e36092's gate stage | full sign-off with --record, `SIGNOFF PASS engine-base: 29 passed` | +5.7 | 0 | +1.0 (FF), +8.5 (TT), +19.1 (SS) | 0 | 0 | clock slew 51.9 ps, port skew 40.0 ps, IR 1.96% / 1.74%, 290.3 mW | [make_signoff_3.rst](make_signoff_3.rst) |
+| top checks on that top | 4327daa | scan flush (56 chains), four-state reset, level figures: PASS; flat timing: FAIL on hold | +2.8 (flat) | 0 | -3.8 (flat, FF, u_slice_6 tx_word[4]) | | | the view reads +8.55 ps on the same path (late-derated arc) | [make_signoff_3.rst](make_signoff_3.rst) |
+| yield ECO, make signoff 3 | ba8ea9e (name map for the live counters) on the gate stage's result | proof (181 changed endpoints, check 1: 0 of 17,684 differ), incremental route clean, swap stage | -27.9, -13.9 after the swap stage | -344.5, -83.8 ps | +0.4 | | 0 (router) | 637 cells added, 439 removed, 178 base cells moved; not signed off (setup) | [make_signoff_3.rst](make_signoff_3.rst) |
+| slice-output hold stage | 8322992 on the gate stage's result | one BUFx2 SLVT at a D pin, incremental route clean, GDS | +6.1 (flow report) | 0 | +0.9 (FF), +19.1 (SS) | | 0 (router) | 2 nets and 68 for pin access routed, 66 other wires changed | [make_signoff_3.rst](make_signoff_3.rst) |
+
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
