@@ -407,3 +407,28 @@ The pick loop, by ``eco-yield-figures``' script (the revision's run pointed at t
 yield's slice-output hold stage has not run): the base's gate-stage result 780.1 ps at SS (``available[0]`` to
 ``window_picked[1]``, slack +69.6 ps), over the plan's 754 ps; it was 726.1 ps on the top before the repair. The
 yield revision's swap stage result 741.0 ps, with its new flags' loop at 714.0 ps.
+
+engine-base on the slice-output hold stage's result (8322992)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-engine-run SIGNOFF_FLAGS=--record SIGNOFF_THREADS=11`` (08:01 to 08:50 at 18387fb, beside flat
+timing and the figures' script):
+
+.. code-block:: text
+
+   SIGNOFF PASS engine-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+**engine-base is signed off on the final base top of make signoff 3.** Its ``--record`` rows replace those of
+4327daa in ``runs/signoff.csv``: setup slack +6.083 ps at SS (the same host-buffer gate), hold slack +0.947 ps
+at FF, cell area 10,345.1 um2, wire length 1,431,230 um, power 290.3 mW; cells, endpoints and the bench figures
+as before. From its report: hold +8.5 ps at TT and +19.1 ps at SS, clock slew 51.9 ps at TT, port registers up to
+39.7 ps from the mean arrival at SS, static drop 1.96% (VDD) and 1.74% (VSS), worst data slew 308.8 ps at FF.
+
+``make flat-timing`` on this top (08:03 to 08:14): ``PASS flat timing``. Setup +0.7 ps at SS in func
+(``trn_rx_tdata[357]`` to its input register; across the slices +4.4 ps), hold +0.9 ps at FF (across the slices
++6.0 ps on ``u_slice_6/tx_word[4]``, -3.8 ps before the stage), both modes.
+
+``make flat-timing-qnan`` (the same top with the qnan slices, 08:16 to 08:32): ``FAIL flat timing: 1 problems``,
+setup -1.6 ps at SS (TNS -2.1 ps) on ``trn_rx_tdata[357]`` and -0.5 ps on ``trn_tx_credit_message[0]`` to their
+input registers; hold passes (+0.9 ps, across the slices +17.3 ps). These are the receive-input paths whose port
+budget flat timing counts from its own reference register (``signoff/pending``, ``flat_timing``).

@@ -1,20 +1,20 @@
 name,figure,value
 engine-base,bench_allreduce_cycles,4483
 engine-base,bench_allreduce_flits,2048
-engine-base,cell_area_um2,10345
+engine-base,cell_area_um2,10345.1
 engine-base,core_area_um2,181723
 engine-base,cycles_per_flit,2.18896
 engine-base,die_area_um2,183848
 engine-base,excepted_endpoints,4208
 engine-base,exceptions,11
-engine-base,hold_slack_ns,0.000962
+engine-base,hold_slack_ns,0.000947
 engine-base,max_delays_ns,12.943
 engine-base,period_ns,0.943
-engine-base,power_mw,290.272
-engine-base,setup_slack_ns,0.005682
+engine-base,power_mw,290.273
+engine-base,setup_slack_ns,0.006083
 engine-base,synth_cells,47160
 engine-base,timed_endpoints,67046
-engine-base,wire_length_um,1.43124e+06
+engine-base,wire_length_um,1.43123e+06
 engine-qnan,bench_allreduce_cycles,4483
 engine-qnan,bench_allreduce_flits,2048
 engine-qnan,cell_area_um2,10296.3
