@@ -80,5 +80,7 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | top checks on that top | 4327daa | scan flush (56 chains), four-state reset, level figures: PASS; flat timing: FAIL on hold | +2.8 (flat) | 0 | -3.8 (flat, FF, u_slice_6 tx_word[4]) | | | the view reads +8.55 ps on the same path (late-derated arc) | [make_signoff_3.rst](make_signoff_3.rst) |
 | yield ECO, make signoff 3 | ba8ea9e (name map for the live counters) on the gate stage's result | proof (181 changed endpoints, check 1: 0 of 17,684 differ), incremental route clean, swap stage | -27.9, -13.9 after the swap stage | -344.5, -83.8 ps | +0.4 | | 0 (router) | 637 cells added, 439 removed, 178 base cells moved; not signed off (setup) | [make_signoff_3.rst](make_signoff_3.rst) |
 | slice-output hold stage | 8322992 on the gate stage's result | one BUFx2 SLVT at a D pin, incremental route clean, GDS | +6.1 (flow report) | 0 | +0.9 (FF), +19.1 (SS) | | 0 (router) | 2 nets and 68 for pin access routed, 66 other wires changed | [make_signoff_3.rst](make_signoff_3.rst) |
+| engine-base sign-off on the final base top | 18387fb, the slice-output hold stage's result | full sign-off with --record, `SIGNOFF PASS engine-base: 29 passed` | +6.1 | 0 | +0.9 (FF), +8.5 (TT), +19.1 (SS) | 0 | 0 | clock slew 51.9 ps, port skew 39.7 ps, IR 1.96% / 1.74% | [make_signoff_3.rst](make_signoff_3.rst) |
+| flat timing on the final base top | 18387fb | `make flat-timing`: PASS; `make flat-timing-qnan`: FAIL on setup | +0.7 (base slices), -1.6 (qnan slices, receive input) | -2.1 ps (qnan) | +0.9 (across the slices +6.0) | | | | [make_signoff_3.rst](make_signoff_3.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
