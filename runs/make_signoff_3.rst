@@ -432,3 +432,7 @@ as before. From its report: hold +8.5 ps at TT and +19.1 ps at SS, clock slew 51
 setup -1.6 ps at SS (TNS -2.1 ps) on ``trn_rx_tdata[357]`` and -0.5 ps on ``trn_tx_credit_message[0]`` to their
 input registers; hold passes (+0.9 ps, across the slices +17.3 ps). These are the receive-input paths whose port
 budget flat timing counts from its own reference register (``signoff/pending``, ``flat_timing``).
+
+The top's checks on the final base top, at 1dba049 (08:50 to 09:42, beside engine-qnan's sign-off): scan flush PASS
+(56 chains, all 44,063 scan flops), four-state reset PASS, ``PASS level figures`` (slice 45.2%, widest channel
+11.49 um, SLVT 11.0% and 10.1%, 62,837 placed top cells), and ``make views``: ``PASS views of base``.

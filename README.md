@@ -60,18 +60,18 @@ the project's checks on the same database, unless the row names another run. The
 | slew, capacitance | Liberty and SDC | both levels pass at every corner and mode (top: worst data slew 308.8 ps at FF, limit 320) | slice sign-off; engine-base sign-off |
 | pick loop | 80% of the period (754 ps, plan) | base 780.1 ps at SS, over the plan's budget (setup slack +69.6 ps); yield revision 741.0 ps after its swap stage's loop pass | `eco-yield-figures`' script on the gate stage's and the yield swap stage's results |
 | cycles per flit, workload | 2.25 | 2.19 (4,483 cycles for 2,048 flits) | bench `workload` in engine-base sign-off |
-| slice utilization | 45%, within one point | 45.2% routed | level figures at 4327daa |
+| slice utilization | 45%, within one point | 45.2% routed | level figures at 18387fb |
 | slice hold buffers | about 1,480 (plan) | 643 | slice route 8, rebuilt unchanged by make signoff 3 |
 | top hold cells | | 3,293, and one buffer of the slice-output hold stage | flow reports of the gate and slice-output hold stages |
 | die area | slice 14,400 um2, top 190,500 um2 | slice 13,799 um2 (164.9 x 83.7 um); top 183,848 um2 (736.1 x 249.8 um) | slice sign-off; engine-base sign-off |
-| top channels | 12 um | 11.49 um | level figures at 4327daa |
-| SLVT share | 25% | slice 11.0%; top 10.1% | level figures at 4327daa |
+| top channels | 12 um | 11.49 um | level figures at 18387fb |
+| SLVT share | 25% | slice 11.0%; top 10.1% | level figures at 18387fb |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.48%; top 1.96% (VDD) and 1.74% (VSS) at its 2,356 feed points (estimates: typical-only SRAM view) | slice sign-off; engine-base sign-off |
 | power, workload | | slice 29.4 mW, whole engine 290.3 mW (estimates) | engine-base sign-off |
 | router violations, DRC, LVS | 0, clean, clean | slice 0, pass, pass; top 0, pass, pass | slice sign-off; engine-base sign-off |
 | flat timing, both levels | slack >= 0 | base slices: setup +0.7 ps at SS (across the slices +4.4 ps), hold +0.9 ps at FF (across the slices +6.0 ps), both modes, pass; qnan slices: setup -1.6 ps on a receive input, open | `make flat-timing` and `make flat-timing-qnan` at 18387fb |
-| scan flush, four-state reset | pass | pass on both levels (56 top chains, 44,063 flops; 4 slice chains) | top checks at 4327daa; slice checks of make signoff 3 |
-| top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst`, 48,000 by the size check | 47,160 synthesized; 62,836 placed; 226,732 in all levels (estimate 224,000) | engine-base sign-off; level figures at 4327daa |
+| scan flush, four-state reset | pass | pass on both levels (56 top chains, 44,063 flops; 4 slice chains) | top checks at 18387fb; slice checks of make signoff 3 |
+| top's own cells | about 47,000 estimated from the breakdown by unit in `doc/plan.rst`, 48,000 by the size check | 47,160 synthesized; 62,837 placed; 226,733 in all levels (estimate 224,000) | engine-base sign-off; level figures at 18387fb |
 | coverage (lines, branches) | 90% | slice 100%, 100%; top 100%, 99.42% | slice sign-off; engine-base sign-off |
 | mutants caught | 85%, 70% | top 29 of 30 and 19 of 20 (2 survivors, argued equivalent); slice passes | engine-base sign-off; slice sign-off |
 
