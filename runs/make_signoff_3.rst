@@ -436,3 +436,23 @@ budget flat timing counts from its own reference register (``signoff/pending``, 
 The top's checks on the final base top, at 1dba049 (08:50 to 09:42, beside engine-qnan's sign-off): scan flush PASS
 (56 chains, all 44,063 scan flops), four-state reset PASS, ``PASS level figures`` (slice 45.2%, widest channel
 11.49 um, SLVT 11.0% and 10.1%, 62,837 placed top cells), and ``make views``: ``PASS views of base``.
+
+engine-qnan on the final base top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-qnan-engine`` (the base top's database with the qnan slices' GDS merged in, 178 cells of the slice
+reused) and ``make signoff-engine-qnan QNAN_SIGNOFF_THREADS=10 QNAN_SIGNOFF_FLAGS=--record`` from the patched copy
+(08:57 to 09:57):
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 112 s
+           fail bench/runs: 13 runs (at most 12)
+   SIGNOFF FAIL engine-qnan (not signed off): 27 passed; failed: design; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every other check passes, timing, DRC and LVS included. The cause is the bench, not the layout: issue 24 added two
+runs to the top's bench (``reset_kept_grants``, ``back_to_back``), which now has twelve, sign-off's most, and the
+qnan patch (``eco/qnan/bench.patch``) makes one ``special`` run into two, one for each vector file. The qnan
+revision's bench needs its two vector files in one run, or the base bench one run fewer, before engine-qnan is
+signed off again. The run's ``--record`` rows were merged into ``runs/signoff.csv`` by the make target and are not
+committed, since the run failed. The qnan views pass ``views-check`` (``PASS views of qnan``).
