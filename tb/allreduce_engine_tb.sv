@@ -555,13 +555,15 @@ module allreduce_engine_tb;
       vectors[i] = '1;
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      $display("no vector file %s, using generated special values only", path);
+      report_error($sformatf("no vector file %s", path));
       return;
     end
     $fclose(handle);
     $readmemh(path, vectors);
     while (vector_count < 1024 && vectors[vector_count][159:128] <= 32'd1)
       vector_count++;
+    if (vector_count == 0)
+      report_error($sformatf("no vector read from %s", path));
     $display("%0d lines of special-value vectors from %s", vector_count, path);
   endtask
 
@@ -787,19 +789,27 @@ module allreduce_engine_tb;
     reg_expect(EVENTS, 32'h0, 32'hFF, "EVENTS after clearing DONE");
   endtask
 
+  // +vectors names the vector file (fp_vectors.hex by default); +vectors2 names a second one, whose cases run
+  // after the first file's in the same run.
   task automatic test_special();
     message_context message;
     string path;
+    string paths[$];
     if (!$value$plusargs("vectors=%s", path))
       path = "tests/cases/fp_vectors.hex";
-    load_vectors(path);
+    paths.push_back(path);
+    if ($value$plusargs("vectors2=%s", path))
+      paths.push_back(path);
     broadcast_delay = 2;
-    for (int i = 0; i < 4; i++) begin
-      message = new_message((i == 0) ? 100 : (i == 1) ? 70 : 64, i % 2, i == 1 || i == 2, DATA_SPECIAL);
-      if (i < 2)
-        place_vectors(message);
-      place_special_copies(message);
-      run_message(message, 5000);
+    foreach (paths[p]) begin
+      load_vectors(paths[p]);
+      for (int i = 0; i < 4; i++) begin
+        message = new_message((i == 0) ? 100 : (i == 1) ? 70 : 64, i % 2, i == 1 || i == 2, DATA_SPECIAL);
+        if (i < 2)
+          place_vectors(message);
+        place_special_copies(message);
+        run_message(message, 5000);
+      end
     end
 
     // sticky-bit rounding in every adder lane

@@ -1,6 +1,6 @@
 --- a/designs/engine.json
 +++ b/designs/engine.json
-@@ -64,12 +64,15 @@
+@@ -64,12 +64,14 @@
      ],
      "inc": [],
      "data": [
@@ -13,8 +13,7 @@
      "plusargs": [
        "+test=workload",
 -      "+test=special",
-+      "+test=special +canonical_nan +vectors=tests/cases/fp_vectors_qnan.hex",
-+      "+test=special +canonical_nan +vectors=tests/cases/fp_vectors_qnan_directed.hex",
++      "+test=special +canonical_nan +vectors=tests/cases/fp_vectors_qnan.hex +vectors2=tests/cases/fp_vectors_qnan_directed.hex",
        "+test=short_tree1",
        "+test=starve",
        "+test=dma_stall",
