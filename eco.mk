@@ -211,10 +211,11 @@ eco-qnan-slice-abstract: eco-qnan-slice-route
 	$(QNAN_SLICE_ABSTRACT) CORNER=TC SLICE_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 	$(QNAN_SLICE_ABSTRACT) CORNER=BC SLICE_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
 
-# The fast view is written last. The ECO runs again only when a patch, its script or the routed base changes.
+# The fast view is written last. The ECO runs again only when an RTL patch, its script or the routed base changes;
+# bench.patch edits only the benches' lists, which the layout does not read.
 QNAN_SLICE_DONE = $(QNAN_SLICE_FILES)/abstract/reduction_slice_fast.lib
 
-$(QNAN_SLICE_DONE): $(QNAN_PATCHES) $(ROOT)/flow/slice/eco_qnan.tcl $(SLICE_BUILD)/base/final.odb
+$(QNAN_SLICE_DONE): $(filter-out %/bench.patch,$(QNAN_PATCHES)) $(ROOT)/flow/slice/eco_qnan.tcl $(SLICE_BUILD)/base/final.odb
 	$(MAKE) -f $(ROOT)/Makefile eco-qnan-slice
 
 # SIGN-OFF OF THE REVISION
