@@ -17,20 +17,20 @@ engine-base,timed_endpoints,67046
 engine-base,wire_length_um,1.43123e+06
 engine-qnan,bench_allreduce_cycles,4483
 engine-qnan,bench_allreduce_flits,2048
-engine-qnan,cell_area_um2,10296.3
+engine-qnan,cell_area_um2,10345.1
 engine-qnan,core_area_um2,181723
 engine-qnan,cycles_per_flit,2.18896
 engine-qnan,die_area_um2,183848
-engine-qnan,excepted_endpoints,4060
+engine-qnan,excepted_endpoints,4208
 engine-qnan,exceptions,11
-engine-qnan,hold_slack_ns,0.002228
+engine-qnan,hold_slack_ns,0.000947
 engine-qnan,max_delays_ns,12.943
 engine-qnan,period_ns,0.943
-engine-qnan,power_mw,290.499
-engine-qnan,setup_slack_ns,0.008523
-engine-qnan,synth_cells,47191
-engine-qnan,timed_endpoints,66974
-engine-qnan,wire_length_um,1.43995e+06
+engine-qnan,power_mw,290.544
+engine-qnan,setup_slack_ns,0.006083
+engine-qnan,synth_cells,47160
+engine-qnan,timed_endpoints,67046
+engine-qnan,wire_length_um,1.43123e+06
 engine-yield,bench_allreduce_cycles,4483
 engine-yield,bench_allreduce_flits,2048
 engine-yield,cell_area_um2,10330.2
