@@ -456,3 +456,30 @@ qnan patch (``eco/qnan/bench.patch``) makes one ``special`` run into two, one fo
 revision's bench needs its two vector files in one run, or the base bench one run fewer, before engine-qnan is
 signed off again. The run's ``--record`` rows were merged into ``runs/signoff.csv`` by the make target and are not
 committed, since the run failed. The qnan views pass ``views-check`` (``PASS views of qnan``).
+
+engine-qnan with the qnan bench in twelve runs (fa5ce04, 22addd4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's bench reads a second vector file in its ``special`` run through ``+vectors2`` (fa5ce04), whose cases run
+after the first file's; a missing or empty vector file is now an error where it used to fall back to generated
+values. ``eco/qnan/bench.patch`` puts both qnan vector files in one ``special`` run of the top's bench, so the
+qnan top's bench has twelve runs like the base's; the slice's qnan bench keeps its three runs. On the qnan
+revision's engine bench the run reads 294 lines from ``fp_vectors_qnan.hex`` and 45 from
+``fp_vectors_qnan_directed.hex`` and ends ``BENCH PASS``; the base RTL ends ``BENCH FAIL: 41 errors`` on the first
+file; a missing second file ends ``BENCH FAIL: 1 errors`` (``ERROR no vector file``). ``make eco-qnan-test`` passes
+on both revisions as before, and its judge fails on swapped logs. The qnan slice ECO's target now depends on the
+RTL patches alone (22addd4), so a change to ``bench.patch`` does not run the slice ECO again.
+
+``make signoff-engine-qnan QNAN_SIGNOFF_THREADS=10 QNAN_SIGNOFF_FLAGS=--record`` from the patched copy at 22addd4
+(15:17 to 16:12 on 2026-12-28), on the final base top with the qnan slices:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  bench        16 of 16 items passed, 135 s
+   PASS  drc          3 of 3 items passed, 3274 s
+   SIGNOFF PASS engine-qnan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+**engine-qnan is signed off.** The lock run from the checkout passed (``PASS lock``). Its figures equal
+engine-base's on the same top: setup +6.083 ps at SS, hold +0.947 ps at FF, 290.5 mW; its ``--record`` rows are
+committed (17065ff).

@@ -39,7 +39,7 @@ script or patch became unneeded; all of them run in `make signoff` at the commit
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, lock PASS, 38bfd0b), 29 under `--release` |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout) |
 | engine-base | `SIGNOFF PASS engine-base: 29 passed` on the slice-output hold stage's result, the final base top (`--record`, 18387fb); earlier on the gate stage's result (4327daa) |
-| engine-qnan | `SIGNOFF FAIL engine-qnan (not signed off): 27 passed; failed: design` on the final base top: the qnan bench has 13 runs, one over sign-off's twelve; every other check passes |
+| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` on the final base top with the qnan slices (`--record`, lock PASS from the checkout, 17065ff), its bench in twelve runs (fa5ce04) |
 | engine-yield | not signed off: the yield ECO's result misses setup by 13.9 ps at SS (below) |
 
 A configuration with an open item is not signed off.
@@ -79,10 +79,9 @@ the project's checks on the same database, unless the row names another run. The
 
 Each is listed in `signoff/pending` where sign-off or a project check judges it.
 
-- **Issue 24's sign-offs.** engine-base is signed off on the final base top (18387fb). engine-qnan, the base top
-  with the qnan slices, fails sign-off on `design` alone: issue 24 brought the top's bench to twelve runs, sign-off's
-  most, and the qnan patch (`eco/qnan/bench.patch`) splits the `special` run in two, one for each vector file. The
-  qnan bench needs its vector files in one run, or the base bench one run fewer. The base and qnan views pass
+- **Issue 24's sign-offs.** engine-base is signed off on the final base top (18387fb), and engine-qnan, the same
+  top with the qnan slices (17065ff): its bench now reads both qnan vector files in one `special` run
+  (`+vectors2`), so it has twelve runs, sign-off's most. The base and qnan views pass
   `views-check` on the final base top. engine-yield is not signed off: the
   yield ECO on the new top routes clean, but its swap stage leaves setup at -13.9 ps at SS on the `live` credit
   counters' word 5 and -4.3 ps on the host buffer's entry gates, on paths whose cells are all SLVT already; the

@@ -83,5 +83,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine-base sign-off on the final base top | 18387fb, the slice-output hold stage's result | full sign-off with --record, `SIGNOFF PASS engine-base: 29 passed` | +6.1 | 0 | +0.9 (FF), +8.5 (TT), +19.1 (SS) | 0 | 0 | clock slew 51.9 ps, port skew 39.7 ps, IR 1.96% / 1.74% | [make_signoff_3.rst](make_signoff_3.rst) |
 | flat timing on the final base top | 18387fb | `make flat-timing`: PASS; `make flat-timing-qnan`: FAIL on setup | +0.7 (base slices), -1.6 (qnan slices, receive input) | -2.1 ps (qnan) | +0.9 (across the slices +6.0) | | | | [make_signoff_3.rst](make_signoff_3.rst) |
 | engine-qnan sign-off on the final base top | 6ea898c (patched copy) | full sign-off with --record: `SIGNOFF FAIL engine-qnan`, 27 passed, failed: design (13 bench runs, at most 12) | +6.1 | 0 | +0.9 | 0 | 0 | records not committed; qnan views pass | [make_signoff_3.rst](make_signoff_3.rst) |
+| engine-qnan sign-off, bench in twelve runs | 22addd4 (patched copy) | full sign-off with --record: `SIGNOFF PASS engine-qnan: 28 passed`; lock PASS from the checkout | +6.1 | 0 | +0.9 | 0 | 0 | the qnan vector files in one `special` run (`+vectors2`) | [make_signoff_3.rst](make_signoff_3.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
