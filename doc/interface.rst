@@ -526,7 +526,7 @@ slices' pipelines.
 
 After a reset ends, an access in the first cycle in which its port is ready is taken normally. ``trn_tx_credit``
 has no ready: a grant is taken from the first cycle in which ``trn_rx_tready`` is 1, and one offered a cycle earlier
-may be taken. A grant offered while ``trn_rx_tready`` is 0 is lost, so the transport holds it back until then. Host
+may be taken. Any earlier grant is lost, so the transport holds grants back until ``trn_rx_tready`` is 1. Host
 data and grants that belong to no open request or message are dropped and counted, as above.
 
 Where requests meet
