@@ -380,23 +380,78 @@ $(YIELD_VT_RESULTS)/6_final.odb: $(YIELD_ENGINE_RESULTS)/6_final.odb $(ROOT)/flo
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
 	  RUN_LOG_NAME_STEM=report_final
 
-# The slice-output hold stage (flow/engine/eco_slice_hold.tcl, as on the base top) on the swap stage's
-# result, as the yield_slice_hold variant, with the base's settings. Sign-off reads its result.
-YIELD_HOLD_RESULTS = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_slice_hold
-YIELD_HOLD_ORFS    = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_slice_hold ,$(YIELD_ENGINE_ORFS))
+# Setup by sizing on the routed revision with its extraction (flow/engine/eco_yield_size.tcl), as the
+# yield_size variant: the swap stage left -13.9 ps at SS with every cell on the worst paths SLVT. The
+# stage also gives the slice outputs their hold by the slice-output hold stage's rule and settings,
+# so that one detailed route serves both. Its routing waits for the end of other routes and of
+# sign-off runs of the top, which need as much memory.
+YIELD_SIZE_MARGIN  ?= 10
+YIELD_SIZE_PASSES  ?= 4
+YIELD_SIZE_WIRE_PCT ?= 5
+YIELD_SIZE_STOP    ?=
+YIELD_SIZE_RESULTS  = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_size
+YIELD_SIZE_ORFS     = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_size ,$(YIELD_ENGINE_ORFS))
+YIELD_SIZE_RUN      = $(YIELD_SIZE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_yield_size.tcl \
+  RUN_LOG_NAME_STEM=eco_yield_size ENGINE_YIELD_SIZE_SOURCE=$(YIELD_VT_RESULTS) \
+  ENGINE_YIELD_SIZE_MARGIN=$(YIELD_SIZE_MARGIN) ENGINE_YIELD_SIZE_PASSES=$(YIELD_SIZE_PASSES) \
+  ENGINE_YIELD_MOVE_LIMIT_PCT=$(YIELD_ENGINE_MOVE_LIMIT) $(ENGINE_SLICE_HOLD_SETTINGS) \
+  ENGINE_YIELD_SIZE_BASE_SPEF=$(YIELD_ENGINE_SOURCE)/6_final.spef ENGINE_YIELD_SIZE_WIRE_PCT=$(YIELD_SIZE_WIRE_PCT) \
+  ENGINE_YIELD_SIZE_ROUTE_MEMORY_MB=26000 ENGINE_YIELD_SIZE_STOP=$(YIELD_SIZE_STOP) \
+  ENGINE_YIELD_SIZE_ROUTE_WAIT_FOR='FLOW_VARIANT=eco FLOW_VARIANT=slew FLOW_VARIANT=slice_hold signoff/engine.toml'
 
-$(YIELD_ENGINE_FILES)/final.odb: $(YIELD_VT_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_slice_hold.tcl
-	rm -f $(YIELD_HOLD_RESULTS)/6_*
-	$(YIELD_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_slice_hold.tcl RUN_LOG_NAME_STEM=eco_slice_hold \
-	  ENGINE_SLICE_HOLD_SOURCE=$(YIELD_VT_RESULTS) $(ENGINE_SLICE_HOLD_SETTINGS) \
-	  ENGINE_SLICE_HOLD_ROUTE_WAIT_FOR='FLOW_VARIANT=eco FLOW_VARIANT=slew FLOW_VARIANT=slice_hold'
-	test -f $(YIELD_HOLD_RESULTS)/6_1_fill.odb
-	$(YIELD_HOLD_ORFS) do-6_report do-gds
-	$(YIELD_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+$(YIELD_SIZE_RESULTS)/6_final.odb: $(YIELD_VT_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_yield_size.tcl \
+    $(ROOT)/flow/engine/pin_split.tcl
+	rm -f $(YIELD_SIZE_RESULTS)/6_*
+	$(YIELD_SIZE_RUN)
+	test -f $(YIELD_SIZE_RESULTS)/6_1_fill.odb
+	$(YIELD_SIZE_ORFS) do-6_report do-gds
+	$(YIELD_SIZE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
 	  RUN_LOG_NAME_STEM=report_final
+
+# The sizing stage without routing: its figures before the route, and nothing written.
+.PHONY: eco-yield-size-trial
+eco-yield-size-trial: | $(YIELD_VT_RESULTS)/6_final.odb
+	$(YIELD_SIZE_RUN) ENGINE_YIELD_SIZE_STOP=place RUN_LOG_NAME_STEM=eco_yield_size_trial
+
+# The placement check (FLW-0806) with one unsized cell moved: the run must stop on it.
+.PHONY: eco-yield-size-test
+eco-yield-size-test: | $(YIELD_VT_RESULTS)/6_final.odb
+	! $(YIELD_SIZE_RUN) ENGINE_YIELD_SIZE_STOP=place ENGINE_YIELD_SIZE_INJECT=move RUN_LOG_NAME_STEM=eco_yield_size_test
+	grep -q 'FLW-0806' $(YIELD_ENGINE_WORK)/logs/asap7/engine/yield_size/eco_yield_size_test.log
+	@echo "eco-yield-size-test: the sizing stage stops when a cell it did not size moves (FLW-0806)"
+
+# The slice-output hold stage (flow/engine/eco_slice_hold.tcl, as on the base top) on the sizing
+# stage's result, as the yield_slice_hold variant, with the base's settings. It first runs up to its
+# placement (ENGINE_SLICE_HOLD_STOP=place), which writes nothing: where it finds no endpoint under
+# its margin (FLW-0904), the sizing stage's result stands and its detailed route is saved; otherwise
+# it runs in full. Sign-off reads the result.
+YIELD_HOLD_RESULTS = $(YIELD_ENGINE_WORK)/results/asap7/engine/yield_slice_hold
+YIELD_HOLD_LOGS    = $(YIELD_ENGINE_WORK)/logs/asap7/engine/yield_slice_hold
+YIELD_HOLD_ORFS    = $(subst FLOW_VARIANT=yield ,FLOW_VARIANT=yield_slice_hold ,$(YIELD_ENGINE_ORFS))
+YIELD_HOLD_RUN     = $(YIELD_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/eco_slice_hold.tcl \
+  ENGINE_SLICE_HOLD_SOURCE=$(YIELD_SIZE_RESULTS) $(ENGINE_SLICE_HOLD_SETTINGS) \
+  ENGINE_SLICE_HOLD_ROUTE_WAIT_FOR='FLOW_VARIANT=eco FLOW_VARIANT=slew FLOW_VARIANT=slice_hold signoff/engine.toml'
+
+$(YIELD_ENGINE_FILES)/final.odb: $(YIELD_SIZE_RESULTS)/6_final.odb $(ROOT)/flow/engine/eco_slice_hold.tcl
+	rm -f $(YIELD_HOLD_RESULTS)/6_*
+	$(YIELD_HOLD_RUN) RUN_LOG_NAME_STEM=eco_slice_hold_check ENGINE_SLICE_HOLD_STOP=place
+	grep -Eq 'FLW-0904\] Slice-output hold: [0-9]+ endpoints' $(YIELD_HOLD_LOGS)/eco_slice_hold_check.log || \
+	  { echo "FAIL no FLW-0904 count in $(YIELD_HOLD_LOGS)/eco_slice_hold_check.log"; exit 1; }
 	mkdir -p $(YIELD_ENGINE_FILES)
-	cp $(YIELD_HOLD_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb
-	cp $(YIELD_HOLD_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds
+	if grep -q 'FLW-0904\] Slice-output hold: 0 endpoints' $(YIELD_HOLD_LOGS)/eco_slice_hold_check.log; then \
+	  echo "yield_slice_hold: no slice-output endpoint under its margin; the sizing stage's result stands"; \
+	  cp $(YIELD_SIZE_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb; \
+	  cp $(YIELD_SIZE_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds; \
+	  ln -sfn $(YIELD_SIZE_RESULTS) $(YIELD_ENGINE_FILES)/results; \
+	else \
+	  $(YIELD_HOLD_RUN) RUN_LOG_NAME_STEM=eco_slice_hold && test -f $(YIELD_HOLD_RESULTS)/6_1_fill.odb && \
+	  $(YIELD_HOLD_ORFS) do-6_report do-gds && \
+	  $(YIELD_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/engine/report.tcl ENGINE_REPORT_STAGE=final \
+	    RUN_LOG_NAME_STEM=report_final && \
+	  cp $(YIELD_HOLD_RESULTS)/6_final.odb $(YIELD_ENGINE_FILES)/final.odb && \
+	  cp $(YIELD_HOLD_RESULTS)/6_final.gds $(YIELD_ENGINE_FILES)/final.gds && \
+	  ln -sfn $(YIELD_HOLD_RESULTS) $(YIELD_ENGINE_FILES)/results; \
+	fi
 
 
 # FIGURES OF THE PICK LOOP AND THE NEW FLAGS
@@ -462,7 +517,7 @@ eco-yield-figures: | $(YIELD_ENGINE_FILES)/final.odb
 	$(file >$(YIELD_BUILD)/figures.tcl,$(value YIELD_FIGURES_SCRIPT))
 	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_ENGINE_SOURCE) \
 	  RUN_LOG_NAME_STEM=figures_base > /dev/null
-	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_HOLD_RESULTS) \
+	$(YIELD_VT_ORFS) run RUN_SCRIPT=$(YIELD_BUILD)/figures.tcl RESULTS_DIR=$(YIELD_ENGINE_FILES)/results \
 	  RUN_LOG_NAME_STEM=figures > /dev/null
 	@for name in figures_base figures; do grep -q '^figure pick_loop_ps [0-9]' $(YIELD_FIGURES_LOGS)/$$name.log || \
 	  { echo "FAIL no pick loop figure in $(YIELD_FIGURES_LOGS)/$$name.log"; exit 1; }; \
@@ -485,12 +540,24 @@ YIELD_SIGNOFF_LOG     ?= $(ROOT)/build/signoff-engine-yield.log
 # The slice's sign-off tests it in the top's bench, so the revision needs a slice run on the yield RTL: the
 # base slice is signed off again from the copy, into build/signoff/slice-yield, which engine-yield's levels check
 # reads (slice_run). Without it levels fails: the base slice's run read the base top's RTL.
-eco-yield-signoff: $(YIELD_TREE)/.patched | $(YIELD_ENGINE_FILES)/final.odb
+# YIELD_SIGNOFF_SLICE=0 reuses the slice run of an earlier call (make eco-yield-signoff-slice), which must
+# have passed; the slice run does not read the top's layout, so it may run while the top is still in layout.
+YIELD_SIGNOFF_SLICE ?= 1
+
+.PHONY: eco-yield-signoff-slice
+eco-yield-signoff-slice: $(YIELD_TREE)/.patched
 	mkdir -p $(YIELD_TREE)/build
 	ln -sfn $(addprefix $(ROOT)/build/,slice engine signoff) $(YIELD_TREE)/build/
 	cd $(YIELD_TREE) && $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/slice.toml -j $(YIELD_SIGNOFF_THREADS) --out $(ROOT)/build/signoff/slice-yield \
 	  2>&1 | tee $(ROOT)/build/signoff-slice-yield.log
 	grep -q '^SIGNOFF PASS' $(ROOT)/build/signoff-slice-yield.log
+
+eco-yield-signoff: $(YIELD_TREE)/.patched | $(YIELD_ENGINE_FILES)/final.odb
+	$(if $(filter 0,$(YIELD_SIGNOFF_SLICE)),,$(MAKE) -f $(ROOT)/Makefile eco-yield-signoff-slice \
+	  YIELD_SIGNOFF_THREADS=$(YIELD_SIGNOFF_THREADS))
+	grep -q '^SIGNOFF PASS' $(ROOT)/build/signoff-slice-yield.log
+	mkdir -p $(YIELD_TREE)/build
+	ln -sfn $(addprefix $(ROOT)/build/,slice engine signoff) $(YIELD_TREE)/build/
 	cd $(ROOT) && $(SIGNOFF) run signoff/engine.toml -D variant=yield --only lock -j 1 --out $(YIELD_SIGNOFF_OUT)-lock \
 	  > $(YIELD_SIGNOFF_OUT)-lock.log 2>&1 || true
 	$(call lock_judged,$(YIELD_SIGNOFF_OUT)-lock.log)
