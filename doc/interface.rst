@@ -521,8 +521,11 @@ domain is in reset. The outputs are gated by the asynchronously asserted reset, 
 While the transport, the DMA engine or the AHB-Lite bus stay out of reset, ``rst_n`` must therefore be asserted
 synchronously to ``clk`` and ``frst_n`` to ``fclk``, since the handshake outputs follow the reset combinationally.
 The 20 ns minimum covers ten ``fclk`` cycles, long enough for the ``rst_n`` synchronizer on the fabric side to see the
-reset and for both crossing handshakes to return to idle, and more than the twelve ``clk`` cycles that flush the
-slices' pipelines.
+reset and for both crossing handshakes to settle, and more than the twelve ``clk`` cycles that flush the slices'
+pipelines. Each handshake returns to idle, except the status handshake under ``frst_n`` alone: its engine side does
+not see that reset and keeps a snapshot on offer, which may be older than the reset. The fabric side takes that
+snapshot after the release and discards it, so ``STATUS`` and the counters show only snapshots taken after the
+release, and none taken earlier sets an ``EVENTS`` bit.
 
 After a reset ends, an access in the first cycle in which its port is ready is taken normally. ``trn_tx_credit``
 has no ready: a grant is taken from the first cycle in which ``trn_rx_tready`` is 1, and one offered a cycle earlier

@@ -102,8 +102,11 @@ of them together, because the mutant and gate-level checks repeat them many time
        cycle after the reset
    * - ``reset_fabric``
      - ``frst_n`` alone in mid-traffic (the message completes) and in each cycle of the start handshake (taken or not,
-       as ``STATUS.BUSY`` shows, never a hang), a ``CONFIG`` write while ``START_PENDING``, and an access in the first
-       cycle after the reset
+       as ``STATUS.BUSY`` shows, never a hang), a ``CONFIG`` write while ``START_PENDING``, an access in the first
+       cycle after the reset, and ``frst_n`` for 1 us just after a message is done, at a link latency of 1 cycle, in
+       ten rounds of each form: ``COUNT_DONE`` and ``STATUS`` read as soon as ``ahb_hreadyout`` returns (``BUSY`` 0,
+       the count 0 or the engine's), or ``rst_n`` a few ``fclk`` cycles later (``ABORTED`` stays 0); no ``EVENTS``
+       bit is set by the status's return to the engine
    * - ``reset_both``
      - both resets together at 20 ns from random points in random traffic, then a clean message, and ``rst_n`` in
        each cycle of the start crossing

@@ -25,7 +25,9 @@ module status_crossing (
   logic             request_sync;       // fclk
   logic             acknowledge;        // fclk
   logic             capture;            // fclk
+  logic             settled;            // fclk
   logic             primed;             // fclk
+  logic             copy;               // fclk
   logic             copy_clk;
   logic [6:0]       count_differs;
   logic [6:0]       count_changed;      // copy_clk
@@ -71,6 +73,10 @@ module status_crossing (
 
   assign capture = request_sync & !acknowledge;
 
+  // The engine side cannot see a fabric reset, so the snapshot that it offers first after the release may have been
+  // taken before that reset. Only the captures after that one are copied.
+  assign copy = capture & settled;
+
   always_ff @(posedge fclk) begin
     if (!fabric_reset_n) begin
       acknowledge <= 1'b0;
@@ -86,12 +92,12 @@ module status_crossing (
 
   clock_gate u_copy_gate (
     .clk         (fclk),
-    .enable      (capture | engine_in_reset | !fabric_reset_n),
+    .enable      (copy | engine_in_reset | !fabric_reset_n),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
-  // The engine's data enters only these registers, whose clock gate opens on a capture
+  // The engine's data enters only these registers, whose clock gate opens on a copied capture
   always_ff @(posedge copy_clk) begin
     if (!fabric_reset_n || engine_in_reset) begin
       status_busy <= 1'b0;
@@ -105,15 +111,17 @@ module status_crossing (
   end
 
   // EVENT FLAGS
-  // The first capture after a fabric reset only sets the baseline, and an engine reset sets it to zero
+  // The first copy after a fabric reset only sets the baseline, and an engine reset sets it to zero
   always_ff @(posedge fclk) begin
     if (!fabric_reset_n) begin
+      settled <= 1'b0;
       primed <= 1'b0;
       compare_valid <= 1'b0;
       aborted <= 1'b0;
     end else begin
-      primed <= primed | capture | engine_in_reset;
-      compare_valid <= capture & primed & !engine_in_reset;
+      settled <= settled | capture;
+      primed <= primed | copy | engine_in_reset;
+      compare_valid <= copy & primed & !engine_in_reset;
       aborted <= engine_in_reset & status_busy;
     end
   end

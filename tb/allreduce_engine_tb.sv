@@ -1179,6 +1179,56 @@ module allreduce_engine_tb;
     current = next;
     check_transmitted();
     check_counters();
+
+    // a fabric reset just after a message is done: the registers read at once after it, or an engine reset soon
+    // after it
+    link_latency = 1;
+    credit_latency = 1;
+    for (int form = 0; form < 2; form++)
+      for (int round = 0; round < 10; round++)
+        status_after_fabric_reset(form, round);
+  endtask
+
+  // A message is done, and frst_n is asserted for 1 us from 0.1 ns after the first fclk edge that follows the
+  // engine's count of the done, three clk cycles after the bench sees it. The message lengths differ so that the
+  // status handshake is at a different point each round. Nothing from before the fabric reset's release may show.
+  // Form 0 reads COUNT_DONE and STATUS as soon as ahb_hreadyout returns: STATUS.BUSY is 0 and COUNT_DONE is 0 or the
+  // engine's count. Form 1 asserts rst_n for 20 ns a few fclk cycles after ahb_hreadyout returns: EVENTS.ABORTED
+  // stays 0. In both, the status's return to the engine's state sets no EVENTS bit.
+  task automatic status_after_fabric_reset(int form, int round);
+    message_context message;
+    logic [31:0] data;
+    message = new_message(200 + 7 * round, 0, 0, DATA_NUMERIC);
+    run_message(message, 5000);
+    #(3.0 * clk_period);
+    @(posedge fclk);
+    #(0.1);
+    frst_n = 0;
+    #(1000.0);
+    frst_n = 1;
+    @(posedge fclk);
+    while (!ahb_hreadyout)
+      @(posedge fclk);
+    if (form == 0) begin
+      reg_read(COUNT_DONE, data);
+      if (data != 0 && data != 32'(expected_done()))
+        report_error($sformatf("COUNT_DONE reads %0d after frst_n in round %0d, expected 0 or %0d", data, round,
+                               expected_done()));
+      reg_read(STATUS, data);
+      if (data[0])
+        report_error($sformatf("STATUS.BUSY reads 1 after frst_n in round %0d", round));
+    end else begin
+      repeat (1 + round % 3) @(posedge fclk);
+      @(posedge clk);
+      #(0.1);
+      pulse_engine_reset(20.0);
+    end
+    settle();
+    reg_read(EVENTS, data);
+    if (data[7:0] != 8'h0)
+      report_error($sformatf("EVENTS reads 0x%02h after frst_n (form %0d) in round %0d, expected 0", data[7:0], form,
+                             round));
+    check_counters();
   endtask
 
   // BOTH RESETS
