@@ -1,7 +1,8 @@
-Top RTL repair: kept grants by destination, COUNT_DONE modulo 65,536
-====================================================================
+Top RTL repair: kept grants by destination, COUNT_DONE modulo 65,536, status after a fabric reset
+==================================================================================================
 
-Two faults of the top (issue 24), repaired in ``rtl/credit_counters.sv`` and ``rtl/event_counters.sv``.
+Three faults of the top, repaired in ``rtl/credit_counters.sv``, ``rtl/event_counters.sv`` (4144f60) and
+``rtl/status_crossing.sv``. The first two are described first; the status repair has a section of its own below.
 
 Kept grants. ``credit_counters`` kept one message number and one valid flag for all six destinations. After an
 engine reset the interior parent's grant for the new message was kept; the leaf parent's late grant of the aborted
@@ -22,14 +23,14 @@ before the repair) with the new testbench files, and each run was started alone 
 ======================================  ================================================  =============
 run                                     RTL before the repair                             repaired RTL
 ======================================  ================================================  =============
-bench ``reset_kept_grants`` (new)       FAIL: message 2 not done after 5,000 cycles,       BENCH PASS
+bench ``reset_kept_grants`` (new)       FAIL: message 2 not done after 5,000 cycles,      BENCH PASS
                                         32 of 64 flits written
 bench ``back_to_back``                  FAIL: ``COUNT_STALE_CREDIT`` is 1, expected 4     BENCH PASS
 bench, the other ten runs               BENCH PASS                                        BENCH PASS
 ``tests/control`` nominal (new wrap)    FAIL, 11 checks: ``COUNT_DONE`` reads ``0xFFFF``  PASS, 24,351
                                         after message 65,536, ``EVENTS.DONE`` not set,    checks
                                         ``ahb_irq`` low
-``tests/control`` slow clock            PASS (skips the saturation and wrap checks)      PASS
+``tests/control`` slow clock            PASS (skips the saturation and wrap checks)       PASS
 ``tests/control`` injected event        detected                                          detected
 ======================================  ================================================  =============
 
@@ -63,12 +64,12 @@ messages-fault-message          host word out of order                          
 The shortest deadlock of ``messages-fault-kept-shared`` crosses child 0's old grant with child 1's kept grant for
 the new message: child 0 already sent old grants after the reset, so the shared rule failed in the model before the
 leaf parent's grants were added. A copy of the model with the children's old grants turned off (in the build
-folder only) deadlocks on the issue's case step for step: the interior parent's grant for message 1 is kept, the
+folder only) deadlocks on the reported case step for step: the interior parent's grant for message 1 is kept, the
 leaf parent's grant of message 0 clears it, the leaf parent's grant for message 1 is kept, and after the start the
 interior parent's counter is 0 (1,460,792 states, 41 s).
 
 The reference model (``model/allreduce_model.py``) now holds the credit rule (``Credits``) and the counters
-(``EventCounters``). Its tests take the issue's case under the repaired rule (both parents hold 32 credits,
+(``EventCounters``). Its tests take the reported case under the repaired rule (both parents hold 32 credits,
 ``STALE_CREDIT`` counted once) and under the shared rule (the interior parent holds 0, and a flit to it raises),
 the start's uncounted drop, a grant for the just-completed message while idle and while the next one runs, role 3,
 the 511 limit, and ``COUNT_DONE`` wrapping with ``DONE`` set while an error counter stays at ``0xFFFF``.
@@ -96,3 +97,48 @@ Yield revision
 model, the low-flag proof passes and fails on its seeded fault, the base pick bench fails all five directed cases
 against the revision's picks and passes against its own, the revision passes its own, and every engine bench run
 of the revision passes (workload 4,483 cycles for 2,048 flits, 2.189 a flit): ``eco-yield-test: PASS``.
+
+Status after a fabric reset
+---------------------------
+
+Fault. While ``frst_n`` is asserted, the fabric side of ``status_crossing`` holds ``acknowledge`` at 0, so the
+engine side keeps ``snapshot_request`` at 1 with a snapshot taken before the fabric reset (or during it, where the
+reset cleared an ``acknowledge`` that was high). The first capture after the release copied that snapshot into
+``STATUS`` and the counters, and an engine reset then set ``ABORTED`` from its ``BUSY``. A message done a few ns
+before a 1 us fabric reset therefore read as running, with the count before it, after the release; and where the
+next capture brought the true count, the change set ``EVENTS.DONE`` although no message had been done since.
+
+Repair. A flag ``settled`` (fclk, cleared by the fabric reset) is set by the first capture after the release. Only
+captures with ``settled`` set are copied (``copy``): ``STATUS`` and the counters read 0 until the second capture,
+whose snapshot the engine took after the release. The first copy after a fabric reset sets the ``EVENTS`` baseline
+(``primed``), as the first capture did before, and an engine reset still sets the baseline to zero. One flop and
+two gates more. Interface (Reset) and the plan's reset section now say that the status handshake under ``frst_n``
+alone keeps a snapshot on offer and that the fabric side discards it.
+
+Test. ``reset_fabric`` gained twenty rounds at its end (``status_after_fabric_reset``), at a link latency of 1
+cycle: a message of 200 to 263 flits is done, ``frst_n`` is asserted for 1 us from 0.1 ns after the first ``fclk``
+edge at least three ``clk`` cycles after the bench sees the done (the engine counts it three cycles later), and then
+either ``COUNT_DONE`` and ``STATUS`` are read as soon as ``ahb_hreadyout`` returns (form 0: ``BUSY`` 0, count 0 or
+the engine's), or ``rst_n`` is asserted for 20 ns one to three ``fclk`` cycles after it returns (form 1:
+``ABORTED`` 0). Each round ends with ``EVENTS`` 0 and the counters checked. The message lengths differ so that the
+handshake is at a different point when the message is done; the fault shows only when the done falls between a
+snapshot and its capture. Bench built with Verilator 5.046 from the checkout, the RTL before the repair being the
+checkout with ``rtl/status_crossing.sv`` of 9215329 (``+test=reset_fabric +period_ns=0.943``):
+
+===========================  ====================================================  ==========================
+run                          RTL before the repair                                 repaired RTL
+===========================  ====================================================  ==========================
+bench ``reset_fabric``       BENCH FAIL, 4 errors: round 1 of form 0 read           BENCH PASS
+                             ``COUNT_DONE`` 26 (engine 27) and ``STATUS.BUSY`` 1,
+                             then ``EVENTS`` 0x01; round 3 of form 1 read
+                             ``EVENTS`` 0x80
+the other eleven runs        not run                                               BENCH PASS
+``tests/control``            3 passed (nominal, slow clock, injected event)        3 passed
+===========================  ====================================================  ==========================
+
+``signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 6`` on the repaired RTL:
+``SIGNOFF PARTIAL engine-base``, 5 passed (the rest not run). Bench 16 of 16 items (workload 4,483 cycles for
+2,048 flits); coverage lines 100% (1,101 of 1,101), branches 99.42% (512 of 515, the same three arms as above);
+mutants 29 of 30 and 19 of 20 with the same two survivors. Mutant 101 holds ``copy`` at 1 in the copy gate's enable
+and is caught by the bench.
+
