@@ -9,7 +9,7 @@ Two causes found on engine route 10 (``engine_route_10.rst``) belong to the flow
   in the 1.08 um margin beside a slice and in the 0.715 um band that the slice's abstract leaves free along its far
   edge. No row there takes a repeater.
 
-Both were changed on branch ``route11`` and judged at global routing, as the issue asks, in a work tree of its own
+Both were changed on branch ``route11`` and judged at global routing, in a work tree of its own
 at 8 threads (the count of route 10), while ECO attempt 10 ran on route 10. Synthesis was skipped by its key; the
 floorplan, placement, tree and global routing ran anew.
 

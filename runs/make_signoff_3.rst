@@ -2,8 +2,8 @@ make signoff 3: the whole chain on the repaired RTL
 ===================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in the checkout, whose ``build/`` is a link to an empty folder outside it
-(the machine is new and held no earlier build), started at 38bfd0b. This is the new run of the base top that issue
-24 asks for: every stage from synthesis on runs on the repaired RTL (``runs/top_rtl_repair.rst``), and the qnan and
+(the machine is new and held no earlier build), started at 38bfd0b. This is a new run of the base top after the
+repair of the kept grants and of ``COUNT_DONE``: every stage from synthesis on runs on the repaired RTL (``runs/top_rtl_repair.rst``), and the qnan and
 yield revisions follow on the new top. The slices' RTL is unchanged. Threads are pinned as the Makefile pins them
 (8 a lane in phase 1). The chain needs about 12 hours, more than a session, so it is resumed across sessions from
 its keyed stages and phase targets; each resume names its commit here.
@@ -450,8 +450,8 @@ reused) and ``make signoff-engine-qnan QNAN_SIGNOFF_THREADS=10 QNAN_SIGNOFF_FLAG
            fail bench/runs: 13 runs (at most 12)
    SIGNOFF FAIL engine-qnan (not signed off): 27 passed; failed: design; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Every other check passes, timing, DRC and LVS included. The cause is the bench, not the layout: issue 24 added two
-runs to the top's bench (``reset_kept_grants``, ``back_to_back``), which now has twelve, sign-off's most, and the
+Every other check passes, timing, DRC and LVS included. The cause is the bench, not the layout: the repair of the kept grants and of
+``COUNT_DONE`` added two runs to the top's bench (``reset_kept_grants``, ``back_to_back``), which now has twelve, sign-off's most, and the
 qnan patch (``eco/qnan/bench.patch``) makes one ``special`` run into two, one for each vector file. The qnan
 revision's bench needs its two vector files in one run, or the base bench one run fewer, before engine-qnan is
 signed off again. The run's ``--record`` rows were merged into ``runs/signoff.csv`` by the make target and are not

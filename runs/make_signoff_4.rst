@@ -1,0 +1,33 @@
+make signoff 4: the whole chain on the RTL with the status repair
+==================================================================
+
+The top's RTL now holds three repairs (``runs/top_rtl_repair.rst``): the kept grants by destination and
+``COUNT_DONE`` modulo 65,536 (4144f60), on which make signoff 3 signed off engine-base and engine-qnan, and the status
+crossing that discards its first capture after a fabric reset (7f38af0). The base top is laid out again from
+synthesis, a new run rather than an ECO on make signoff 3's routed top, since the machine is new and held none of
+make signoff 3's build. Every ECO stage of make signoff 3 (timing ECO, slew stage, gate threshold-voltage stage,
+slice-output hold stage, the qnan slice ECO, the yield ECO, its swap stage) runs again in the chain, with the yield
+sizing stage (9215329) after the swap stage. No yield or qnan patch touches ``rtl/status_crossing.sv``; every
+patch still applies with ``--fuzz=0`` after the bench change.
+
+The build folder is a link to an empty folder outside the checkout. The chain runs as in make signoff 3: the slice
+from RTL and its sign-off, then ``make signoff-phase-1``, ``signoff-phase-2``, ``signoff-phase-3`` and
+``signoff-verdicts`` with ``SIGNOFF_FLAGS=--record``, resumed across sessions from their keyed stages. Threads are
+pinned as the Makefile pins them.
+
+Timeline (machine clock, 2026-12-28):
+
+==========================  ===============  =================================================================
+step                        time             result
+==========================  ===============  =================================================================
+slice stages and sign-off   16:48 to 18:09   ``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_THREADS=6``
+                                             from 564ce46 (the slice's RTL as at 38bfd0b): synthesis to GDS,
+                                             abstract, pictures byte-identical to the committed ones, then
+                                             ``SIGNOFF PASS slice-base: 28 passed; not applicable: frozen, antenna,
+                                             rebuilt, levels, faults, record``; its ``--record`` rows equal
+                                             make signoff 3's (``runs/signoff.csv`` unchanged)
+phase 1 started, 7f38af0    18:00            ``make signoff-phase-1 SIGNOFF_FLAGS=--record``: the top from
+                                             synthesis (8 threads) beside the qnan slice ECO (4 threads)
+==========================  ===============  =================================================================
+
+Synthesis gave 47,142 cells of the top's own and 14,610 flops (make signoff 3: 47,160).

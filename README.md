@@ -11,7 +11,7 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 
 ![Placed top level](runs/pictures/engine_placed.png)
 
-The placed top of make signoff 3 (repaired RTL): eight slices in two mirrored rows about the spine, transport on the
+The placed top of make signoff 3 (RTL with the kept-grant and `COUNT_DONE` repairs): eight slices in two mirrored rows about the spine, transport on the
 west edge, DMA on the east.
 The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 3's top,
 after the timing ECO, the slew stage, the gate threshold-voltage stage and the slice-output hold stage) and
@@ -19,37 +19,38 @@ after the timing ECO, the slew stage, the gate threshold-voltage stage and the s
 
 ## Status
 
-Open: issue 24 (two faults of the top's RTL, and the layout and sign-off of the repaired top). Issue 25 (documents)
-is done. Issues 8 and 9 (closure, and the late changes with release 1.0) have ended.
+Open: the layout and sign-off of the top on its repaired RTL. The top's RTL holds three repairs
+([runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)): each destination's kept grant has its own message number,
+`COUNT_DONE` counts modulo 65,536 (4144f60), and the status crossing discards its first capture after a fabric
+reset, so that nothing from before that reset shows in `STATUS` or the counters or sets `EVENTS.ABORTED`
+(7f38af0). The bench runs `reset_kept_grants`, `back_to_back`, the new rounds of `reset_fabric` and the control
+bench's wrap check fail on the RTL before each repair and pass on the repaired one, and sign-off's function checks
+pass on it. The yield revision's patches apply to the repaired files unchanged.
 
-Issue 24's RTL, tests and models have landed: each destination's kept grant has its own message number, and
-`COUNT_DONE` counts modulo 65,536 (4144f60, [runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)). The bench runs
-`reset_kept_grants` and `back_to_back` and the control bench's wrap check fail on the RTL before the repair and pass
-on the repaired one. The yield revision's patch to `credit_counters` is rebased onto the repaired file.
+Make signoff 3 laid out the top on the first two repairs and signed off engine-base and engine-qnan there (table
+below). The status repair changes the top's RTL again, so the top is laid out anew from synthesis ("make signoff
+4", [runs/make_signoff_4.rst](runs/make_signoff_4.rst)), resumed across sessions from its keyed stages and phase
+targets. Its slice is signed off (`SIGNOFF PASS slice-base: 28 passed`, the same figures as make signoff 3's); the
+top is in its flow. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or
+patch became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
-The layout is a new run of the base top from the repaired RTL, by `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder ("make signoff 3", [runs/make_signoff_3.rst](runs/make_signoff_3.rst)), resumed across sessions
-from its keyed stages and phase targets. Its top runs every stage of the earlier top (timing ECO, slew stage, qnan
-slice ECO, yield ECO and its swap stage) and two new ones: the gate threshold-voltage stage
-(`flow/engine/eco_gate_vt.tcl`) and the slice-output hold stage (`flow/engine/eco_slice_hold.tcl`, 8322992). No ECO
-script or patch became unneeded; all of them run in `make signoff` at the commit that each row below names.
-
-| configuration | verdict on the repaired RTL (make signoff 3) |
-|---|---|
-| slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, lock PASS, 38bfd0b), 29 under `--release` |
-| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the slice-output hold stage's result, the final base top (`--record`, 18387fb); earlier on the gate stage's result (4327daa) |
-| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` on the final base top with the qnan slices (`--record`, lock PASS from the checkout, 17065ff), its bench in twelve runs (fa5ce04) |
-| engine-yield | not signed off: the yield ECO's result misses setup by 13.9 ps at SS (below) |
+| configuration | make signoff 3 (RTL with the first two repairs) | make signoff 4 (all three repairs) |
+|---|---|---|
+| slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 564ce46's build, slice RTL unchanged) |
+| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | qnan slice ECO running in phase 1 |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top in layout (phase 1) |
+| engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
+| engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the new sizing stage (9215329) follows the swap stage |
 
 A configuration with an open item is not signed off.
 
 ## Figures
 
-The slice's figures are from its sign-off in make signoff 3 at 38bfd0b (equal to make signoff 1's and 2's). The
-top's are from engine-base's sign-off at 18387fb on the final base top (the slice-output hold stage's result) and
-the project's checks on the same database, unless the row names another run. The runs are in
-[runs/README.md](runs/README.md).
+The slice's figures are from its sign-off in make signoff 3 at 38bfd0b (equal to make signoff 1's, 2's and 4's).
+The top's are from engine-base's sign-off at 18387fb on make signoff 3's final base top (the slice-output hold
+stage's result), whose RTL holds the first two repairs but not the status crossing's, and the project's checks on
+the same database, unless the row names another run. They stand until make signoff 4's top is signed off. The runs
+are in [runs/README.md](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -79,18 +80,17 @@ the project's checks on the same database, unless the row names another run. The
 
 Each is listed in `signoff/pending` where sign-off or a project check judges it.
 
-- **Issue 24's sign-offs.** engine-base is signed off on the final base top (18387fb), and engine-qnan, the same
-  top with the qnan slices (17065ff): its bench now reads both qnan vector files in one `special` run
-  (`+vectors2`), so it has twelve runs, sign-off's most. The base and qnan views pass
-  `views-check` on the final base top. engine-yield is not signed off: the
-  yield ECO on the new top routes clean, but its swap stage leaves setup at -13.9 ps at SS on the `live` credit
-  counters' word 5 and -4.3 ps on the host buffer's entry gates, on paths whose cells are all SLVT already; the
-  gate stage's swaps (a trial on that result) reach only -11.4 ps. The ECO's repair sizes on placement
-  estimates, which read -153 ps where the routed result reads -27.9 ps, so it cannot judge these paths; a sizing
-  round on the routed revision with its extraction, as the timing ECO's rounds do, is the next step, before the
-  yield's slice-output hold stage and sign-off. Also open:
-  the views, the yield scan flush and figures on the final tops, and the `--release` runs of engine-base,
-  engine-qnan, engine-yield and slice-qnan.
+- **The top's sign-offs on the repaired RTL.** Make signoff 4 lays the top out again from the RTL with all three
+  repairs; engine-base, engine-qnan and engine-yield are signed off on none of it yet, nor are the top's checks,
+  the views, the yield scan flush and figures, and the `--release` runs of engine-base, engine-qnan, engine-yield
+  and slice-qnan. On make signoff 3's top (RTL without the status repair), engine-base and engine-qnan passed, and
+  engine-yield missed setup by 13.9 ps at SS after its swap stage, on the `live` credit counters' word 5 and the
+  host buffer's entry gates, on paths whose cells were all SLVT already; the yield ECO's repair sizes on placement
+  estimates, which read -153 ps where the routed result read -27.9 ps. The new sizing stage
+  (`flow/engine/eco_yield_size.tcl`) sizes on the routed revision's extraction; in trials to placement on make
+  signoff 3's yield top it took setup to -5.5 ps, and it has not yet run through routing. The yield ECO's
+  router also changed wires of base nets (one host-buffer gate net grew from 26.3 to 29.8 fF), which the stage
+  reroutes where a near-critical net grew.
 - **Flat timing** (`flat_timing`): it passes on the final base top with the base slices. With the qnan slices it
   misses setup by 1.6 ps at SS (TNS -2.1 ps) on `trn_rx_tdata[357]` and by 0.5 ps on `trn_tx_credit_message[0]`,
   to their input registers, paths that sign-off passes. Flat timing counts the inputs' budgets from the register
@@ -123,8 +123,10 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
 Closed in earlier milestones: the specification and plan, the design review, the reference and protocol models, the
 full RTL at `SLOTS_PER_TREE` = 16, the testbench with coverage and mutants in CI, both levels through GDS and
 sign-off runs, the project's own checks with their checker tests, RTL freeze (f4ee2a4), the qnan and yield
-revisions with their directed tests and ECOs, their sign-offs and releases on the RTL before issue 24's repair,
-and the hand-off views. Issue 25's documents are corrected and completed (56c0707, 82b3948).
+revisions with their directed tests and ECOs, their sign-offs and releases on the RTL before the repair of the
+kept grants and of `COUNT_DONE`, and the hand-off views. The documents on status around resets, register and
+credit details, reset assertion and the top's M7 straps are corrected and completed (56c0707, 82b3948), and the
+reset paragraph on grants offered before `trn_rx_tready` rises says which are lost (4bd4782).
 
 The flow's chain, as `make signoff` runs it, each stage with its run record:
 
