@@ -28,6 +28,32 @@ slice stages and sign-off   16:48 to 18:09   ``make signoff-slice SIGNOFF_FLAGS=
                                              make signoff 3's (``runs/signoff.csv`` unchanged)
 phase 1 started, 7f38af0    18:00            ``make signoff-phase-1 SIGNOFF_FLAGS=--record``: the top from
                                              synthesis (8 threads) beside the qnan slice ECO (4 threads)
+revision tests, by hand     18:09 to 18:55   ``make eco-yield-test``: ``eco-yield-test: PASS`` (every engine
+                                             bench run of the yield revision passes with the new
+                                             ``reset_fabric`` rounds, workload 4,483 cycles for 2,048 flits);
+                                             ``make eco-qnan-test``: ``eco-qnan: PASS, the base fails and the
+                                             revision passes``, and its judge fails on swapped logs
+yield slice sign-off        18:42 to 18:58   ``make eco-yield-signoff-slice YIELD_SIGNOFF_THREADS=6`` (the base
+                                             slice from the yield copy, whose bench is the yield top's):
+                                             ``SIGNOFF PASS slice-base: 28 passed``; engine-yield's sign-off
+                                             will reuse it (``YIELD_SIGNOFF_SLICE=0``)
+top placed, clock tree      18:27, 18:51     figures below
+yield synthesis             18:59            ``make eco-yield-engine-synth YIELD_ENGINE_THREADS=6`` by hand,
+                                             the first step of phase 2's yield ECO, ahead of it
 ==========================  ===============  =================================================================
+
+The top's stages against make signoff 3's (in brackets), from the flow's report (``report_*`` logs; setup at SS
+and hold at FF in ps, ideal clocks at placement):
+
+=======================  ==================  =====================
+figure                   placed              clock tree
+=======================  ==================  =====================
+setup at SS              -54.5 (-53.7)       -95.2 (-169.9)
+setup TNS at SS          -472.8 (-515.6)     -18,606.7 (-21,691.2)
+hold at FF               -0.2 (-0.2)         -10.3 (-7.6)
+hold at SS               +9.8 (+9.9)         +10.6 (+4.8)
+cells                    55,879 (55,862)     62,208 (61,935)
+hold cells               0 (0)               3,330 (3,105)
+=======================  ==================  =====================
 
 Synthesis gave 47,142 cells of the top's own and 14,610 flops (make signoff 3: 47,160).
