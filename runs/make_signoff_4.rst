@@ -45,15 +45,22 @@ yield synthesis             18:59            ``make eco-yield-engine-synth YIELD
 The top's stages against make signoff 3's (in brackets), from the flow's report (``report_*`` logs; setup at SS
 and hold at FF in ps, ideal clocks at placement):
 
-=======================  ==================  =====================
-figure                   placed              clock tree
-=======================  ==================  =====================
-setup at SS              -54.5 (-53.7)       -95.2 (-169.9)
-setup TNS at SS          -472.8 (-515.6)     -18,606.7 (-21,691.2)
-hold at FF               -0.2 (-0.2)         -10.3 (-7.6)
-hold at SS               +9.8 (+9.9)         +10.6 (+4.8)
-cells                    55,879 (55,862)     62,208 (61,935)
-hold cells               0 (0)               3,330 (3,105)
-=======================  ==================  =====================
+=======================  ==================  =====================  ==================
+figure                   placed              clock tree             global route
+=======================  ==================  =====================  ==================
+setup at SS              -54.5 (-53.7)       -95.2 (-169.9)         -17.3 (-2.7)
+setup TNS at SS          -472.8 (-515.6)     -18,606.7 (-21,691.2)  -40.5 (-9.5)
+hold at FF               -0.2 (-0.2)         -10.3 (-7.6)           +2.9 (+5.1)
+hold at SS               +9.8 (+9.9)         +10.6 (+4.8)           +14.1 (+21.2)
+cells                    55,879 (55,862)     62,208 (61,935)        61,951 (62,135)
+hold cells               0 (0)               3,330 (3,105)          3,012 (3,216)
+=======================  ==================  =====================  ==================
+
+Make signoff 3's global-route figures in brackets are those of its corrected report (extraction before the SDC).
+Global routing ended with no overflow (1,551,367 um of wire; M2 at 38.8% of its resource, the most), so detailed
+routing started at 19:30. The worst setup path at global routing runs from the west strip's port register
+``u_transport_ports.rx_user[14]`` across the spine through five wire buffers (about 210 ps) and the receive
+dispatch's bank compare to ``u_dispatch.dispatch_bank[1]``, with its launching clock 62 ps later than the
+capturing one: a path that the timing ECO's setup rounds size on the routed extraction.
 
 Synthesis gave 47,142 cells of the top's own and 14,610 flops (make signoff 3: 47,160).
