@@ -206,7 +206,9 @@ Other targets: `make model` (Murphi models and the model tests, outside CI), `ma
 5's single round), `make engine-eco-slew` (the slew stage on the timing ECO's result; `make engine-eco-slew-place` splits and places
 without routing), `make engine-eco-gate-vt` (the gate threshold-voltage stage on the slew stage's result),
 `make engine-eco-slice-hold` (the slice-output hold stage on the gate stage's result, whose result becomes
-`build/engine/base`), `make views`,
+`build/engine/base`), `make eco-yield-size-trial` (the yield sizing stage to its placement, nothing written),
+`make eco-yield-size-test` (its check that no unsized cell moves, with one moved on purpose: not yet run),
+`make eco-yield-signoff-slice` (the yield slice sign-off alone, reused by `YIELD_SIGNOFF_SLICE=0`), `make views`,
 `make slice-picture`, `make engine-picture`.
 
 ### Rerunning the flow
