@@ -67,7 +67,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine-qnan sign-off 2 | 57dc726 (patched copy), on the slew stage's top | whole sign-off with --record | +8.5 | 0 | +2.2 (FF) | 0 | 0 | SIGNOFF PASS, 28 passed; lock PASS from the checkout; IR 1.96% | [engine_slew_eco.rst](engine_slew_eco.rst) |
 | engine-base release | 57dc726 | `signoff run signoff/engine.toml --release` on the slew stage's top | +8.5 | 0 | +2.2 | 0 | 0 | SIGNOFF PASS, 30 passed (record check 18 of 18) | [engine_slew_eco.rst](engine_slew_eco.rst) |
 | engine-qnan release | a9234c5 (patched copy) | `make signoff-engine-qnan QNAN_SIGNOFF_FLAGS=--release` on the slew stage's top | +8.5 | 0 | +2.2 | 0 | 0 | SIGNOFF PASS, 29 passed (record check 18 of 18); lock PASS from the checkout | [engine_slew_eco.rst](engine_slew_eco.rst) |
-
 | yield ECO trials to placement | 70c4075, 00dcf5c (`ENGINE_YIELD_STOP=placed`, outside the build) | patch by proof, repair, placement; no routing | new flags -8.5 on placement estimates (base itself -71.9 there) | | | not routed | not routed | 587 cells added, 360 removed; every compared endpoint equal to the revision | [engine_yield_eco.rst](engine_yield_eco.rst) |
 | make signoff 2 (started) | ea789ae, pulled to 00dcf5c | slice sign-off `SIGNOFF PASS slice-base: 28 passed` (lock PASS); stopped in the top's detailed routing to free memory | slice +18.7 | 0 | slice +1.9 | | | to be resumed | [make_signoff_2.rst](make_signoff_2.rst) |
 | yield ECO by proof, routed | 00dcf5c | ECO, incremental detailed route (49 min, 0 violations), GDS | -25.9 (flow) | -163.4 | +2.3 | | 0 | 587 cells added, 360 removed, 88 base cells resized (0.12%); its first sign-off killed for memory after equiv, gatesim, electrical and frozen passed | [engine_yield_eco.rst](engine_yield_eco.rst) |
