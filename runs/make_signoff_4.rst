@@ -40,6 +40,17 @@ yield slice sign-off        18:42 to 18:58   ``make eco-yield-signoff-slice YIEL
 top placed, clock tree      18:27, 18:51     figures below
 yield synthesis             18:59            ``make eco-yield-engine-synth YIELD_ENGINE_THREADS=6`` by hand,
                                              the first step of phase 2's yield ECO, ahead of it
+top global route            19:30            no overflow; detailed routing started (below)
+phase 1, side lane          18:00 to 21:52   the qnan slice ECO rebuilt (to 21:31 at 4 threads beside the
+                                             top), then ``SIGNOFF PASS slice-qnan: 28 passed; not applicable:
+                                             lock, antenna, rebuilt, levels, faults, record`` (lock PASS from
+                                             the checkout; setup +11.2 ps, hold +3.8 ps; its ``--record``
+                                             rows equal make signoff 3's), the slice scan flush (4 chains),
+                                             four-state reset and the qnan slice's scan flush (3,696 flops):
+                                             all PASS
+top detailed routing        19:30 to         still running when this session's work landed (22:20): the
+                                             first pass left 21,313 violations, and the second optimization
+                                             iteration had 5,266 at 70% at 21:49 (19.8 GB)
 ==========================  ===============  =================================================================
 
 The top's stages against make signoff 3's (in brackets), from the flow's report (``report_*`` logs; setup at SS
@@ -64,3 +75,16 @@ dispatch's bank compare to ``u_dispatch.dispatch_bank[1]``, with its launching c
 capturing one: a path that the timing ECO's setup rounds size on the routed extraction.
 
 Synthesis gave 47,142 cells of the top's own and 14,610 flops (make signoff 3: 47,160).
+
+Where the chain stands
+----------------------
+
+At 22:20 the top's detailed routing was in its optimization iterations; the rest of phase 1's main lane (fill,
+GDS, the report, the timing ECO, the slew, gate and slice-output hold stages, the pictures), phases 2 and 3 and the
+verdicts follow. The session's stop ends the route, so the chain resumes in a later session with the same build
+folder by ``make engine-build`` (the rest of phase 1's main lane: the top's stages through global routing are
+skipped by their keys, and detailed routing runs again, about 3 hours at this rate; phase 1's side lane has ended
+and needs no rerun), then ``make signoff-phase-2 signoff-phase-3 signoff-verdicts SIGNOFF_FLAGS=--record``. On a new machine the whole
+chain runs again from ``make signoff-slice``. engine-yield's sign-off can reuse the yield slice run above with
+``YIELD_SIGNOFF_SLICE=0`` where the build folder is kept.
+

@@ -84,6 +84,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine-qnan sign-off on the final base top | 6ea898c (patched copy) | full sign-off with --record: `SIGNOFF FAIL engine-qnan`, 27 passed, failed: design (13 bench runs, at most 12) | +6.1 | 0 | +0.9 | 0 | 0 | records not committed; qnan views pass | [make_signoff_3.rst](make_signoff_3.rst) |
 | engine-qnan sign-off, bench in twelve runs | 22addd4 (patched copy) | full sign-off with --record: `SIGNOFF PASS engine-qnan: 28 passed`; lock PASS from the checkout | +6.1 | 0 | +0.9 | 0 | 0 | the qnan vector files in one `special` run (`+vectors2`) | [make_signoff_3.rst](make_signoff_3.rst) |
 | status crossing repair | 7f38af0 (RTL before it: 9215329's `status_crossing.sv`) | bench `reset_fabric` with twenty new rounds; sign-off's function checks | | | | | | before: BENCH FAIL, 4 errors; after: all twelve bench runs pass, function checks 5 passed (mutants 29 of 30, 19 of 20) | [top_rtl_repair.rst](top_rtl_repair.rst) |
-| make signoff 4 (started) | 564ce46 (slice), 7f38af0 (top) | slice signed off (`SIGNOFF PASS slice-base: 28 passed`, records unchanged), yield slice sign-off PASS (28); the top to global routing, no overflow | slice +18.7; top -17.3 at global routing | -40.5 ps | +2.9 at global routing | 0 | | 61,951 cells, 3,012 hold cells at global routing | [make_signoff_4.rst](make_signoff_4.rst) |
+| make signoff 4 (started) | 564ce46 (slice), 7f38af0 (top) | slice and qnan slice signed off (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`, records unchanged), slice checks PASS, yield slice sign-off PASS (28); the top to global routing, no overflow, then in detailed routing | slice +18.7; top -17.3 at global routing | -40.5 ps | +2.9 at global routing | 0 | | 61,951 cells, 3,012 hold cells at global routing | [make_signoff_4.rst](make_signoff_4.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
