@@ -48,9 +48,10 @@ phase 1, side lane          18:00 to 21:52   the qnan slice ECO rebuilt (to 21:3
                                              rows equal make signoff 3's), the slice scan flush (4 chains),
                                              four-state reset and the qnan slice's scan flush (3,696 flops):
                                              all PASS
-top detailed routing        19:30 to         still running when this session's work landed (22:20): the
-                                             first pass left 21,313 violations, and the second optimization
-                                             iteration had 5,266 at 70% at 21:49 (19.8 GB)
+top detailed routing        19:30 to         still running when this session's work landed: the first pass
+                                             left 21,313 violations, the second optimization iteration had
+                                             5,266 at 70% at 21:49 (19.8 GB), and the fourth ended with 107
+                                             at 22:15
 ==========================  ===============  =================================================================
 
 The top's stages against make signoff 3's (in brackets), from the flow's report (``report_*`` logs; setup at SS
@@ -79,7 +80,7 @@ Synthesis gave 47,142 cells of the top's own and 14,610 flops (make signoff 3: 4
 Where the chain stands
 ----------------------
 
-At 22:20 the top's detailed routing was in its optimization iterations; the rest of phase 1's main lane (fill,
+At 22:15 the top's detailed routing was in its fifth optimization iteration; the rest of phase 1's main lane (fill,
 GDS, the report, the timing ECO, the slew, gate and slice-output hold stages, the pictures), phases 2 and 3 and the
 verdicts follow. The session's stop ends the route, so the chain resumes in a later session with the same build
 folder by ``make engine-build`` (the rest of phase 1's main lane: the top's stages through global routing are
@@ -87,4 +88,8 @@ skipped by their keys, and detailed routing runs again, about 3 hours at this ra
 and needs no rerun), then ``make signoff-phase-2 signoff-phase-3 signoff-verdicts SIGNOFF_FLAGS=--record``. On a new machine the whole
 chain runs again from ``make signoff-slice``. engine-yield's sign-off can reuse the yield slice run above with
 ``YIELD_SIGNOFF_SLICE=0`` where the build folder is kept.
+
+``make ci`` in the checkout at db13cb8 (after ``pip install pytest numpy``, as ``.ci/run`` does on a new
+machine): exit 0, with the model tests, the unit tests (``stage_key`` 54 passed), the function checks of both
+levels, the slice floorplan test and both early runs passing.
 
