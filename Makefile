@@ -110,12 +110,14 @@ signoff-slice:
 	$(MAKE) slice-abstract slice-picture
 	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-slice.log
 
+# Detailed routing and the ECO stages, each of which routes, take 14 threads: only the side lane's
+# last hour overlaps the top's detailed routing in phase 1. The thread counts are part of the keys.
 engine-build:
-	$(MAKE) engine-final ENGINE_THREADS=8
-	$(MAKE) engine-eco ENGINE_THREADS=8
-	$(MAKE) engine-eco-slew ENGINE_THREADS=8
-	$(MAKE) engine-eco-gate-vt ENGINE_THREADS=8
-	$(MAKE) engine-eco-slice-hold ENGINE_THREADS=8
+	$(MAKE) engine-final ENGINE_THREADS=8 ENGINE_ROUTE_THREADS=14
+	$(MAKE) engine-eco ENGINE_THREADS=14
+	$(MAKE) engine-eco-slew ENGINE_THREADS=14
+	$(MAKE) engine-eco-gate-vt ENGINE_THREADS=14
+	$(MAKE) engine-eco-slice-hold ENGINE_THREADS=14
 	$(MAKE) engine-picture engine-routed-picture
 
 signoff-engine-run:

@@ -2,6 +2,9 @@ ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 ENGINE_WORK ?= $(ENGINE_ROOT)/build/engine
 ENGINE_THREADS ?= 4
+# Detailed routing runs alone, so it may take more threads than the other stages. The count is part
+# of the route stage's key, so a run at another count routes again.
+ENGINE_ROUTE_THREADS ?= $(ENGINE_THREADS)
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/engine/base
 
 # DFFHQx4 has no scan twin, so it may not be mapped. The platform sets DONT_USE_CELLS itself,
@@ -83,7 +86,7 @@ engine-cts-steps:
 # Global routing stops on overflow. Its timing is reported before detailed routing starts.
 engine-route: engine-cts
 	$(ENGINE_STAGE) grt -- $(ENGINE_STEPS) engine-grt-steps
-	$(ENGINE_STAGE) route -- $(ENGINE_ORFS) route
+	$(ENGINE_STAGE) route NUM_CORES=$(ENGINE_ROUTE_THREADS) -- $(ENGINE_ORFS) route NUM_CORES=$(ENGINE_ROUTE_THREADS)
 
 engine-grt-steps:
 	$(ENGINE_ORFS) grt
