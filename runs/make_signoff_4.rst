@@ -48,11 +48,30 @@ phase 1, side lane          18:00 to 21:52   the qnan slice ECO rebuilt (to 21:3
                                              rows equal make signoff 3's), the slice scan flush (4 chains),
                                              four-state reset and the qnan slice's scan flush (3,696 flops):
                                              all PASS
-top detailed routing        19:30 to         still running when this session's work landed: the first pass
-                                             left 21,313 violations, the second optimization iteration had
-                                             5,266 at 70% at 21:49 (19.8 GB), and the fourth ended with 107
-                                             at 22:15
+top detailed routing        19:30 to 22:20   the first pass left 21,313 violations, the second optimization
+                                             iteration had 5,266 at 70% at 21:49 (19.8 GB), and the fourth
+                                             ended with 107 at 22:15; the session's stop ended the run
 ==========================  ===============  =================================================================
+
+Resumed on 2026-12-28 at 23:25 with the same build folder, at 93e0532, which gives detailed routing and the ECO
+stages 14 threads (they run alone; the thread count is part of each stage's key):
+
+==========================  ===============  =================================================================
+step                        time             result
+==========================  ===============  =================================================================
+``make engine-final``       23:25 to 01:37   ``ENGINE_THREADS=8 ENGINE_ROUTE_THREADS=14``: synthesis ran again
+                                             (``make ci`` had keyed it at 4 threads) and gave the same
+                                             database, so floorplan to global routing were skipped by their
+                                             keys; detailed routing 23:29 to 01:26 (1 h 57 min, 14 threads,
+                                             peak 23.7 GB): 0 violations after the 58th optimization
+                                             iteration; fill, GDS and the final report
+``make engine-build``       01:41 to         the timing ECO (14 threads), then the slew, gate threshold-voltage
+                                             and slice-output hold stages and the pictures
+==========================  ===============  =================================================================
+
+The routed top before the timing ECO, from the flow's final report (``report_final.log``): setup -29.6 ps at SS
+(TNS -178.9 ps), hold -1.4 ps at FF and -3.3 ps at SS, 61,951 cells, 3,012 hold cells, cell area 10,150.2 um2,
+SLVT 9.1%. Make signoff 3's routed top read -72.8 ps at SS before its timing ECO.
 
 The top's stages against make signoff 3's (in brackets), from the flow's report (``report_*`` logs; setup at SS
 and hold at FF in ps, ideal clocks at placement):

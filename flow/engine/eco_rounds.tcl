@@ -46,7 +46,14 @@ proc cell_state {} {
 set before [cell_state]
 
 remove_fillers
-global_route -start_incremental
+# A round that routes every net anew (ENGINE_ECO_FULL_ROUTE_ROUND) has a full global route of its own,
+# so only the other rounds keep the incremental one.
+proc full_route_round {round} {
+  return [expr {$round == $::env(ENGINE_ECO_FULL_ROUTE_ROUND)}]
+}
+if {![full_route_round 1]} {
+  global_route -start_incremental
+}
 
 # SCAN ENABLE CLUSTERS
 # The repair on the global routes holds scan_en at 0, so the resizer leaves its nets alone, and
@@ -582,7 +589,7 @@ proc place_and_route {before round} {
   # Round 1 changes some 700 cells, and on engine route 10 its incremental routing stopped on
   # DRT-1231 in three runs (attempts 8 and 9 and attempt 5's script), each after about 45 minutes.
   # Round ENGINE_ECO_FULL_ROUTE_ROUND therefore routes every signal net anew.
-  if {$round == $::env(ENGINE_ECO_FULL_ROUTE_ROUND)} {
+  if {[full_route_round $round]} {
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
         dict set nets [$net getName] $net
@@ -591,7 +598,16 @@ proc place_and_route {before round} {
   }
   destroy_wires $nets
   utl::info FLW 990 "ECO round $round changed or added $changed cells; their [dict size $nets] nets are routed again."
-  global_route -end_incremental
+  # With every wire removed, make signoff 4's round 1 stopped in the incremental global route after
+  # 80 minutes on one thread (GRT-0232, congestion too high, 1,015 cells changed), where the flow's
+  # own global route of the same placement, less those cells, ended with no overflow after 7 extra
+  # iterations. Such a round therefore routes globally as the flow does, with its arguments.
+  if {[full_route_round $round]} {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
+      -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+  } else {
+    global_route -end_incremental
+  }
   set drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
