@@ -65,8 +65,18 @@ step                        time             result
                                              keys; detailed routing 23:29 to 01:26 (1 h 57 min, 14 threads,
                                              peak 23.7 GB): 0 violations after the 58th optimization
                                              iteration; fill, GDS and the final report
-``make engine-build``       01:41 to         the timing ECO (14 threads), then the slew, gate threshold-voltage
-                                             and slice-output hold stages and the pictures
+timing ECO, first run       01:41 to 03:01   ``make engine-build``: round 1 repaired (439 slew buffers on 412
+                                             nets over 290 ps at SS, 84 drivers sized up, 374 cells at input
+                                             registers for 364 hold misses, 6 hold buffers), 1,015 cells changed
+                                             or added; with every signal wire removed its incremental global
+                                             route ran 80 minutes on one thread and stopped on GRT-0232
+                                             (congestion too high); the stage kept no key
+timing ECO, 9171d66         03:04 to         ``make engine-build`` again: round 1, which routes every net anew,
+                                             now has the flow's own full global route (its arguments and
+                                             ``-resistance_aware``): no overflow after 5 extra iterations,
+                                             1,563,154 um, 12 minutes; detailed routing from 03:33 (14 threads);
+                                             then rounds 2 and 3, the slew, gate threshold-voltage and
+                                             slice-output hold stages and the pictures
 ==========================  ===============  =================================================================
 
 The routed top before the timing ECO, from the flow's final report (``report_final.log``): setup -29.6 ps at SS
