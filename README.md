@@ -31,15 +31,16 @@ Make signoff 3 laid out the top on the first two repairs and signed off engine-b
 below). The status repair changes the top's RTL again, so the top is laid out anew from synthesis ("make signoff
 4", [runs/make_signoff_4.rst](runs/make_signoff_4.rst)), resumed across sessions from its keyed stages and phase
 targets. Its slice and qnan slice are signed off with make signoff 3's figures, the slice checks pass, and the
-yield slice sign-off passes; the top was in detailed routing when this status was written (after a global route
-with no overflow, setup -17.3 ps at SS). None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or
+yield slice sign-off passes. The top is routed with no violation (setup -29.6 ps at SS before its timing ECO,
+hold -1.4 ps at FF, from the flow's report at 93e0532), and its timing ECO was running when this status was
+written (from 9171d66). None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or
 patch became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
 | configuration | make signoff 3 (RTL with the first two repairs) | make signoff 4 (all three repairs) |
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 564ce46's build, slice RTL unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top in detailed routing (phase 1) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; timing ECO running (phase 1) |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the new sizing stage (9215329) follows the swap stage |
 
