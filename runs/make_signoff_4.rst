@@ -74,8 +74,9 @@ timing ECO, first run       01:41 to 03:01   ``make engine-build``: round 1 repa
 timing ECO, 9171d66         03:04 to         ``make engine-build`` again: round 1, which routes every net anew,
                                              now has the flow's own full global route (its arguments and
                                              ``-resistance_aware``): no overflow after 5 extra iterations,
-                                             1,563,154 um, 12 minutes; detailed routing from 03:33 (14 threads);
-                                             then rounds 2 and 3, the slew, gate threshold-voltage and
+                                             1,563,154 um, 12 minutes; detailed routing from 03:33 (14 threads):
+                                             31,122 violations after the first pass, 6,651 after the second
+                                             optimization iteration (04:55); then rounds 2 and 3, the slew, gate threshold-voltage and
                                              slice-output hold stages and the pictures
 ==========================  ===============  =================================================================
 
