@@ -76,7 +76,10 @@ timing ECO, 9171d66         03:04 to         ``make engine-build`` again: round 
                                              ``-resistance_aware``): no overflow after 5 extra iterations,
                                              1,563,154 um, 12 minutes; detailed routing from 03:33 (14 threads):
                                              31,122 violations after the first pass, 6,651 after the second
-                                             optimization iteration (04:55); then rounds 2 and 3, the slew, gate threshold-voltage and
+                                             optimization iteration (04:55), 0 after the last (about 05:45);
+                                             round 2 (from 06:00) changed or added 325 cells on round 1's
+                                             extraction (134 slew buffers, 11 cells at input registers) and
+                                             routes their 703 nets incrementally; then round 3, the slew, gate threshold-voltage and
                                              slice-output hold stages and the pictures
 ==========================  ===============  =================================================================
 
