@@ -477,10 +477,11 @@ grants and DMA data of an earlier or aborted message are told apart.
 Events and counters
 ~~~~~~~~~~~~~~~~~~~
 
-An ``EVENTS`` bit is set when its counter (or ``COUNT_DONE``) is seen to count up, and cleared by writing 1 to it.
-A count seen in the same cycle as the clearing write leaves the bit set. A counter's return to 0 at an engine reset
-sets no bit, nor does its return to the engine's count after a fabric reset. ``ABORTED`` is set when the engine is
-reset while ``STATUS.BUSY`` is 1.
+An ``EVENTS`` bit is set when its counter (or ``COUNT_DONE``) is seen to count up, and cleared by writing 1 to it. A
+count seen in the same cycle as the clearing write leaves the bit set. A counter's return to 0 at an engine reset sets
+no bit, nor does its return to the engine's count after a fabric reset. An event counted less than the status lag
+before a fabric reset, or during it, may set its bit after the release. ``ABORTED`` is set when the engine is reset
+while ``STATUS.BUSY`` is 1.
 
 An engine reset clears the counters, so an event less than the status lag before it may never be counted or set its
 bit. A message done in that time can end with ``ABORTED`` and without ``DONE``, and a message taken in that time can
@@ -514,18 +515,18 @@ With ``test_mode`` at 1 the synchronizers are bypassed.
      - 20 ns
      - everything is cleared
 
-From the edge at which a reset is asserted until its synchronizer releases it, every handshake output of its domain
-is 0: ``trn_rx_tready``, ``trn_rx_credit_valid``, ``trn_tx_tvalid``, ``dma_rd_req_valid``, ``dma_rd_tready`` and
+From the edge at which a reset is asserted until its synchronizer releases it, every handshake output of its domain is
+0: ``trn_rx_tready``, ``trn_rx_credit_valid``, ``trn_tx_tvalid``, ``dma_rd_req_valid``, ``dma_rd_tready`` and
 ``dma_wr_tvalid`` for ``rst_n``, and ``ahb_hreadyout`` for ``frst_n``. No transfer completes on a port while its
 domain is in reset. The outputs are gated by the asynchronously asserted reset, so this holds from the first edge.
 While the transport, the DMA engine or the AHB-Lite bus stay out of reset, ``rst_n`` must therefore be asserted
-synchronously to ``clk`` and ``frst_n`` to ``fclk``, since the handshake outputs follow the reset combinationally.
-The 20 ns minimum covers ten ``fclk`` cycles, long enough for the ``rst_n`` synchronizer on the fabric side to see the
+synchronously to ``clk`` and ``frst_n`` to ``fclk``, since the handshake outputs follow the reset combinationally. The
+20 ns minimum covers ten ``fclk`` cycles, long enough for the ``rst_n`` synchronizer on the fabric side to see the
 reset and for both crossing handshakes to settle, and more than the twelve ``clk`` cycles that flush the slices'
 pipelines. Each handshake returns to idle, except the status handshake under ``frst_n`` alone: its engine side does
 not see that reset and keeps a snapshot on offer, which may be older than the reset. The fabric side takes that
-snapshot after the release and discards it, so ``STATUS`` and the counters show only snapshots taken after the
-release, and none taken earlier sets an ``EVENTS`` bit.
+snapshot after the release only as the base of the ``EVENTS`` comparison, so ``STATUS`` and the counters show only
+snapshots taken after the release.
 
 After a reset ends, an access in the first cycle in which its port is ready is taken normally. ``trn_tx_credit``
 has no ready: a grant is taken from the first cycle in which ``trn_rx_tready`` is 1, and one offered a cycle earlier

@@ -474,9 +474,10 @@ Both resets have a minimum length of 20 ns, which is 10 ``fclk`` cycles and 21 `
 - the fabric side, whose logic must see the engine reset at one ``fclk`` edge or more (2 ns) to cancel a pending
   start and mark the message aborted
 - the start and status crossings, each a four-phase handshake that settles after one synchronizer delay in each
-  direction, at most about 3 cycles of each clock (9 ns, estimate). Each returns to idle but the status crossing
-  under ``frst_n`` alone, whose engine side does not see that reset and keeps its request and snapshot, perhaps from
-  before the reset; the fabric side discards its first capture after the release and copies only the later ones
+  direction, at most about 3 cycles of each clock (9 ns, estimate). Each returns to idle but the status crossing under
+  ``frst_n`` alone, whose engine side does not see that reset and keeps its request and snapshot, perhaps from before
+  the reset; the fabric side uses its first capture after the release only as the base of the ``EVENTS`` comparison
+  and shows only the later ones
 
 The reset behaviour at the ports is in `Interface of the allreduce engine`_ (Reset).
 

@@ -106,7 +106,11 @@ of them together, because the mutant and gate-level checks repeat them many time
        cycle after the reset, and ``frst_n`` for 1 us just after a message is done, at a link latency of 1 cycle, in
        ten rounds of each form: ``COUNT_DONE`` and ``STATUS`` read as soon as ``ahb_hreadyout`` returns (``BUSY`` 0,
        the count 0 or the engine's), or ``rst_n`` a few ``fclk`` cycles later (``ABORTED`` stays 0); no ``EVENTS``
-       bit is set by the status's return to the engine
+       bit but ``DONE`` (of the message done just before the reset) is set after the release; and
+       an event counted 0 to 9 ``clk`` cycles after ``ahb_hreadyout`` returns, in ten rounds of each form: a stale
+       ``trn_rx`` flit after ``frst_n`` alone, or a stale ``dma_rd`` beat after both resets with ``rst_n`` released
+       a few ns before ``frst_n``: 150 cycles later the counter reads one more, its ``EVENTS`` bit is set and
+       ``ahb_irq`` is 1
    * - ``reset_both``
      - both resets together at 20 ns from random points in random traffic, then a clean message, and ``rst_n`` in
        each cycle of the start crossing

@@ -26,9 +26,11 @@ module status_crossing (
   logic             acknowledge;        // fclk
   logic             capture;            // fclk
   logic             settled;            // fclk
+  logic             shown;              // fclk
   logic             primed;             // fclk
-  logic             copy;               // fclk
   logic             copy_clk;
+  logic             copied_busy;        // copy_clk
+  logic [6:0][15:0] copied_count;       // copy_clk
   logic [6:0]       count_differs;
   logic [6:0]       count_changed;      // copy_clk
   logic             compare_valid;      // fclk
@@ -73,10 +75,6 @@ module status_crossing (
 
   assign capture = request_sync & !acknowledge;
 
-  // The engine side cannot see a fabric reset, so the snapshot that it offers first after the release may have been
-  // taken before that reset. Only the captures after that one are copied.
-  assign copy = capture & settled;
-
   always_ff @(posedge fclk) begin
     if (!fabric_reset_n) begin
       acknowledge <= 1'b0;
@@ -87,41 +85,49 @@ module status_crossing (
 
   // SNAPSHOT COPIES
   for (genvar k = 0; k < 7; k++) begin : g_compare
-    assign count_differs[k] = snapshot_count[k] != status_count[k];
+    assign count_differs[k] = snapshot_count[k] != copied_count[k];
   end
 
   clock_gate u_copy_gate (
     .clk         (fclk),
-    .enable      (copy | engine_in_reset | !fabric_reset_n),
+    .enable      (capture | engine_in_reset | !fabric_reset_n),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
-  // The engine's data enters only these registers, whose clock gate opens on a copied capture
+  // The engine's data enters only these registers, whose clock gate opens on a capture
   always_ff @(posedge copy_clk) begin
     if (!fabric_reset_n || engine_in_reset) begin
-      status_busy <= 1'b0;
-      status_count <= '0;
+      copied_busy <= 1'b0;
+      copied_count <= '0;
       count_changed <= '0;
     end else begin
-      status_busy <= snapshot_busy;
-      status_count <= snapshot_count;
+      copied_busy <= snapshot_busy;
+      copied_count <= snapshot_count;
       count_changed <= count_differs;
     end
   end
 
+  // The engine side cannot see a fabric reset, so the snapshot that it offers first after the release may have been
+  // taken before that reset. That capture is only the baseline of the EVENTS comparison: STATUS and the counters
+  // read 0 until the second capture after the release, whose snapshot the engine took after the release.
+  assign status_busy = copied_busy & shown;
+  assign status_count = copied_count & {(7 * 16){shown}};
+
   // EVENT FLAGS
-  // The first copy after a fabric reset only sets the baseline, and an engine reset sets it to zero
+  // The first capture after a fabric reset only sets the baseline, and an engine reset sets it to zero
   always_ff @(posedge fclk) begin
     if (!fabric_reset_n) begin
       settled <= 1'b0;
+      shown <= 1'b0;
       primed <= 1'b0;
       compare_valid <= 1'b0;
       aborted <= 1'b0;
     end else begin
       settled <= settled | capture;
-      primed <= primed | copy | engine_in_reset;
-      compare_valid <= copy & primed & !engine_in_reset;
+      shown <= shown | (capture & settled);
+      primed <= primed | capture | engine_in_reset;
+      compare_valid <= capture & primed & !engine_in_reset;
       aborted <= engine_in_reset & status_busy;
     end
   end

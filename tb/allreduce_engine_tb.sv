@@ -1187,6 +1187,11 @@ module allreduce_engine_tb;
     for (int form = 0; form < 2; form++)
       for (int round = 0; round < 10; round++)
         status_after_fabric_reset(form, round);
+
+    // an event counted in the first cycles after a fabric reset's release
+    for (int form = 0; form < 2; form++)
+      for (int offset = 0; offset < 10; offset++)
+        event_after_fabric_release(form, offset);
   endtask
 
   // A message is done, and frst_n is asserted for 1 us from 0.1 ns after the first fclk edge that follows the
@@ -1194,7 +1199,8 @@ module allreduce_engine_tb;
   // status handshake is at a different point each round. Nothing from before the fabric reset's release may show.
   // Form 0 reads COUNT_DONE and STATUS as soon as ahb_hreadyout returns: STATUS.BUSY is 0 and COUNT_DONE is 0 or the
   // engine's count. Form 1 asserts rst_n for 20 ns a few fclk cycles after ahb_hreadyout returns: EVENTS.ABORTED
-  // stays 0. In both, the status's return to the engine's state sets no EVENTS bit.
+  // stays 0. In both, EVENTS.ABORTED stays 0 and no bit but DONE is set: the done was counted less than the status
+  // lag before the reset, so it may set DONE after the release.
   task automatic status_after_fabric_reset(int form, int round);
     message_context message;
     logic [31:0] data;
@@ -1225,9 +1231,62 @@ module allreduce_engine_tb;
     end
     settle();
     reg_read(EVENTS, data);
-    if (data[7:0] != 8'h0)
-      report_error($sformatf("EVENTS reads 0x%02h after frst_n (form %0d) in round %0d, expected 0", data[7:0], form,
-                             round));
+    if (data[7:1] != 7'h0)
+      report_error($sformatf("EVENTS reads 0x%02h after frst_n (form %0d) in round %0d, expected 0x00 or 0x01",
+                             data[7:0], form, round));
+    else
+      $display("EVENTS 0x%02h after frst_n (form %0d) in round %0d", data[7:0], form, round);
+    check_counters();
+  endtask
+
+  // An event is counted in the first clk cycles after a fabric reset's release, `offset` clk cycles after the first
+  // clk edge at which ahb_hreadyout is 1 again. Form 0: the engine is idle, frst_n alone is asserted for 20 ns from
+  // 0.1 ns after an fclk edge, and the event is a trn_rx flit (role 0) of a message that is not running
+  // (STALE_RX). Form 1: both resets are asserted and rst_n is released a few ns before frst_n, as at power-up, and
+  // the event is a dma_rd beat that belongs to no open request (STALE_DMA). IRQ_ENABLE is written with the event's
+  // bit after the event; 150 clk cycles after the event the counter reads one more, its EVENTS bit is set and
+  // ahb_irq is 1.
+  task automatic event_after_fabric_release(int form, int offset);
+    logic [31:0] data;
+    int counter;
+    counter = (form == 0) ? STALE_RX : STALE_DMA;
+    settle();
+    clear_events();
+    @(posedge fclk);
+    #(0.1);
+    frst_n = 0;
+    if (form == 0) begin
+      #(20.0);
+    end else begin
+      assert_engine_reset();
+      snapshot_events();
+      #(17.0 - real'(offset % 4));
+      rst_n = 1;
+      #(3.0 + real'(offset % 4));
+    end
+    frst_n = 1;
+    @(posedge clk);
+    while (!ahb_hreadyout)
+      @(posedge clk);
+    repeat (offset)
+      @(posedge clk);
+    if (form == 0)
+      u_transport.inject_now(random_flit(DATA_RAW, 0), 1'b1, {4'(next_number), 1'b0, 2'd0, 16'd0}, STALE_RX);
+    else
+      u_dma.inject_flit(random_flit(DATA_RAW, 0), 1'b1, {4'(next_number), 16'd0}, STALE_DMA);
+    reg_write(IRQ_ENABLE, 32'h1 << (counter + 1));
+    engine_cycles(150);
+    reg_read(COUNT_BASE + 12'(4 * counter), data);
+    if (data != 32'(expected_count[counter]))
+      report_error($sformatf("COUNT_%s reads %0d after an event %0d cycles after frst_n (form %0d), expected %0d",
+                             counter_name(counter), data, offset, form, expected_count[counter]));
+    reg_read(EVENTS, data);
+    if (data != expected_events(0))
+      report_error($sformatf("EVENTS reads 0x%02h after an event %0d cycles after frst_n (form %0d), expected 0x%02h",
+                             data[7:0], offset, form, expected_events(0)));
+    if (!ahb_irq)
+      report_error($sformatf("ahb_irq low after an event %0d cycles after frst_n (form %0d)", offset, form));
+    reg_write(IRQ_ENABLE, 32'h0);
     check_counters();
   endtask
 
