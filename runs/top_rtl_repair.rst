@@ -142,3 +142,55 @@ the other eleven runs        not run                                            
 mutants 29 of 30 and 19 of 20 with the same two survivors. Mutant 101 holds ``copy`` at 1 in the copy gate's enable
 and is caught by the bench.
 
+
+Status after a fabric reset: events in the first cycles after the release
+-------------------------------------------------------------------------
+
+Fault. The repair above copied only the captures after the first one after a fabric reset's release, and its
+first copy was the baseline of the ``EVENTS`` comparison. The engine takes that copied snapshot only after one
+whole handshake following the release, about 6 ``clk`` cycles after ``ahb_hreadyout`` returns. A count that rose
+in those cycles was already in the baseline and never compared, so its ``EVENTS`` bit and ``ahb_irq`` stayed low
+although the counter read one more: a stale ``trn_rx`` flit after ``frst_n`` alone, or a stale ``dma_rd`` beat at
+power-up with ``rst_n`` released a few ns before ``frst_n``. The cause is the same for all seven counters.
+
+Repair (34f7e93). Every capture is copied again into the registers that hold the snapshot (``copied_busy``,
+``copied_count``), which are compared as before the first repair, so the first capture after the release is the
+baseline. One ``fclk`` flag, ``shown``, cleared by ``frst_n`` and set by the second capture after the release,
+holds ``status_busy`` and ``status_count`` at 0 until it is set; ``ABORTED`` is taken from the held
+``status_busy``. One flop more than the first repair (``settled`` stays), and AND gates on the status outputs.
+Interface (Events and counters, Reset) and the plan's reset list now say that the first capture is only the base of
+the ``EVENTS`` comparison, and that an event counted less than the status lag before a fabric reset, or during it,
+may set its bit after the release.
+
+Test. ``reset_fabric`` gained twenty rounds (``event_after_fabric_release``), ten of each form, with the event 0 to
+9 ``clk`` cycles after the first ``clk`` edge at which ``ahb_hreadyout`` is 1 again, at a link latency of 1 cycle.
+Form 0: the engine is idle, ``frst_n`` alone is asserted for 20 ns from 0.1 ns after an ``fclk`` edge, and the
+event is a ``trn_rx`` flit (role 0) of a message that is not running. Form 1: both resets are asserted, ``rst_n``
+is released 3 to 6 ns before ``frst_n``, and the event is a ``dma_rd`` beat of no open request. ``IRQ_ENABLE`` is
+written with the event's bit after the event; 150 ``clk`` cycles after it the counter must read one more, its
+``EVENTS`` bit must be set and ``ahb_irq`` must be 1. The rounds of the first repair keep their ``STATUS``,
+``COUNT_DONE`` and ``ABORTED`` checks; their ``EVENTS`` check now allows ``DONE`` (0x01), since their message is
+done three ``clk`` cycles before the reset. Bench built with Verilator 5.046 by ``scripts/run_bench.sh
+reset_fabric`` (``+period_ns=0.943``), the earlier RTL being a work tree with that commit's
+``rtl/status_crossing.sv`` and the new bench:
+
+=================================================  =================================================================
+RTL                                                bench ``reset_fabric``
+=================================================  =================================================================
+7f38af0 (the first repair)                         BENCH FAIL, 36 errors: ``EVENTS`` 0x00 and ``ahb_irq`` low after
+                                                   an event at offsets 0 to 8 of form 0 and 0 to 5 and more of form 1
+                                                   (the bench prints its first 40 errors); every counter read right
+9215329 (before the first repair)                  BENCH FAIL, 3 errors: round 1 of form 0 read ``COUNT_DONE`` 26
+                                                   (engine 27) and ``STATUS.BUSY`` 1, round 3 of form 1 read
+                                                   ``EVENTS`` 0x80; the new rounds pass
+34f7e93, ``shown`` set by the first capture        BENCH FAIL, the same 3 errors (a mutant made by hand, in the work
+                                                   tree only)
+34f7e93                                            BENCH PASS; round 1 of form 0 shows ``EVENTS`` 0x01, the other
+                                                   nineteen rounds of the first repair 0x00
+=================================================  =================================================================
+
+``tests/control`` on 34f7e93: 3 passed (nominal 54,409 checks, slow clock, injected event detected). Model tests
+(``python3 -m pytest model``): 52 passed; the model holds no status crossing. ``signoff run signoff/engine.toml
+--only lock,design,bench,coverage,mutants -j 6`` on 34f7e93: ``SIGNOFF PARTIAL engine-base``, 5 passed (the rest
+not run). Bench 16 of 16 items (workload 4,483 cycles for 2,048 flits); coverage lines 100% (1,103 of 1,103),
+branches 99.42% (512 of 515, the same three arms); mutants 29 of 30 and 19 of 20 with the same survivors 10 and 98.

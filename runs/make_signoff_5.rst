@@ -1,0 +1,36 @@
+make signoff 5: the whole chain on the RTL with all three repairs
+=================================================================
+
+The top's RTL at 34f7e93 holds the three repairs of ``runs/top_rtl_repair.rst``: the kept grants by destination
+and ``COUNT_DONE`` modulo 65,536 (4144f60), and the status crossing as mended at 34f7e93, whose first capture after a
+fabric reset is the base of the ``EVENTS`` comparison and whose ``STATUS`` and counters show from the second. Make
+signoff 4 (``runs/make_signoff_4.rst``, RTL at 7f38af0) routed its top clean and was in its timing ECO when its
+session stopped; the machine was then replaced and its build folder was not kept, so nothing of make signoff 4's
+layout remains. The whole chain therefore runs again from the slice, on a new machine, with the same targets and
+thread counts. No yield or qnan patch touches ``rtl/status_crossing.sv``; every patch applies with ``--fuzz=0``,
+and both patched copies hold the mended ``status_crossing.sv``.
+
+The build folder is a link to an empty folder outside the checkout. After ``scripts/restore_mtimes.sh``:
+
+Timeline (machine clock, 2026-12-29):
+
+==========================  ===============  =================================================================
+step                        time             result
+==========================  ===============  =================================================================
+slice stages and sign-off   14:48 to 15:31   ``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_THREADS=6``
+                                             (slice RTL unchanged since 38bfd0b): synthesis to GDS, abstract,
+                                             pictures; the sign-off from 15:21 read the RTL and bench of
+                                             34f7e93, then in the working tree: ``SIGNOFF PASS
+                                             slice-base: 28 passed; not applicable: frozen, antenna, rebuilt,
+                                             levels, faults, record``: setup +18.7 ps, hold +1.9 ps, its
+                                             ``--record`` rows equal to make signoff 3's and 4's
+                                             (``runs/signoff.csv`` unchanged)
+phase 1 started, 34f7e93    15:32            ``make signoff-phase-1 SIGNOFF_FLAGS=--record``: the top from
+                                             synthesis (8 threads) beside the qnan slice ECO (4 threads)
+top synthesis, placement    15:32 to 15:48   47,088 cells (make signoff 4: 47,142); placed setup -23.1 ps at
+                                             SS (TNS -959.9 ps), hold -0.2 ps at FF (ideal clocks)
+yield synthesis, by hand    16:01            ``make eco-yield-engine-synth YIELD_ENGINE_THREADS=4``, then
+                                             ``make eco-yield-signoff-slice YIELD_SIGNOFF_THREADS=4``, ahead of
+                                             phase 2, while the top's stages before detailed routing leave
+                                             cores free
+==========================  ===============  =================================================================

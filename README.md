@@ -19,30 +19,33 @@ after the timing ECO, the slew stage, the gate threshold-voltage stage and the s
 
 ## Status
 
-Open: the layout and sign-off of the top on its repaired RTL. The top's RTL holds three repairs
+Open: the layout and sign-off of the top on its repaired RTL (34f7e93). The top's RTL holds three repairs
 ([runs/top_rtl_repair.rst](runs/top_rtl_repair.rst)): each destination's kept grant has its own message number,
-`COUNT_DONE` counts modulo 65,536 (4144f60), and the status crossing discards its first capture after a fabric
-reset, so that nothing from before that reset shows in `STATUS` or the counters or sets `EVENTS.ABORTED`
-(7f38af0). The bench runs `reset_kept_grants`, `back_to_back`, the new rounds of `reset_fabric` and the control
-bench's wrap check fail on the RTL before each repair and pass on the repaired one, and sign-off's function checks
-pass on it. The yield revision's patches apply to the repaired files unchanged.
+`COUNT_DONE` counts modulo 65,536 (4144f60), and the status crossing shows nothing from before a fabric reset in
+`STATUS` or the counters and sets no `EVENTS.ABORTED` from it (7f38af0), while an event counted in the first cycles
+after the release still sets its `EVENTS` bit, since the first capture after the release is the base of the
+comparison (34f7e93). The bench runs `reset_kept_grants`, `back_to_back`, both sets of new rounds of `reset_fabric`
+and the control bench's wrap check fail on the RTL before each repair and pass on 34f7e93, and sign-off's function
+checks pass on it. The yield and qnan patches apply to the repaired files unchanged (none touches
+`status_crossing.sv`).
 
-Make signoff 3 laid out the top on the first two repairs and signed off engine-base and engine-qnan there (table
-below). The status repair changes the top's RTL again, so the top is laid out anew from synthesis ("make signoff
-4", [runs/make_signoff_4.rst](runs/make_signoff_4.rst)), resumed across sessions from its keyed stages and phase
-targets. Its slice and qnan slice are signed off with make signoff 3's figures, the slice checks pass, and the
-yield slice sign-off passes. The top is routed with no violation (setup -29.6 ps at SS before its timing ECO,
-hold -1.4 ps at FF, from the flow's report at 93e0532), and its timing ECO was running when this status was
-written (from 9171d66). None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or
-patch became unneeded; all of them run in `make signoff` at the commit that each row below names.
+The last finished top layout is make signoff 3's final base top (18387fb). It holds the kept-grant and
+`COUNT_DONE` repairs but not the status crossing's; engine-base and engine-qnan are signed off on it, engine-yield
+is not (table below). Make signoff 4 ([runs/make_signoff_4.rst](runs/make_signoff_4.rst), RTL at 7f38af0) routed
+its top clean and was in its timing ECO when its session stopped; the machine was replaced without its build
+folder, so that layout was never finished. Make signoff 5 ([runs/make_signoff_5.rst](runs/make_signoff_5.rst))
+lays out the whole chain again on 34f7e93: its slice is signed off with make signoff 3's figures, and phase 1 (the
+top from synthesis) was running when this status was written. None of the three tops is signed off on the RTL with
+all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
+each row below names.
 
-| configuration | make signoff 3 (RTL with the first two repairs) | make signoff 4 (all three repairs) |
+| configuration | make signoff 3 (RTL with the first two repairs) | make signoff 5 (all three repairs, 34f7e93) |
 |---|---|---|
-| slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 564ce46's build, slice RTL unchanged) |
-| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; timing ECO running (phase 1) |
+| slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
+| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | qnan slice ECO running (phase 1) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top in its flow (phase 1) |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
-| engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the new sizing stage (9215329) follows the swap stage |
+| engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the sizing stage (9215329) follows the swap stage |
 
 A configuration with an open item is not signed off.
 
@@ -51,7 +54,7 @@ A configuration with an open item is not signed off.
 The slice's figures are from its sign-off in make signoff 3 at 38bfd0b (equal to make signoff 1's, 2's and 4's).
 The top's are from engine-base's sign-off at 18387fb on make signoff 3's final base top (the slice-output hold
 stage's result), whose RTL holds the first two repairs but not the status crossing's, and the project's checks on
-the same database, unless the row names another run. They stand until make signoff 4's top is signed off. The runs
+the same database, unless the row names another run. They stand until make signoff 5's top is signed off. The runs
 are in [runs/README.md](runs/README.md).
 
 | target | limit | measured | run |
@@ -82,8 +85,8 @@ are in [runs/README.md](runs/README.md).
 
 Each is listed in `signoff/pending` where sign-off or a project check judges it.
 
-- **The top's sign-offs on the repaired RTL.** Make signoff 4 lays the top out again from the RTL with all three
-  repairs; engine-base, engine-qnan and engine-yield are signed off on none of it yet, nor are the top's checks,
+- **The top's sign-offs on the repaired RTL.** Make signoff 5 lays the top out again from the RTL with all three
+  repairs (34f7e93); engine-base, engine-qnan and engine-yield are signed off on none of it yet, nor are the top's checks,
   the views, the yield scan flush and figures, and the `--release` runs of engine-base, engine-qnan, engine-yield
   and slice-qnan. On make signoff 3's top (RTL without the status repair), engine-base and engine-qnan passed, and
   engine-yield missed setup by 13.9 ps at SS after its swap stage, on the `live` credit counters' word 5 and the
@@ -115,6 +118,11 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
   pin in the ECO stages' logs. Sign-off's modes hold `scan_en` constant, so the path is not timed there.
 - **The revision targets are file targets by date.** In a fresh clone over a cached build folder every one of
   them looks out of date; `scripts/restore_mtimes.sh` sets the tracked files' times to their last commits first.
+- **The timing ECO is one stage.** Its three rounds write one key at the end, so a stop within them runs all three
+  again (about 3.5 hours on make signoff 4's top); only round 3 can start from a saved database (round 2's, named by
+  `ENGINE_ECO_RESUME`).
+- **`scripts/run_bench.sh`** runs eleven of the bench's twelve runs when called without names (`reset_kept_grants`
+  is missing from its list); sign-off's bench check runs all twelve.
 - **The base top's pick loop** takes 780.1 ps at SS on the new top, over the plan's budget of 754 ps (80% of the
   period), with +69.6 ps of setup slack; it took 726.1 ps on the top before the repair. The yield revision's swap
   stage brings its own loop to 741.0 ps. The budget is the plan's, to leave room for the yield rule, and no stage

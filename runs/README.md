@@ -85,5 +85,8 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | engine-qnan sign-off, bench in twelve runs | 22addd4 (patched copy) | full sign-off with --record: `SIGNOFF PASS engine-qnan: 28 passed`; lock PASS from the checkout | +6.1 | 0 | +0.9 | 0 | 0 | the qnan vector files in one `special` run (`+vectors2`) | [make_signoff_3.rst](make_signoff_3.rst) |
 | status crossing repair | 7f38af0 (RTL before it: 9215329's `status_crossing.sv`) | bench `reset_fabric` with twenty new rounds; sign-off's function checks | | | | | | before: BENCH FAIL, 4 errors; after: all twelve bench runs pass, function checks 5 passed (mutants 29 of 30, 19 of 20) | [top_rtl_repair.rst](top_rtl_repair.rst) |
 | make signoff 4 (started) | 564ce46 (slice), 7f38af0 (top) | slice and qnan slice signed off (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`, records unchanged), slice checks PASS, yield slice sign-off PASS (28); the top to global routing, no overflow, then in detailed routing | slice +18.7; top -17.3 at global routing | -40.5 ps | +2.9 at global routing | 0 | | 61,951 cells, 3,012 hold cells at global routing | [make_signoff_4.rst](make_signoff_4.rst) |
+| make signoff 4, top route and timing ECO (not finished) | 93e0532, 9171d66 (ECO stage) on 7f38af0 | top detailed route, 0 violations; timing ECO round 1 routed with 0 violations, round 2 in incremental routing when the session stopped; the build folder did not survive to the next session | -29.6 (flow report before the ECO) | -178.9 ps | -1.4 (FF), -3.3 (SS) | 0 | 0 (router) | 61,951 cells, 3,012 hold cells, SLVT 9.1%; round 1: 1,015 cells changed, full global route without overflow | [make_signoff_4.rst](make_signoff_4.rst) |
+| status crossing, events after the release | 34f7e93 (RTL before it: 7f38af0 and 9215329) | bench `reset_fabric` with twenty more rounds; sign-off's function checks | | | | | | 7f38af0: BENCH FAIL, 36 errors; 9215329: 3 errors; 34f7e93: BENCH PASS, function checks 5 passed (mutants 29 of 30, 19 of 20) | [top_rtl_repair.rst](top_rtl_repair.rst) |
+| make signoff 5 (started) | 34f7e93 | slice from RTL on a new machine and signed off (`SIGNOFF PASS slice-base: 28 passed`, records unchanged); phase 1 running | slice +18.7 | 0 | slice +1.9 | 0 | 0 | | [make_signoff_5.rst](make_signoff_5.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
