@@ -115,24 +115,27 @@ engine-finish-steps:
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/engine/eco
 ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco
 ENGINE_ECO_SCRIPT ?= eco_rounds.tcl
-# A folder with the database and extraction saved after round 2, to run round 3 alone (empty: every round)
+# A folder with the database and extraction saved after round ENGINE_ECO_RESUME_ROUND (1 or 2), to run
+# the rounds after it alone (empty: every round)
 ENGINE_ECO_RESUME ?=
+ENGINE_ECO_RESUME_ROUND ?= 2
 
 ENGINE_ECO_VARIABLES = RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/$(ENGINE_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
   ENGINE_ECO_SOURCE=$(ENGINE_RESULTS) ENGINE_ECO_HOLD_MARGIN=2 ENGINE_ECO_INPUT_HOLD_MARGIN=12 \
   ENGINE_ECO_SLEW_TARGET=290 ENGINE_ECO_PORT_EARLY_PS=40 ENGINE_ECO_FULL_ROUTE_ROUND=1 \
-  ENGINE_ECO_VT_MARGIN=8 ENGINE_ECO_RESUME=$(ENGINE_ECO_RESUME)
+  ENGINE_ECO_VT_MARGIN=8 ENGINE_ECO_RESUME=$(ENGINE_ECO_RESUME) \
+  $(if $(ENGINE_ECO_RESUME),ENGINE_ECO_RESUME_ROUND=$(ENGINE_ECO_RESUME_ROUND))
 
 # The ECO and its reports rerun only when the key over the script, the files it sources, the
-# variables above, the slice views and the routed top changes. A resumed run also keys the round-2
+# variables above, the slice views and the routed top changes. A resumed run also keys the saved
 # database it starts from. The copies for sign-off are checked on every call.
 ENGINE_ECO_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py eco --level engine --flow-home $(FLOW_HOME) \
   --key $(ENGINE_ECO_RESULTS)/keys/eco.json --tool openroad \
   --input $(ENGINE_ROOT)/flow/engine/$(ENGINE_ECO_SCRIPT) \
   --input '$(ENGINE_SLICE_VIEWS)/*.lib' --input '$(ENGINE_SLICE_VIEWS)/*.lef' \
   --upstream $(ENGINE_RESULTS)/6_final.odb --upstream $(ENGINE_RESULTS)/6_final.spef \
-  $(if $(ENGINE_ECO_RESUME),--upstream $(ENGINE_ECO_RESUME)/eco_round_2.odb \
-    --upstream $(ENGINE_ECO_RESUME)/eco_round_2.spef) \
+  $(if $(ENGINE_ECO_RESUME),--upstream $(ENGINE_ECO_RESUME)/eco_round_$(ENGINE_ECO_RESUME_ROUND).odb \
+    --upstream $(ENGINE_ECO_RESUME)/eco_round_$(ENGINE_ECO_RESUME_ROUND).spef) \
   --output $(ENGINE_ECO_RESULTS)/6_final.odb --output $(ENGINE_ECO_RESULTS)/6_final.gds \
   --output $(ENGINE_ECO_RESULTS)/6_final.spef \
   $(ENGINE_ORFS_VARIABLES) FLOW_VARIANT=eco $(ENGINE_ECO_VARIABLES)

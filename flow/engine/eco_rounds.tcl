@@ -6,12 +6,20 @@
 # final report and GDS the flow then makes.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# A run may do round 3 alone, from a database that an earlier run of this script saved after round 2:
-# ENGINE_ECO_RESUME names its folder, which holds eco_round_2.odb and eco_round_2.spef. make signoff
-# leaves it empty and runs every round.
+# A run may start after round 1 or round 2 (ENGINE_ECO_RESUME_ROUND, 2 if unset) from the database
+# that an earlier run of this script saved after that round: ENGINE_ECO_RESUME names its folder,
+# which holds eco_round_N.odb and eco_round_N.spef. make signoff leaves it empty and runs every round.
 set resume [expr {[info exists ::env(ENGINE_ECO_RESUME)] && $::env(ENGINE_ECO_RESUME) ne ""}]
+set resume_round 0
 if {$resume} {
-  read_db $::env(ENGINE_ECO_RESUME)/eco_round_2.odb
+  set resume_round 2
+  if {[info exists ::env(ENGINE_ECO_RESUME_ROUND)] && $::env(ENGINE_ECO_RESUME_ROUND) ne ""} {
+    set resume_round $::env(ENGINE_ECO_RESUME_ROUND)
+  }
+  if {$resume_round ni {1 2}} {
+    utl::error FLW 981 "ENGINE_ECO_RESUME_ROUND is $resume_round; a run resumes after round 1 or 2."
+  }
+  read_db $::env(ENGINE_ECO_RESUME)/eco_round_$resume_round.odb
 } else {
   read_db $::env(ENGINE_ECO_SOURCE)/6_final.odb
 }
@@ -22,7 +30,7 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # arrival as it stands when the SDC is read, and without wires that register was about 20 ps early.
 foreach corner $::env(CORNERS) {
   if {$resume} {
-    read_spef -corner $corner $::env(ENGINE_ECO_RESUME)/eco_round_2.spef
+    read_spef -corner $corner $::env(ENGINE_ECO_RESUME)/eco_round_$resume_round.spef
   } else {
     read_spef -corner $corner $::env(ENGINE_ECO_SOURCE)/6_final.spef
   }
@@ -892,14 +900,21 @@ proc extract_and_read {name} {
 }
 
 # ROUND 1, on the base's extraction
-if {!$resume} {
+if {$resume_round < 1} {
   repair_round 1
   place_and_route $before 1
   extract_and_read eco_round_1
 }
 
+# A run resumed after round 1 has no global routes in memory, which round 2's incremental global
+# route starts from, so it first routes globally as round 1 did, on the same placement.
+if {$resume_round == 1} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_resume.rpt
+}
+
 # ROUND 2, on round 1's extraction
-if {!$resume} {
+if {$resume_round < 2} {
   set before [cell_state]
   global_route -start_incremental
   repair_round 2
@@ -924,7 +939,7 @@ proc wire_state {} {
   return $state
 }
 set wires_before [wire_state]
-if {!$resume} {
+if {$resume_round < 2} {
   global_route -start_incremental
 }
 vt_round $::env(ENGINE_ECO_VT_MARGIN)

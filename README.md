@@ -119,8 +119,9 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
 - **The revision targets are file targets by date.** In a fresh clone over a cached build folder every one of
   them looks out of date; `scripts/restore_mtimes.sh` sets the tracked files' times to their last commits first.
 - **The timing ECO is one stage.** Its three rounds write one key at the end, so a stop within them runs all three
-  again (about 3.5 hours on make signoff 4's top); only round 3 can start from a saved database (round 2's, named by
-  `ENGINE_ECO_RESUME`).
+  again (about 3.5 hours on make signoff 4's top) unless the run is resumed by hand from the database saved after
+  round 1 or 2 (`ENGINE_ECO_RESUME` names the folder, `ENGINE_ECO_RESUME_ROUND` the round). The resume after round
+  1, which first routes globally again as round 1 did, has not run yet.
 - **`scripts/run_bench.sh`** runs eleven of the bench's twelve runs when called without names (`reset_kept_grants`
   is missing from its list); sign-off's bench check runs all twelve.
 - **The base top's pick loop** takes 780.1 ps at SS on the new top, over the plan's budget of 754 ps (80% of the
