@@ -33,4 +33,18 @@ yield synthesis, by hand    16:01            ``make eco-yield-engine-synth YIELD
                                              ``make eco-yield-signoff-slice YIELD_SIGNOFF_THREADS=4``, ahead of
                                              phase 2, while the top's stages before detailed routing leave
                                              cores free
+top clock tree              15:48 to 16:04   setup -123.1 ps at SS (TNS -8,697.3 ps), hold -9.4 ps at FF,
+                                             62,626 cells, 3,671 hold buffers
+yield side, by hand         16:01 to 16:20   yield synthesis done; ``SIGNOFF PASS slice-base: 28 passed; not
+                                             applicable: lock, frozen, antenna, rebuilt, levels, faults`` for
+                                             the slice from the yield copy (``build/signoff-slice-yield.log``),
+                                             which engine-yield's sign-off reuses with ``YIELD_SIGNOFF_SLICE=0``
+top global route            16:04 to 16:23   no overflow after extra iterations, 1,550,895 um; setup -4.8 ps
+                                             at SS (TNS -6.4 ps), hold +5.0 ps at FF and +17.4 ps at SS,
+                                             62,757 cells, 3,782 hold buffers; detailed routing from 16:23
+                                             (14 threads): 18,602 violations at 90% of the first pass
 ==========================  ===============  =================================================================
+
+The worst setup paths at global routing are input ports to their port registers in ``u_transport_ports``
+(``trn_tx_credit_count[4]`` to ``grant_count[4]``, -4.8 ps; ``trn_rx_tdata[13]``, -1.3 ps), where make signoff 4's
+top read -17.3 ps on a receive-dispatch path across the spine.
