@@ -43,8 +43,21 @@ top global route            16:04 to 16:23   no overflow after extra iterations,
                                              at SS (TNS -6.4 ps), hold +5.0 ps at FF and +17.4 ps at SS,
                                              62,757 cells, 3,782 hold buffers; detailed routing from 16:23
                                              (14 threads): 18,602 violations at 90% of the first pass
+top detailed routing        16:23 to 17:40   14 threads, peak about 21.7 GB: 21,561 violations after the first
+                                             pass, 5,982 after the first optimization iteration, 0 after the
+                                             last (1 h 17 min); 1,428,255 um of wire
+fill, GDS, final report     17:40 to 17:50   setup -60.3 ps at SS (TNS -982.7 ps), hold -15.5 ps at FF (TNS
+                                             -98.1 ps) and -6.6 ps at SS, 62,757 cells, 3,782 hold buffers,
+                                             SLVT 10.0%, cell area 10,235.3 um2
+timing ECO                  17:50 to         ``make engine-eco ENGINE_THREADS=14`` in phase 1's main lane
 ==========================  ===============  =================================================================
 
 The worst setup paths at global routing are input ports to their port registers in ``u_transport_ports``
 (``trn_tx_credit_count[4]`` to ``grant_count[4]``, -4.8 ps; ``trn_rx_tdata[13]``, -1.3 ps), where make signoff 4's
 top read -17.3 ps on a receive-dispatch path across the spine.
+
+The routed top before the timing ECO, from the flow's final report: the worst setup path at SS runs from
+``u_host_buffer.lane_index[0]`` to ``g_column[6].u_column.dma_word[63]`` (-60.3 ps), the class of make signoff 3's
+and 4's worst paths (-72.8 and -29.6 ps there); the worst hold paths at FF run from host-buffer entries to the
+columns' ``dma_word`` and the leaf table's ``words_b_value`` (-15.5 to -12.0 ps). The timing ECO repairs both on the
+routed extraction.
