@@ -43,9 +43,9 @@ top global route            16:04 to 16:23   no overflow after extra iterations,
                                              at SS (TNS -6.4 ps), hold +5.0 ps at FF and +17.4 ps at SS,
                                              62,757 cells, 3,782 hold buffers; detailed routing from 16:23
                                              (14 threads): 18,602 violations at 90% of the first pass
-top detailed routing        16:23 to 17:40   14 threads, peak about 21.7 GB: 21,561 violations after the first
-                                             pass, 5,982 after the first optimization iteration, 0 after the
-                                             last (1 h 17 min); 1,428,255 um of wire
+top detailed routing        16:23 to 17:40   14 threads, 1 h 10 min, peak 23.5 GB: 21,561 violations after the
+                                             first pass, 5,982 after the first optimization iteration, 0 after
+                                             the last; 1,428,255 um of wire
 fill, GDS, final report     17:40 to 17:50   setup -60.3 ps at SS (TNS -982.7 ps), hold -15.5 ps at FF (TNS
                                              -98.1 ps) and -6.6 ps at SS, 62,757 cells, 3,782 hold buffers,
                                              SLVT 10.0%, cell area 10,235.3 um2
