@@ -126,3 +126,11 @@ chain runs again from ``make signoff-slice``. engine-yield's sign-off can reuse 
 machine): exit 0, with the model tests, the unit tests (``stage_key`` 54 passed), the function checks of both
 levels, the slice floorplan test and both early runs passing.
 
+
+How it ended
+------------
+
+The session's stop on 2026-12-29 ended the timing ECO in round 2's incremental routing, before the stage wrote its
+key. The next session ran on a new machine without this build folder, so make signoff 4's layout was never
+finished and none of its tops was signed off. Meanwhile the status crossing was mended again (34f7e93), and the
+whole chain runs anew on that RTL as make signoff 5 (``runs/make_signoff_5.rst``).
