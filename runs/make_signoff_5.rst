@@ -49,7 +49,19 @@ top detailed routing        16:23 to 17:40   14 threads, 1 h 10 min, peak 23.5 G
 fill, GDS, final report     17:40 to 17:50   setup -60.3 ps at SS (TNS -982.7 ps), hold -15.5 ps at FF (TNS
                                              -98.1 ps) and -6.6 ps at SS, 62,757 cells, 3,782 hold buffers,
                                              SLVT 10.0%, cell area 10,235.3 um2
-timing ECO                  17:50 to         ``make engine-eco ENGINE_THREADS=14`` in phase 1's main lane
+phase 1, side lane          15:32 to 17:40   the qnan slice ECO rebuilt (4 threads beside the top), then
+                                             ``SIGNOFF PASS slice-qnan: 28 passed; not applicable: lock,
+                                             antenna, rebuilt, levels, faults, record`` (setup +11.2 ps, hold
+                                             +3.8 ps; its ``--record`` rows equal make signoff 3's and 4's), the
+                                             slice scan flush (4 chains), four-state reset and the qnan slice's
+                                             scan flush: all PASS
+timing ECO                  17:50 to         ``make engine-eco ENGINE_THREADS=14`` in phase 1's main lane:
+                                             round 1 changed or added 761 cells (464 slew buffers on 346 nets,
+                                             98 drivers sized up, 58 cells resized for setup, 27 cells at input
+                                             registers, 15 hold buffers, 44 scan-enable cluster buffers) and
+                                             routes every net anew: full global route without overflow,
+                                             1,561,864 um; detailed routing 21,434 violations after the first
+                                             pass, 6,326 after the first optimization iteration
 ==========================  ===============  =================================================================
 
 The worst setup paths at global routing are input ports to their port registers in ``u_transport_ports``

@@ -34,16 +34,18 @@ The last finished top layout is make signoff 3's final base top (18387fb). It ho
 is not (table below). Make signoff 4 ([runs/make_signoff_4.rst](runs/make_signoff_4.rst), RTL at 7f38af0) routed
 its top clean and was in its timing ECO when its session stopped; the machine was replaced without its build
 folder, so that layout was never finished. Make signoff 5 ([runs/make_signoff_5.rst](runs/make_signoff_5.rst))
-lays out the whole chain again on 34f7e93: its slice is signed off with make signoff 3's figures, and phase 1 (the
-top from synthesis) was running when this status was written. None of the three tops is signed off on the RTL with
+lays out the whole chain again on 34f7e93: its slice and qnan slice are signed off with make signoff 3's figures,
+the slice checks and the yield slice sign-off pass, and the top is routed with no violation (setup -60.3 ps at SS
+and hold -15.5 ps at FF before its timing ECO, from the flow's report). The timing ECO was running when this
+status was written. None of the three tops is signed off on the RTL with
 all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
 each row below names.
 
 | configuration | make signoff 3 (RTL with the first two repairs) | make signoff 5 (all three repairs, 34f7e93) |
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
-| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | qnan slice ECO running (phase 1) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top in its flow (phase 1) |
+| slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; timing ECO running (phase 1) |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the sizing stage (9215329) follows the swap stage |
 
