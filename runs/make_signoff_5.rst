@@ -55,13 +55,21 @@ phase 1, side lane          15:32 to 17:40   the qnan slice ECO rebuilt (4 threa
                                              +3.8 ps; its ``--record`` rows equal make signoff 3's and 4's), the
                                              slice scan flush (4 chains), four-state reset and the qnan slice's
                                              scan flush: all PASS
-timing ECO                  17:50 to         ``make engine-eco ENGINE_THREADS=14`` in phase 1's main lane:
+timing ECO                  17:50 to 20:05   ``make engine-eco ENGINE_THREADS=14`` in phase 1's main lane:
                                              round 1 changed or added 761 cells (464 slew buffers on 346 nets,
                                              98 drivers sized up, 58 cells resized for setup, 27 cells at input
                                              registers, 15 hold buffers, 44 scan-enable cluster buffers) and
                                              routes every net anew: full global route without overflow,
                                              1,561,864 um; detailed routing 21,434 violations after the first
-                                             pass, 6,326 after the first optimization iteration
+                                             pass, 0 after the last (18:57); round 1's extraction: setup -54.1
+                                             ps at SS on the host buffer's cloned entry gates; round 2 changed
+                                             or added 312 cells (103 slew buffers, 33 drivers sized up, 26
+                                             cells sized for setup to +0.2 ps on round 1's wires, 154 cells at
+                                             input registers for 146 misses), 605 nets routed incrementally, 0
+                                             violations (47 min); round 3 swapped 74 cells on round 2's
+                                             extraction, setup left at -45.1 ps, 10 slew drivers to SLVT, every
+                                             routed net's wire kept; the stage's key written at 20:05
+slew stage                  20:05 to         ``make engine-eco-slew ENGINE_THREADS=14``
 ==========================  ===============  =================================================================
 
 The worst setup paths at global routing are input ports to their port registers in ``u_transport_ports``
@@ -73,3 +81,15 @@ The routed top before the timing ECO, from the flow's final report: the worst se
 and 4's worst paths (-72.8 and -29.6 ps there); the worst hold paths at FF run from host-buffer entries to the
 columns' ``dma_word`` and the leaf table's ``words_b_value`` (-15.5 to -12.0 ps). The timing ECO repairs both on the
 routed extraction.
+
+The timing ECO's report (``report_eco``): setup -45.1 ps at SS (TNS -754.5 ps), hold +0.2 ps at FF and +15.2 ps at
+SS, 63,634 cells, 3,984 hold cells, SLVT 11.3%, cell area 10,427.4 um2 (make signoff 3 at this point: -19.1 ps).
+The misses are the class that make signoff 3's ECO left and its gate threshold-voltage stage closed: clock-gating
+checks on the ENA pins of the host buffer's cloned entry gates (``u_host_buffer.g_entry[*].u_gate.u_icg_clone*``,
+ICGx5 RVT), launched by ``u_message.message[2]``, whose clock arrives 149 ps after the gates' (551.5 against 402.9
+ps at SS). The worst path's last buffer (``wire34003``, BUFx16f SLVT) drives 29.2 fF to seven loads, with 53.0 ps of
+wire delay and 159.6 ps of slew at the gate's ENA, and the gate's setup time is 91.5 ps. Round 2 had sized these
+paths to +0.2 ps on round 1's wires; its own cells' new wires cost the rest. The ECO's enable splitting
+(``split_gate_enables``) runs after the setup sizing, on the estimate, and so found no gate with a miss in either
+round (FLW-0995, 0 nets). Whether the gate stage's swaps (gates to faster twins, the launching register to SLVT)
+close 45 ps is read on its result.

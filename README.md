@@ -36,8 +36,10 @@ its top clean and was in its timing ECO when its session stopped; the machine wa
 folder, so that layout was never finished. Make signoff 5 ([runs/make_signoff_5.rst](runs/make_signoff_5.rst))
 lays out the whole chain again on 34f7e93: its slice and qnan slice are signed off with make signoff 3's figures,
 the slice checks and the yield slice sign-off pass, and the top is routed with no violation (setup -60.3 ps at SS
-and hold -15.5 ps at FF before its timing ECO, from the flow's report). The timing ECO was running when this
-status was written. None of the three tops is signed off on the RTL with
+and hold -15.5 ps at FF before its timing ECO, from the flow's report). The timing ECO ended at setup -45.1 ps at
+SS and hold +0.2 ps at FF (its report, 2f0fef6), on the host buffer's cloned entry gates, the class that make
+signoff 3's gate threshold-voltage stage closed from -19.1 ps. The slew stage was running when this status was
+written, and the gate threshold-voltage and slice-output hold stages follow it. None of the three tops is signed off on the RTL with
 all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
 each row below names.
 
@@ -45,7 +47,7 @@ each row below names.
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; timing ECO running (phase 1) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; timing ECO done (setup -45.1 ps at SS); slew stage running (phase 1) |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the sizing stage (9215329) follows the swap stage |
 
@@ -124,6 +126,10 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
   again (about 3.5 hours on make signoff 4's top) unless the run is resumed by hand from the database saved after
   round 1 or 2 (`ENGINE_ECO_RESUME` names the folder, `ENGINE_ECO_RESUME_ROUND` the round). The resume after round
   1, which first routes globally again as round 1 did, has not run yet.
+- **The timing ECO's enable splitting** (`split_gate_enables`) runs after its setup sizing, which works on the
+  wire estimate, so it finds no clock gate with a miss (0 nets in both rounds of make signoff 5), while the routed
+  result misses by 45.1 ps on the host buffer's cloned entry gates, whose enable wires carry 53 ps and 160 ps of
+  slew.
 - **`scripts/run_bench.sh`** runs eleven of the bench's twelve runs when called without names (`reset_kept_grants`
   is missing from its list); sign-off's bench check runs all twelve.
 - **The base top's pick loop** takes 780.1 ps at SS on the new top, over the plan's budget of 754 ps (80% of the
