@@ -10,7 +10,11 @@
 # is a clock gate's enable, the gate itself with their faster twins of the same size (RVT to LVT to
 # SLVT), through replace_cell, which keeps every wire. A faster register has a shorter clock to
 # output, and a faster gate a shorter setup time. A swap stays only where the endpoint's slack grows
-# and the design's total negative setup slack does not.
+# and the design's total negative setup slack does not. Where the endpoint is a register's data pin,
+# the capturing register is tried last in the same way, for its shorter setup time: make signoff 5's
+# gate stage left one miss, -6.0 ps at SS on u_credits.live[2][11] from
+# u_transport_ports.grant_tree, on a path whose other cells were all SLVT, and a trial that swapped
+# only that register (LVT to SLVT) read +0.5 ps, with hold unchanged.
 #
 # A faster gate also clocks its registers earlier, which can break hold on short paths from them.
 # Hold is then read with scan_en free (both modes' paths): while it is negative and worse than
@@ -113,7 +117,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
   }
   if {![get_property $endpoint is_port]} {
     set capture [get_cells -of_objects $endpoint]
-    if {[is_gate $capture]} {
+    if {[is_gate $capture] || [is_register $capture]} {
       lappend cells $capture
     }
   }
@@ -177,7 +181,8 @@ proc output_setup {cell} {
 # A miss launched by a register that a faster gate now clocks first has the register's slower twin
 # tried (longer clock to output): it stays where the miss's slack grows and the register's outputs
 # keep the margin for setup (read with scan_en free, which also holds the shift paths). Where that
-# does not serve, or the register was itself swapped, the swap goes one step back.
+# does not serve, or the launching or capturing register was itself swapped, the swap goes one step
+# back.
 set slowed {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set hold [sta::worst_slack -min]
@@ -198,6 +203,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     lassign $miss launch endpoint
     if {[get_property $endpoint slack_min] >= 0} {
       continue
+    }
+    if {![get_property $endpoint is_port]} {
+      set capture_name [get_full_name [get_cells -of_objects $endpoint]]
+      if {[dict exists $swapped $capture_name]} {
+        dict set back $capture_name [dict get $swapped $capture_name]
+        continue
+      }
     }
     set launch_name [get_full_name $launch]
     if {[dict exists $swapped $launch_name]} {
