@@ -69,7 +69,24 @@ timing ECO                  17:50 to 20:05   ``make engine-eco ENGINE_THREADS=14
                                              violations (47 min); round 3 swapped 74 cells on round 2's
                                              extraction, setup left at -45.1 ps, 10 slew drivers to SLVT, every
                                              routed net's wire kept; the stage's key written at 20:05
-slew stage                  20:05 to         ``make engine-eco-slew ENGINE_THREADS=14``
+slew stage                  20:05 to 20:43   ``make engine-eco-slew ENGINE_THREADS=14``: 31 nets over 310 ps on
+                                             the extracted wires, 3 split by 3 buffers, 6 nets routed by the
+                                             stage and 99 for pin access, 56 other nets' wires changed by the
+                                             router, 0 violations; its report: setup -45.6 ps at SS (TNS
+                                             -758.7 ps), hold +0.2 ps at FF
+gate stage, first run       20:43 to 20:58   41 gates and launching registers swapped for 72 endpoints within
+                                             5 ps: setup -45.6 to -6.0 ps at SS (one endpoint,
+                                             ``u_credits.live[2][11]``), hold +0.2 ps with ``scan_en`` free
+trial, scratch              21:05 to 21:10   on that result, only the capturing register
+                                             ``u_credits.live[2][11]`` to its SLVT twin: setup +0.5 ps, hold
+                                             +0.2 ps with ``scan_en`` free (nothing kept)
+gate stage, d5eb1fb         21:14 to 21:26   the stage now tries the capturing register of a data endpoint
+                                             too; phase 1 was stopped in the slice-output hold stage on the old
+                                             result and resumed by ``make engine-build`` (every earlier stage
+                                             skipped by its key): 44 cells swapped, setup -45.6 to +0.5 ps at
+                                             SS in func (TNS 0), hold +0.2 ps with ``scan_en`` free, every wire
+                                             kept; one net over a Liberty slew limit, 2 pins, left as they were
+slice-output hold stage     21:26 to         on the new gate stage's result
 ==========================  ===============  =================================================================
 
 The worst setup paths at global routing are input ports to their port registers in ``u_transport_ports``

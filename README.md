@@ -38,8 +38,10 @@ lays out the whole chain again on 34f7e93: its slice and qnan slice are signed o
 the slice checks and the yield slice sign-off pass, and the top is routed with no violation (setup -60.3 ps at SS
 and hold -15.5 ps at FF before its timing ECO, from the flow's report). The timing ECO ended at setup -45.1 ps at
 SS and hold +0.2 ps at FF (its report, 2f0fef6), on the host buffer's cloned entry gates, the class that make
-signoff 3's gate threshold-voltage stage closed from -19.1 ps. The slew stage was running when this status was
-written, and the gate threshold-voltage and slice-output hold stages follow it. None of the three tops is signed off on the RTL with
+signoff 3's gate threshold-voltage stage closed from -19.1 ps. The slew stage kept -45.6 ps. The gate threshold-voltage
+stage, which now also tries the capturing register of a data endpoint (d5eb1fb), took setup to +0.5 ps at SS in
+the flow's func mode with hold +0.2 ps (its log). The slice-output hold stage was running on that result when this
+status was written; the top's sign-offs follow it. None of the three tops is signed off on the RTL with
 all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
 each row below names.
 
@@ -47,7 +49,7 @@ each row below names.
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; timing ECO done (setup -45.1 ps at SS); slew stage running (phase 1) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; after the gate stage setup +0.5 ps at SS (flow); slice-output hold stage running (phase 1) |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the sizing stage (9215329) follows the swap stage |
 
