@@ -86,7 +86,11 @@ gate stage, d5eb1fb         21:14 to 21:26   the stage now tries the capturing r
                                              skipped by its key): 44 cells swapped, setup -45.6 to +0.5 ps at
                                              SS in func (TNS 0), hold +0.2 ps with ``scan_en`` free, every wire
                                              kept; one net over a Liberty slew limit, 2 pins, left as they were
-slice-output hold stage     21:26 to         on the new gate stage's result
+gate stage's test          21:27 to 21:38   ``make engine-eco-gate-vt-test ENGINE_THREADS=2`` on d5eb1fb's stage:
+                                             the injected move, family and wire faults give FLW-0951, FLW-0952
+                                             and FLW-0953, and no result is written
+slice-output hold stage     21:26 to         on the new gate stage's result: 0 endpoints under 15 ps at fast,
+                                             nothing added; 60 nets rerouted for pin access
 ==========================  ===============  =================================================================
 
 The worst setup paths at global routing are input ports to their port registers in ``u_transport_ports``
@@ -110,3 +114,10 @@ paths to +0.2 ps on round 1's wires; its own cells' new wires cost the rest. The
 (``split_gate_enables``) runs after the setup sizing, on the estimate, and so found no gate with a miss in either
 round (FLW-0995, 0 nets). Whether the gate stage's swaps (gates to faster twins, the launching register to SLVT)
 close 45 ps is read on its result.
+
+One slew miss is left on the gate stage's result, from the slew stage: the flow's report reads 375.5 ps at
+``eco_slew_buffer_1/A`` against the Liberty's 320 ps. The slew stage split ``net29072`` (412 ps, driver
+``place29075`` at (280.5, 108.4) um, 8 loads) by moving 4 loads to a new buffer at the centre of those loads, (102.2,
+124.9) um, about 180 um from the driver, so the driver's wire to the new buffer stays long. The gate stage's slew
+swaps found no faster driver for it (FLW-0949: 1 net over a Liberty limit, 0 drivers swapped). Sign-off's slew check
+judges it; the slew stage has to keep the split buffer near the driver's side or answer the driver's segment too.
