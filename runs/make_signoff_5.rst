@@ -86,7 +86,7 @@ gate stage, d5eb1fb         21:14 to 21:26   the stage now tries the capturing r
                                              skipped by its key): 44 cells swapped, setup -45.6 to +0.5 ps at
                                              SS in func (TNS 0), hold +0.2 ps with ``scan_en`` free, every wire
                                              kept; one net over a Liberty slew limit, 2 pins, left as they were
-gate stage's test          21:27 to 21:38   ``make engine-eco-gate-vt-test ENGINE_THREADS=2`` on d5eb1fb's stage:
+gate stage's test           21:27 to 21:38   ``make engine-eco-gate-vt-test ENGINE_THREADS=2`` on d5eb1fb's stage:
                                              the injected move, family and wire faults give FLW-0951, FLW-0952
                                              and FLW-0953, and no result is written
 slice-output hold stage     21:26 to         on the new gate stage's result: 0 endpoints under 15 ps at fast,
