@@ -41,7 +41,8 @@ SS and hold +0.2 ps at FF (its report, 2f0fef6), on the host buffer's cloned ent
 signoff 3's gate threshold-voltage stage closed from -19.1 ps. The slew stage kept -45.6 ps. The gate threshold-voltage
 stage, which now also tries the capturing register of a data endpoint (d5eb1fb), took setup to +0.5 ps at SS in
 the flow's func mode with hold +0.2 ps (its log). The slice-output hold stage was running on that result when this
-status was written; the top's sign-offs follow it. None of the three tops is signed off on the RTL with
+status was written. One slew miss is left from the slew stage (375.5 ps at its split buffer's input against the
+Liberty's 320 ps, Open items), which that stage has to answer before the top's sign-offs run. None of the three tops is signed off on the RTL with
 all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
 each row below names.
 
