@@ -11,10 +11,11 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 
 ![Placed top level](runs/pictures/engine_placed.png)
 
-The placed top of make signoff 3 (RTL with the kept-grant and `COUNT_DONE` repairs): eight slices in two mirrored rows about the spine, transport on the
+The placed top of make signoff 5 (RTL with all three repairs, 34f7e93): eight slices in two mirrored rows about the spine, transport on the
 west edge, DMA on the east.
-The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 3's top,
-after the timing ECO, the slew stage, the gate threshold-voltage stage and the slice-output hold stage) and
+The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 5's top,
+after the timing ECO, the slew stage, the gate threshold-voltage stage and the slice-output hold stage; not signed
+off) and
 [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
 
 ## Status
@@ -40,8 +41,9 @@ and hold -15.5 ps at FF before its timing ECO, from the flow's report). The timi
 SS and hold +0.2 ps at FF (its report, 2f0fef6), on the host buffer's cloned entry gates, the class that make
 signoff 3's gate threshold-voltage stage closed from -19.1 ps. The slew stage kept -45.6 ps. The gate threshold-voltage
 stage, which now also tries the capturing register of a data endpoint (d5eb1fb), took setup to +0.5 ps at SS in
-the flow's func mode with hold +0.2 ps (its log). The slice-output hold stage was running on that result when this
-status was written. One slew miss is left from the slew stage (375.5 ps at its split buffer's input against the
+the flow's func mode with hold +0.2 ps (its log). The slice-output hold stage added nothing (0 endpoints under
+15 ps), rerouted 60 nets for pin access with 0 violations, and its report reads setup +0.5 ps at SS and hold
++0.2 ps at FF; phase 1 ended with the pictures. One slew miss is left from the slew stage (375.5 ps at its split buffer's input against the
 Liberty's 320 ps, Open items), which that stage has to answer before the top's sign-offs run. None of the three tops is signed off on the RTL with
 all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
 each row below names.
@@ -50,7 +52,7 @@ each row below names.
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | top routed clean; after the gate stage setup +0.5 ps at SS (flow); slice-output hold stage running (phase 1) |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 done: final base top at setup +0.5 ps at SS, hold +0.2 ps at FF (flow report); a slew miss left; not signed off |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the sizing stage (9215329) follows the swap stage |
 
