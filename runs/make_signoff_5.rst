@@ -89,7 +89,7 @@ gate stage, d5eb1fb         21:14 to 21:26   the stage now tries the capturing r
 gate stage's test           21:27 to 21:38   ``make engine-eco-gate-vt-test ENGINE_THREADS=2`` on d5eb1fb's stage:
                                              the injected move, family and wire faults give FLW-0951, FLW-0952
                                              and FLW-0953, and no result is written
-slice-output hold stage     21:26 to 22:16   on the new gate stage's result: 0 endpoints under 15 ps at fast,
+slice-output hold stage     21:26 to 22:10   on the new gate stage's result: 0 endpoints under 15 ps at fast,
                                              nothing added; 60 nets rerouted for pin access, 0 violations; its
                                              report: setup +0.5 ps at SS (TNS 0), hold +0.2 ps at FF and +6.1
                                              ps at SS, 63,637 cells, 3,984 hold cells, SLVT 11.3%, cell area
