@@ -21,6 +21,7 @@ unit:
 	$(MAKE) -C tests/slice
 	bash tests/control/run.sh
 	bash tests/stage_key/run.sh
+	bash tests/slew_split/run.sh
 
 function:
 	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/engine-function

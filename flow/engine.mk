@@ -174,7 +174,8 @@ ENGINE_SLEW_VARIABLES = RUN_SCRIPT=$(ENGINE_ROOT)/flow/engine/eco_slew.tcl RUN_L
   ENGINE_SLEW_ROUTE_WAIT_FOR='$(ENGINE_SLEW_ROUTE_WAIT_FOR)' ENGINE_SLEW_STOP=$(ENGINE_SLEW_STOP)
 ENGINE_SLEW_KEY = python3 $(ENGINE_ROOT)/flow/lib/step_key.py slew --level engine --flow-home $(FLOW_HOME) \
   --key $(ENGINE_SLEW_RESULTS)/keys/slew.json --tool openroad \
-  --input $(ENGINE_ROOT)/flow/engine/eco_slew.tcl --input $(ENGINE_ROOT)/flow/engine/pin_split.tcl \
+  --input $(ENGINE_ROOT)/flow/engine/eco_slew.tcl --input $(ENGINE_ROOT)/flow/engine/slew_split.tcl \
+  --input $(ENGINE_ROOT)/flow/engine/pin_split.tcl \
   --input '$(ENGINE_SLICE_VIEWS)/*.lib' --input '$(ENGINE_SLICE_VIEWS)/*.lef' \
   --upstream $(ENGINE_SLEW_SOURCE)/6_final.odb --upstream $(ENGINE_SLEW_SOURCE)/6_final.spef \
   --output $(ENGINE_SLEW_RESULTS)/6_final.odb --output $(ENGINE_SLEW_RESULTS)/6_final.gds \

@@ -11,8 +11,10 @@
 # This stage halves that wire. Each net of the scan enable's buffer tree with a pin over
 # ENGINE_SLEW_TARGET at any corner, one driver and at least ENGINE_SLEW_MIN_LOADS loads has its loads
 # split by location into two groups along the longer side of their box. The group whose centre lies
-# farther from the driver moves to a new buffer (ENGINE_SLEW_BUFFER) at that centre, whose input
-# joins the old net. The scan enable is held constant in both of sign-off's modes, so the extra
+# farther from the driver moves to a new buffer (ENGINE_SLEW_BUFFER), whose input joins the old net.
+# The buffer stands on the line from the driver to that centre, where the larger of the two nets'
+# half-perimeters is least (slew_split.tcl), so that neither the driver's wire nor the buffer's
+# stays long. The scan enable is held constant in both of sign-off's modes, so the extra
 # delay on it is never timed. Any other net over the target is split only where its driver has
 # at least ENGINE_SLEW_SETUP_ROOM ps of setup slack at SS, room for the new buffer's delay. With
 # ENGINE_SLEW_CLONE=1, a net with less room whose driver is a buffer is split by a clone of that
@@ -33,6 +35,7 @@
 # only the nets over the target, after every timing round has ended.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ENGINE_FLOW_DIR)/slew_split.tcl
 read_db $::env(ENGINE_SLEW_SOURCE)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -189,11 +192,28 @@ foreach entry $over {
   set second_distance [expr {abs($second_x - $driver_x) + abs($second_y - $driver_y)}]
   if {$first_distance > $second_distance} {
     set far $first
+    set near $second
     lassign [list $first_x $first_y] far_x far_y
   } else {
     set far $second
+    set near $first
     lassign [list $second_x $second_y] far_x far_y
   }
+  # The new cell's place balances the upstream net against the new one (slew_split.tcl). For a
+  # buffer the upstream net is the split net's driver and near loads; for a clone, the driver's
+  # input net.
+  set far_points [lmap load $far {lrange $load 1 2}]
+  if {$clone_of ne ""} {
+    set upstream {}
+    foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+      set box [$iterm getBBox]
+      lappend upstream [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  } else {
+    set upstream [concat [list [list $driver_x $driver_y]] [lmap load $near {lrange $load 1 2}]]
+  }
+  lassign [slew_split_point [list $driver_x $driver_y] [list $far_x $far_y] $upstream $far_points] \
+    cell_x cell_y upstream_hpwl new_hpwl
   set index [expr {[llength $created] + 1}]
   if {$clone_of ne ""} {
     set master [$clone_of getMaster]
@@ -214,16 +234,18 @@ foreach entry $over {
     $iterm disconnect
     $iterm connect $output
   }
-  $buffer setLocation [expr {$far_x - [$master getWidth] / 2}] \
-    [expr {$far_y - [$master getHeight] / 2}]
+  $buffer setLocation [expr {$cell_x - [$master getWidth] / 2}] \
+    [expr {$cell_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   lappend created $buffer
   dict set touched $name $net
   dict set touched [$output getName] $output
-  puts $report [format "%s %.0f ps, setup slack %.1f ps%s%s: driver %s at (%.1f, %.1f) um, %d loads; %d moved to %s at (%.1f, %.1f) um" \
+  puts $report [format "%s %.0f ps, setup slack %.1f ps%s%s: driver %s at (%.1f, %.1f) um, %d loads; %d moved to %s at (%.1f, %.1f) um, their centre (%.1f, %.1f) um; half-perimeters %.1f um upstream, %.1f um new" \
     $name $slew $room [expr {[dict exists $enable_nets $name] ? " (scan enable)" : ""}] \
     [expr {$clone_of ne "" ? " (driver cloned)" : ""}] [[$driver getInst] getName] [expr {$driver_x / double($::dbu)}] [expr {$driver_y / double($::dbu)}] \
-    [llength $loads] [llength $far] [$buffer getName] [expr {$far_x / double($::dbu)}] [expr {$far_y / double($::dbu)}]]
+    [llength $loads] [llength $far] [$buffer getName] [expr {$cell_x / double($::dbu)}] [expr {$cell_y / double($::dbu)}] \
+    [expr {$far_x / double($::dbu)}] [expr {$far_y / double($::dbu)}] [expr {$upstream_hpwl / double($::dbu)}] \
+    [expr {$new_hpwl / double($::dbu)}]]
 }
 foreach line $left {
   puts $report "left: $line"

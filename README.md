@@ -131,9 +131,11 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
   again (about 3.5 hours on make signoff 4's top) unless the run is resumed by hand from the database saved after
   round 1 or 2 (`ENGINE_ECO_RESUME` names the folder, `ENGINE_ECO_RESUME_ROUND` the round). The resume after round
   1, which first routes globally again as round 1 did, has not run yet.
-- **A slew miss from the slew stage on make signoff 5's top.** Its split buffer `eco_slew_buffer_1` sits at the
-  centre of the loads it took, about 180 um from the net's driver, and its input reads 375.5 ps against the
-  Liberty's 320 ps in the gate stage's report. No stage answers it yet.
+- **A slew miss from the slew stage on make signoff 5's top.** Its split buffer `eco_slew_buffer_1` stood at the
+  centre of the loads it took, about 180 um from the net's driver, and its input read 375.5 ps against the
+  Liberty's 320 ps in the gate stage's report. The stage now puts a split net's new cell on the line from the
+  driver to those loads, where the larger of the two nets' half-perimeters is least (`flow/engine/slew_split.tcl`,
+  tested by `tests/slew_split/run.sh`); its effect on a routed top is read on the next top that runs the stage.
 - **The timing ECO's enable splitting** (`split_gate_enables`) runs after its setup sizing, which works on the
   wire estimate, so it finds no clock gate with a miss (0 nets in both rounds of make signoff 5), while the routed
   result misses by 45.1 ps on the host buffer's cloned entry gates, whose enable wires carry 53 ps and 160 ps of
