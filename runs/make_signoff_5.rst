@@ -125,3 +125,14 @@ One slew miss is left on the gate stage's result, from the slew stage: the flow'
 124.9) um, about 180 um from the driver, so the driver's wire to the new buffer stays long. The gate stage's slew
 swaps found no faster driver for it (FLW-0949: 1 net over a Liberty limit, 0 drivers swapped). Sign-off's slew check
 judges it; the slew stage has to keep the split buffer near the driver's side or answer the driver's segment too.
+
+How it ended
+------------
+
+Phase 1 ended at 22:10 with the final base top, the flow's report at setup +0.5 ps at SS (TNS 0) and hold +0.2 ps
+at FF, and one Liberty slew miss at ``eco_slew_buffer_1/A`` (375.5 ps against 320 ps). Phases 2 and 3 did not run
+in that session: none of engine-base, engine-qnan or engine-yield was signed off on this top, and neither the
+top's own checks nor the views ran on it. The next session ran on a new machine without this build folder, so
+make signoff 5's layout is lost but for its pictures (``runs/pictures/engine_*.png``, committed at 22e67c6). The
+slew stage now places a split net's new cell between the driver and the far loads (ce807bf), and the whole chain
+runs again as make signoff 6 (``runs/make_signoff_6.rst``).

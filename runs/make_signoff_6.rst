@@ -1,0 +1,31 @@
+Make signoff 6: the whole chain again on the RTL with all three repairs
+=======================================================================
+
+The top's RTL is that of make signoff 5 (34f7e93, ``runs/make_signoff_5.rst``), which holds the three repairs of
+``runs/top_rtl_repair.rst``. Make signoff 5's final base top was lost with its machine before its phases 2 and 3
+ran. The flow differs from make signoff 5's in one stage: the slew stage places a split net's new buffer or clone
+on the line from the driver to the far loads, where the larger of the two nets' half-perimeters is least
+(``flow/engine/slew_split.tcl``, ce807bf), in place of the far loads' centre, which had left the driver
+``place29075`` with 180 um of wire and the new buffer's input at 375.5 ps against the Liberty's 320 ps. Every
+target, constraint, thread count and other stage is make signoff 5's.
+
+The build folder is a link to an empty folder outside the checkout, on a new machine. After
+``scripts/restore_mtimes.sh``, the slice by ``make slice-final SLICE_THREADS=8`` and ``make slice-abstract
+slice-picture``; then the top's phase 1 main lane (``make engine-build``) beside the slice sign-off (``signoff
+run signoff/slice.toml -j 6 --record``, under the sign-off lock) and, after it, phase 1's side lane (``make
+signoff-side-slice SIGNOFF_FLAGS=--record``) and the yield revision's synthesis and slice sign-off (``make
+eco-yield-engine-synth YIELD_ENGINE_THREADS=4``, ``make eco-yield-signoff-slice YIELD_SIGNOFF_THREADS=4``).
+
+Timeline (machine clock, 2026-12-30):
+
+==========================  ===============  =================================================================
+step                        time             result
+==========================  ===============  =================================================================
+slice stages                12:22 to 12:57   synthesis to GDS, abstract and pictures (the routed picture
+                                             unchanged)
+slice sign-off              12:57 to 13:06   ``SIGNOFF PASS slice-base: 28 passed; not applicable: frozen,
+                                             antenna, rebuilt, levels, faults, record``: setup +18.7 ps, hold
+                                             +1.9 ps; its ``--record`` rows equal make signoff 5's
+                                             (``runs/signoff.csv`` unchanged)
+top from synthesis          12:57            ``make engine-build``, running
+==========================  ===============  =================================================================
