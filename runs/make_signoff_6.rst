@@ -27,5 +27,15 @@ slice sign-off              12:57 to 13:06   ``SIGNOFF PASS slice-base: 28 passe
                                              antenna, rebuilt, levels, faults, record``: setup +18.7 ps, hold
                                              +1.9 ps; its ``--record`` rows equal make signoff 5's
                                              (``runs/signoff.csv`` unchanged)
-top from synthesis          12:57            ``make engine-build``, running
+yield side                  13:06 to 13:21   the yield top's synthesis, then ``SIGNOFF PASS slice-base: 28
+                                             passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+                                             faults`` for the slice from the yield copy
+                                             (``build/signoff-slice-yield.log``)
+top synthesis to global     12:57 to 14:18   placed: 55,774 cells, setup TNS -959.9 ps at SS, hold -0.2 ps at
+route                                        FF; clock tree: 62,626 cells, 3,671 hold buffers, hold -9.4 ps at
+                                             FF; global route: no overflow, 62,757 cells, 3,782 hold buffers,
+                                             setup TNS -6.4 ps at SS, hold +5.0 ps at FF and +17.4 ps at SS.
+                                             Every figure equals make signoff 5's at the same stage: the
+                                             stages repeat exactly at their thread counts
+top detailed routing        14:18            14 threads, running
 ==========================  ===============  =================================================================
