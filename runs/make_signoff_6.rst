@@ -31,11 +31,20 @@ yield side                  13:06 to 13:21   the yield top's synthesis, then ``S
                                              passed; not applicable: lock, frozen, antenna, rebuilt, levels,
                                              faults`` for the slice from the yield copy
                                              (``build/signoff-slice-yield.log``)
-top synthesis to global     12:57 to 14:18   placed: 55,774 cells, setup TNS -959.9 ps at SS, hold -0.2 ps at
+top synthesis to global     12:57 to 13:52   placed: 55,774 cells, setup TNS -959.9 ps at SS, hold -0.2 ps at
 route                                        FF; clock tree: 62,626 cells, 3,671 hold buffers, hold -9.4 ps at
                                              FF; global route: no overflow, 62,757 cells, 3,782 hold buffers,
                                              setup TNS -6.4 ps at SS, hold +5.0 ps at FF and +17.4 ps at SS.
                                              Every figure equals make signoff 5's at the same stage: the
                                              stages repeat exactly at their thread counts
-top detailed routing        14:18            14 threads, running
+top detailed routing        13:52 to 14:50   14 threads, 58 min, peak 23.5 GB, 0 violations
+fill, GDS, final report     14:50 to 14:58   setup -60.3 ps at SS (TNS -982.7 ps), hold -15.5 ps at FF and
+                                             -6.6 ps at SS, 62,757 cells, 3,782 hold buffers, SLVT 10.0%, cell
+                                             area 10,235.3 um2: make signoff 5's figures
+phase 1, side lane          13:06 to 15:40   the qnan slice ECO rebuilt (4 threads beside the top), then
+                                             ``SIGNOFF PASS slice-qnan: 28 passed; not applicable: lock,
+                                             antenna, rebuilt, levels, faults, record`` (its ``--record`` rows
+                                             equal make signoff 5's), the slice scan flush (4 chains),
+                                             four-state reset and the qnan slice's scan flush: all PASS
+timing ECO                  14:58            ``make engine-eco ENGINE_THREADS=14``, running
 ==========================  ===============  =================================================================
