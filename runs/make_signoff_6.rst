@@ -41,7 +41,7 @@ top detailed routing        13:52 to 14:50   14 threads, 58 min, peak 23.5 GB, 0
 fill, GDS, final report     14:50 to 14:58   setup -60.3 ps at SS (TNS -982.7 ps), hold -15.5 ps at FF and
                                              -6.6 ps at SS, 62,757 cells, 3,782 hold buffers, SLVT 10.0%, cell
                                              area 10,235.3 um2: make signoff 5's figures
-phase 1, side lane          13:06 to 15:40   the qnan slice ECO rebuilt (4 threads beside the top), then
+phase 1, side lane          13:06 to 15:00   the qnan slice ECO rebuilt (4 threads beside the top), then
                                              ``SIGNOFF PASS slice-qnan: 28 passed; not applicable: lock,
                                              antenna, rebuilt, levels, faults, record`` (its ``--record`` rows
                                              equal make signoff 5's), the slice scan flush (4 chains),
