@@ -10,8 +10,9 @@
 #
 # This stage halves that wire. Each net of the scan enable's buffer tree with a pin over
 # ENGINE_SLEW_TARGET at any corner, one driver and at least ENGINE_SLEW_MIN_LOADS loads has its loads
-# split by location into two groups along the longer side of their box. The group whose centre lies
-# farther from the driver moves to a new buffer (ENGINE_SLEW_BUFFER), whose input joins the old net.
+# split by location into two groups along the longer side of their box, at the widest gap between
+# the first and the last quarter of them (slew_split.tcl). The group whose centre lies farther from
+# the driver moves to a new buffer (ENGINE_SLEW_BUFFER), whose input joins the old net.
 # The buffer stands on the line from the driver to that centre, where the larger of the two nets'
 # half-perimeters is least (slew_split.tcl), so that neither the driver's wire nor the buffer's
 # stays long. The scan enable is held constant in both of sign-off's modes, so the extra
@@ -82,15 +83,6 @@ proc net_slew {net} {
     }
   }
   return $worst
-}
-proc centre {loads} {
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    incr sum_x [lindex $load 1]
-    incr sum_y [lindex $load 2]
-  }
-  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
 # The scan enable's buffer tree, from the port through buffers, as in eco_rounds.tcl
@@ -178,27 +170,8 @@ foreach entry $over {
     }
     set clone_of $driver_inst
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set cut [expr {[llength $sorted] / 2}]
-  set first [lrange $sorted 0 [expr {$cut - 1}]]
-  set second [lrange $sorted $cut end]
-  lassign [centre $first] first_x first_y
-  lassign [centre $second] second_x second_y
-  set first_distance [expr {abs($first_x - $driver_x) + abs($first_y - $driver_y)}]
-  set second_distance [expr {abs($second_x - $driver_x) + abs($second_y - $driver_y)}]
-  if {$first_distance > $second_distance} {
-    set far $first
-    set near $second
-    lassign [list $first_x $first_y] far_x far_y
-  } else {
-    set far $second
-    set near $first
-    lassign [list $second_x $second_y] far_x far_y
-  }
+  lassign [slew_split_groups [list $driver_x $driver_y] $loads] near far
+  lassign [slew_split_centre $far] far_x far_y
   # The new cell's place balances the upstream net against the new one (slew_split.tcl). For a
   # buffer the upstream net is the split net's driver and near loads; for a clone, the driver's
   # input net.
