@@ -46,5 +46,28 @@ phase 1, side lane          13:06 to 15:00   the qnan slice ECO rebuilt (4 threa
                                              antenna, rebuilt, levels, faults, record`` (its ``--record`` rows
                                              equal make signoff 5's), the slice scan flush (4 chains),
                                              four-state reset and the qnan slice's scan flush: all PASS
-timing ECO                  14:58            ``make engine-eco ENGINE_THREADS=14``, running
+timing ECO                  14:58 to 17:02   ``make engine-eco ENGINE_THREADS=14``: round 1 changed or added
+                                             761 cells, round 2 312 cells, the same counts as make signoff 5;
+                                             its report: setup -45.1 ps at SS, hold +0.2 ps at FF (make signoff
+                                             5's figures); the stage's key written
+slew stage, ce807bf         17:02 to 17:23   31 nets over 310 ps, 3 split: ``net29072`` (412 ps) had 4 of its 8
+                                             loads moved to a buffer at (111.1, 124.1) um, half-perimeters 258.0
+                                             um upstream and 89.4 um new; stopped in detailed routing, since
+                                             that split kept the driver's wire as long as before (below)
+slew stage, 38878eb         17:47            the loads cut at their widest gap: ``net29072``'s six loads at
+                                             slices 4 and 0 moved to a buffer at (164.7, 119.1) um,
+                                             half-perimeters 150.2 um upstream and 143.0 um new; running
 ==========================  ===============  =================================================================
+
+The split of ``net29072``
+-------------------------
+
+The timing ECO's database, read by a scratch script (its extraction at SS): the driver ``place29075``
+(BUFx24 SLVT) at (280.5, 108.4) um drives ``operand_read_index`` pins of three slices, two of slice 5 at (278.5,
+84.7) um (72.6 ps), three of slice 4 at (102.4, 84.7) um (386.6 to 386.8 ps) and three of slice 0 at (102.4, 165.0)
+um (411.7 to 411.9 ps). The slew stage of ce807bf cut the loads at the median along x, which put two of the six
+pins at x 102 um into the near group with slice 5's. The upstream net therefore still spanned both ends (258 um),
+and the balanced place fell at the far end, as the old rule's had. The stage now cuts at the widest gap between the
+first and the last quarter of the loads, here between x 102.8 and 278.3 um, so that slice 5's two pins stay with
+the driver and the buffer takes all six far pins, on the line between at (164.7, 119.1) um: 126.5 um from the
+driver, against 185 um at ce807bf and about 195 um before it. ``tests/slew_split/run.sh`` holds these pins.

@@ -30,31 +30,28 @@ and the control bench's wrap check fail on the RTL before each repair and pass o
 checks pass on it. The yield and qnan patches apply to the repaired files unchanged (none touches
 `status_crossing.sv`).
 
-The last finished top layout is make signoff 3's final base top (18387fb). It holds the kept-grant and
+The last signed-off top layout is make signoff 3's final base top (18387fb). It holds the kept-grant and
 `COUNT_DONE` repairs but not the status crossing's; engine-base and engine-qnan are signed off on it, engine-yield
-is not (table below). Make signoff 4 ([runs/make_signoff_4.rst](runs/make_signoff_4.rst), RTL at 7f38af0) routed
-its top clean and was in its timing ECO when its session stopped; the machine was replaced without its build
-folder, so that layout was never finished. Make signoff 5 ([runs/make_signoff_5.rst](runs/make_signoff_5.rst))
-lays out the whole chain again on 34f7e93: its slice and qnan slice are signed off with make signoff 3's figures,
-the slice checks and the yield slice sign-off pass, and the top is routed with no violation (setup -60.3 ps at SS
-and hold -15.5 ps at FF before its timing ECO, from the flow's report). The timing ECO ended at setup -45.1 ps at
-SS and hold +0.2 ps at FF (its report, 2f0fef6), on the host buffer's cloned entry gates, the class that make
-signoff 3's gate threshold-voltage stage closed from -19.1 ps. The slew stage kept -45.6 ps. The gate threshold-voltage
-stage, which now also tries the capturing register of a data endpoint (d5eb1fb), took setup to +0.5 ps at SS in
-the flow's func mode with hold +0.2 ps (its log). The slice-output hold stage added nothing (0 endpoints under
-15 ps), rerouted 60 nets for pin access with 0 violations, and its report reads setup +0.5 ps at SS and hold
-+0.2 ps at FF; phase 1 ended with the pictures. One slew miss is left from the slew stage (375.5 ps at its split buffer's input against the
-Liberty's 320 ps, Open items), which that stage has to answer before the top's sign-offs run. None of the three tops is signed off on the RTL with
-all three repairs yet. No ECO script or patch became unneeded; all of them run in `make signoff` at the commit that
-each row below names.
+is not (table below). The last finished top layout, make signoff 5's on 34f7e93 (all three repairs), reached the
+end of phase 1 (setup +0.5 ps at SS and hold +0.2 ps at FF in the flow's report, one Liberty slew miss at its slew
+stage's split buffer, 375.5 ps against 320 ps) and was never signed off; its build folder was lost with the
+machine ([runs/make_signoff_5.rst](runs/make_signoff_5.rst)). Make signoff 6
+([runs/make_signoff_6.rst](runs/make_signoff_6.rst)) runs the chain again on 34f7e93: the slice and the qnan slice
+are signed off again with the same figures, the slice checks and the yield slice sign-off pass, and the top to
+its timing ECO repeats make signoff 5 figure for figure (routed clean; setup -45.1 ps at SS and hold +0.2 ps at FF
+after the timing ECO, from the flow's report). The slew stage now cuts a net's loads at their widest gap and puts
+the new buffer between the driver and the far loads (38878eb), in place of the far loads' centre, which had left
+that miss; make signoff 6's slew stage, gate threshold-voltage stage and slice-output hold stage are running at
+this commit. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
+became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
-| configuration | make signoff 3 (RTL with the first two repairs) | make signoff 5 (all three repairs, 34f7e93) |
+| configuration | make signoff 3 (RTL with the first two repairs) | make signoff 6 (all three repairs, 34f7e93) |
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 done: final base top at setup +0.5 ps at SS, hold +0.2 ps at FF (flow report); a slew miss left; not signed off |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 running (slew stage and after); not signed off |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
-| engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; the sizing stage (9215329) follows the swap stage |
+| engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; yield synthesis and yield slice sign-off (28 passed) done; the sizing stage (9215329) follows the swap stage |
 
 A configuration with an open item is not signed off.
 
@@ -63,7 +60,7 @@ A configuration with an open item is not signed off.
 The slice's figures are from its sign-off in make signoff 3 at 38bfd0b (equal to make signoff 1's, 2's and 4's).
 The top's are from engine-base's sign-off at 18387fb on make signoff 3's final base top (the slice-output hold
 stage's result), whose RTL holds the first two repairs but not the status crossing's, and the project's checks on
-the same database, unless the row names another run. They stand until make signoff 5's top is signed off. The runs
+the same database, unless the row names another run. They stand until a top on 34f7e93 (make signoff 6) is signed off. The runs
 are in [runs/README.md](runs/README.md).
 
 | target | limit | measured | run |
@@ -94,7 +91,7 @@ are in [runs/README.md](runs/README.md).
 
 Each is listed in `signoff/pending` where sign-off or a project check judges it.
 
-- **The top's sign-offs on the repaired RTL.** Make signoff 5 lays the top out again from the RTL with all three
+- **The top's sign-offs on the repaired RTL.** Make signoff 6 lays the top out again from the RTL with all three
   repairs (34f7e93); engine-base, engine-qnan and engine-yield are signed off on none of it yet, nor are the top's checks,
   the views, the yield scan flush and figures, and the `--release` runs of engine-base, engine-qnan, engine-yield
   and slice-qnan. On make signoff 3's top (RTL without the status repair), engine-base and engine-qnan passed, and
@@ -133,9 +130,10 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
   1, which first routes globally again as round 1 did, has not run yet.
 - **A slew miss from the slew stage on make signoff 5's top.** Its split buffer `eco_slew_buffer_1` stood at the
   centre of the loads it took, about 180 um from the net's driver, and its input read 375.5 ps against the
-  Liberty's 320 ps in the gate stage's report. The stage now puts a split net's new cell on the line from the
-  driver to those loads, where the larger of the two nets' half-perimeters is least (`flow/engine/slew_split.tcl`,
-  tested by `tests/slew_split/run.sh`); its effect on a routed top is read on the next top that runs the stage.
+  Liberty's 320 ps in the gate stage's report. The stage now cuts a net's loads at their widest gap between the
+  first and last quarter and puts the new cell on the line from the driver to the far loads, where the larger of
+  the two nets' half-perimeters is least (`flow/engine/slew_split.tcl`, tested by `tests/slew_split/run.sh` on
+  that net's pins). Its effect on the routed top is read on make signoff 6's slew stage, which is running.
 - **The timing ECO's enable splitting** (`split_gate_enables`) runs after its setup sizing, which works on the
   wire estimate, so it finds no clock gate with a miss (0 nets in both rounds of make signoff 5), while the routed
   result misses by 45.1 ps on the host buffer's cloned entry gates, whose enable wires carry 53 ps and 160 ps of
