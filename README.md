@@ -118,8 +118,10 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
   this top; the cause, that restitching ends each chain on its earliest leaf, is not changed.
 - **Two mutant survivors** in the top (10 and 98) that change nothing the specification defines, argued in
   `doc/verification.rst`.
-- **Slice inputs** driven across the spine reach up to 0.52 ns of slew in the flow's extraction; sign-off sets no
-  limit on the abstract's pins, so only flat timing, which reads both levels' wires, judges their effect.
+- **Slice inputs** driven across the spine reach up to 0.60 ns of slew in the flow's extraction (595 ps at
+  `u_slice_7/bank_write_dma[0]` on make signoff 6's timing ECO result); sign-off sets no limit on the abstract's
+  pins, so only flat timing, which reads both levels' wires, judges their effect. The slew stage splits only nets of
+  eight loads or more, and leaves 28 such nets of three or four slice pins over its 310 ps target.
 - **The flow's own mode** (`scan_en` free) reads -885 ps on a path from `scan_en` to an `fclk` clock gate's SE
   pin in the ECO stages' logs. Sign-off's modes hold `scan_en` constant, so the path is not timed there.
 - **The revision targets are file targets by date.** In a fresh clone over a cached build folder every one of
