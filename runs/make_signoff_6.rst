@@ -54,9 +54,17 @@ slew stage, ce807bf         17:02 to 17:23   31 nets over 310 ps, 3 split: ``net
                                              loads moved to a buffer at (111.1, 124.1) um, half-perimeters 258.0
                                              um upstream and 89.4 um new; stopped in detailed routing, since
                                              that split kept the driver's wire as long as before (below)
-slew stage, 38878eb         17:47            the loads cut at their widest gap: ``net29072``'s six loads at
+slew stage, 38878eb         17:47 to 18:36   the loads cut at their widest gap: ``net29072``'s six loads at
                                              slices 4 and 0 moved to a buffer at (164.7, 119.1) um,
-                                             half-perimeters 150.2 um upstream and 143.0 um new; running
+                                             half-perimeters 150.2 um upstream and 143.0 um new; 3 nets split
+                                             by 3 buffers, 6 nets routed by the stage and 99 for pin access,
+                                             59 other nets' wires changed by the router, 0 violations; its
+                                             report: setup -45.6 ps at SS (TNS -758.8 ps), hold +0.2 ps at FF,
+                                             63,637 cells, and no pin over a Liberty slew, capacitance or fanout
+                                             limit at any corner (the timing ECO's report listed slew misses up
+                                             to 357.8 ps; make signoff 5's slew stage left one, 375.5 ps at its
+                                             split buffer's input)
+gate stage                  18:36            ``make engine-eco-gate-vt ENGINE_THREADS=14``, running
 ==========================  ===============  =================================================================
 
 The split of ``net29072``

@@ -41,8 +41,8 @@ are signed off again with the same figures, the slice checks and the yield slice
 its timing ECO repeats make signoff 5 figure for figure (routed clean; setup -45.1 ps at SS and hold +0.2 ps at FF
 after the timing ECO, from the flow's report). The slew stage now cuts a net's loads at their widest gap and puts
 the new buffer between the driver and the far loads (38878eb), in place of the far loads' centre, which had left
-that miss; make signoff 6's slew stage, gate threshold-voltage stage and slice-output hold stage are running at
-this commit. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
+that miss: make signoff 6's slew stage left no pin over a Liberty limit in its report. The gate threshold-voltage
+stage and the slice-output hold stage are running at this commit. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
 became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
 | configuration | make signoff 3 (RTL with the first two repairs) | make signoff 6 (all three repairs, 34f7e93) |
@@ -135,7 +135,8 @@ Each is listed in `signoff/pending` where sign-off or a project check judges it.
   Liberty's 320 ps in the gate stage's report. The stage now cuts a net's loads at their widest gap between the
   first and last quarter and puts the new cell on the line from the driver to the far loads, where the larger of
   the two nets' half-perimeters is least (`flow/engine/slew_split.tcl`, tested by `tests/slew_split/run.sh` on
-  that net's pins). Its effect on the routed top is read on make signoff 6's slew stage, which is running.
+  that net's pins). On make signoff 6's top the stage's report lists no pin over a Liberty slew, capacitance or
+  fanout limit at any corner (setup -45.6 ps at SS, which the gate stage after it answers).
 - **The timing ECO's enable splitting** (`split_gate_enables`) runs after its setup sizing, which works on the
   wire estimate, so it finds no clock gate with a miss (0 nets in both rounds of make signoff 5), while the routed
   result misses by 45.1 ps on the host buffer's cloned entry gates, whose enable wires carry 53 ps and 160 ps of
