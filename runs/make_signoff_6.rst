@@ -64,7 +64,14 @@ slew stage, 38878eb         17:47 to 18:36   the loads cut at their widest gap: 
                                              limit at any corner (the timing ECO's report listed slew misses up
                                              to 357.8 ps; make signoff 5's slew stage left one, 375.5 ps at its
                                              split buffer's input)
-gate stage                  18:36            ``make engine-eco-gate-vt ENGINE_THREADS=14``, running
+gate stage                  18:36 to 18:47   ``make engine-eco-gate-vt ENGINE_THREADS=14``: 72 endpoints within
+                                             5 ps, 44 gates and registers swapped, setup -45.6 to +0.5 ps at SS
+                                             in func (TNS 0), hold +0.2 ps with ``scan_en`` free, every wire
+                                             kept; FLW-0949: 0 nets over a Liberty slew limit, 0 pins still
+                                             over a limit (make signoff 5: 1 net, 2 pins); its report: setup
+                                             +0.5 ps at SS, hold +0.2 ps at FF and +6.1 ps at SS, no pin over a
+                                             Liberty limit
+slice-output hold stage     18:47            running
 ==========================  ===============  =================================================================
 
 The split of ``net29072``

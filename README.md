@@ -41,15 +41,16 @@ are signed off again with the same figures, the slice checks and the yield slice
 its timing ECO repeats make signoff 5 figure for figure (routed clean; setup -45.1 ps at SS and hold +0.2 ps at FF
 after the timing ECO, from the flow's report). The slew stage now cuts a net's loads at their widest gap and puts
 the new buffer between the driver and the far loads (38878eb), in place of the far loads' centre, which had left
-that miss: make signoff 6's slew stage left no pin over a Liberty limit in its report. The gate threshold-voltage
-stage and the slice-output hold stage are running at this commit. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
+that miss: make signoff 6's slew stage left no pin over a Liberty limit in its report, and its gate
+threshold-voltage stage took setup to +0.5 ps at SS (TNS 0) with hold +0.2 ps at FF and no pin over a Liberty
+limit (its report). The slice-output hold stage is running at this commit. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
 became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
 | configuration | make signoff 3 (RTL with the first two repairs) | make signoff 6 (all three repairs, 34f7e93) |
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 running (slew stage and after); not signed off |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 to the gate stage: setup +0.5 ps at SS, hold +0.2 ps at FF, no Liberty slew miss (flow report); slice-output hold stage running; not signed off |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; yield synthesis and yield slice sign-off (28 passed) done; the sizing stage (9215329) follows the swap stage |
 
