@@ -71,8 +71,19 @@ gate stage                  18:36 to 18:47   ``make engine-eco-gate-vt ENGINE_TH
                                              over a limit (make signoff 5: 1 net, 2 pins); its report: setup
                                              +0.5 ps at SS, hold +0.2 ps at FF and +6.1 ps at SS, no pin over a
                                              Liberty limit
-slice-output hold stage     18:47            running
+slice-output hold stage     18:47 to 19:23   0 endpoints under 15 ps at fast, nothing added; 61 nets rerouted
+                                             for pin access, 60 other nets' wires changed, 0 violations; its
+                                             report: setup +0.5 ps at SS (TNS 0), hold +0.2 ps at FF and +6.1
+                                             ps at SS, 63,637 cells, 3,984 hold cells, SLVT 11.3%, cell area
+                                             10,427.7 um2, no pin over a Liberty slew, capacitance or fanout
+                                             limit; then the pictures (``runs/pictures/engine_routed.png``
+                                             changed); phase 1's main lane ended (``make engine-build`` exit 0)
 ==========================  ===============  =================================================================
+
+Phase 1 is done; the final base top is in ``build/engine/base``. Phases 2 and 3 have not run: none of engine-base,
+engine-qnan or engine-yield is signed off on this top, and the top's checks, the views and the yield revision's
+ECO, sizing stage and figures have not run on it. With the same build folder they resume with ``make
+signoff-phase-2 signoff-phase-3 signoff-verdicts SIGNOFF_FLAGS=--record YIELD_SIGNOFF_SLICE=0``.
 
 The split of ``net29072``
 -------------------------

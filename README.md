@@ -11,9 +11,9 @@ partitions each hold 64 bits of every flit in four 256x64 SRAMs, with four dual-
 
 ![Placed top level](runs/pictures/engine_placed.png)
 
-The placed top of make signoff 5 (RTL with all three repairs, 34f7e93): eight slices in two mirrored rows about the spine, transport on the
-west edge, DMA on the east.
-The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 5's top,
+The placed top of make signoff 5 and 6 (RTL with all three repairs, 34f7e93; both placements are the same):
+eight slices in two mirrored rows about the spine, transport on the west edge, DMA on the east.
+The routed levels are in [runs/pictures/engine_routed.png](runs/pictures/engine_routed.png) (make signoff 6's top,
 after the timing ECO, the slew stage, the gate threshold-voltage stage and the slice-output hold stage; not signed
 off) and
 [runs/pictures/slice_routed.png](runs/pictures/slice_routed.png).
@@ -43,14 +43,17 @@ after the timing ECO, from the flow's report). The slew stage now cuts a net's l
 the new buffer between the driver and the far loads (38878eb), in place of the far loads' centre, which had left
 that miss: make signoff 6's slew stage left no pin over a Liberty limit in its report, and its gate
 threshold-voltage stage took setup to +0.5 ps at SS (TNS 0) with hold +0.2 ps at FF and no pin over a Liberty
-limit (its report). The slice-output hold stage is running at this commit. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
+limit (its report). The slice-output hold stage added nothing and rerouted 61 nets for pin access with 0
+violations; its report reads setup +0.5 ps at SS (TNS 0), hold +0.2 ps at FF and no pin over a Liberty limit.
+Phase 1 has ended there; phases 2 and 3 (the three tops' sign-offs, the top's checks, the views and the yield
+revision's layout) have not run on this top. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
 became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
 | configuration | make signoff 3 (RTL with the first two repairs) | make signoff 6 (all three repairs, 34f7e93) |
 |---|---|---|
 | slice-base | `SIGNOFF PASS slice-base: 28 passed` (`--record`, 38bfd0b), 29 under `--release` | `SIGNOFF PASS slice-base: 28 passed` (`--record`, records unchanged) |
 | slice-qnan | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`) | `SIGNOFF PASS slice-qnan: 28 passed` (`--record`, lock PASS from the checkout, records unchanged) |
-| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 to the gate stage: setup +0.5 ps at SS, hold +0.2 ps at FF, no Liberty slew miss (flow report); slice-output hold stage running; not signed off |
+| engine-base | `SIGNOFF PASS engine-base: 29 passed` on the final base top (`--record`, 18387fb) | phase 1 done: final base top at setup +0.5 ps at SS, hold +0.2 ps at FF, no pin over a Liberty limit (flow report); not signed off |
 | engine-qnan | `SIGNOFF PASS engine-qnan: 28 passed` (`--record`, 17065ff), its bench in twelve runs | waits for the base top |
 | engine-yield | not signed off: setup -13.9 ps at SS after the swap stage | waits for the base top; yield synthesis and yield slice sign-off (28 passed) done; the sizing stage (9215329) follows the swap stage |
 

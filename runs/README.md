@@ -88,6 +88,6 @@ One row for each run that decided something. Setup at SS, hold at FF, in ps. A r
 | make signoff 4, top route and timing ECO (not finished) | 93e0532, 9171d66 (ECO stage) on 7f38af0 | top detailed route, 0 violations; timing ECO round 1 routed with 0 violations, round 2 in incremental routing when the session stopped; the build folder did not survive to the next session | -29.6 (flow report before the ECO) | -178.9 ps | -1.4 (FF), -3.3 (SS) | 0 | 0 (router) | 61,951 cells, 3,012 hold cells, SLVT 9.1%; round 1: 1,015 cells changed, full global route without overflow | [make_signoff_4.rst](make_signoff_4.rst) |
 | status crossing, events after the release | 34f7e93 (RTL before it: 7f38af0 and 9215329) | bench `reset_fabric` with twenty more rounds; sign-off's function checks | | | | | | 7f38af0: BENCH FAIL, 36 errors; 9215329: 3 errors; 34f7e93: BENCH PASS, function checks 5 passed (mutants 29 of 30, 19 of 20) | [top_rtl_repair.rst](top_rtl_repair.rst) |
 | make signoff 5 (phase 1) | 34f7e93 (RTL), d5eb1fb (flow) | slice and qnan slice signed off (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`, records unchanged), slice checks and yield slice sign-off PASS; the top routed clean, then the timing ECO, slew, gate threshold-voltage and slice-output hold stages; phases 2 and 3 not run, the build folder lost with the machine | slice +18.7; top +0.5 (flow report) | 0 | slice +1.9; top +0.2 (FF) | 0 | 0 (router) | 63,637 cells, SLVT 11.3%; one Liberty slew miss, 375.5 ps at `eco_slew_buffer_1/A` | [make_signoff_5.rst](make_signoff_5.rst) |
-| make signoff 6 (phase 1) | 34f7e93 (RTL), ce807bf and 38878eb (slew stage) | slice and qnan slice signed off again (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`, records unchanged), slice checks and yield slice sign-off PASS; the top to its timing ECO with make signoff 5's figures; the slew stage of ce807bf stopped (its split kept the driver's wire long); that of 38878eb and the gate stage done, no pin over a Liberty limit; slice-output hold stage running | slice +18.7; top +0.5 after the gate stage (flow report) | 0 | slice +1.9; top +0.2 (FF) | 0 | 0 (router) | 63,637 cells, SLVT 11.3% | [make_signoff_6.rst](make_signoff_6.rst) |
+| make signoff 6 (phase 1) | 34f7e93 (RTL), ce807bf and 38878eb (slew stage) | slice and qnan slice signed off again (`SIGNOFF PASS slice-base: 28 passed`, `slice-qnan: 28 passed`, records unchanged), slice checks and yield slice sign-off PASS; the top to its timing ECO with make signoff 5's figures; the slew stage of ce807bf stopped (its split kept the driver's wire long); that of 38878eb, the gate stage and the slice-output hold stage done, no pin over a Liberty limit; phases 2 and 3 not run | slice +18.7; top +0.5 after the gate stage (flow report) | 0 | slice +1.9; top +0.2 (FF) | 0 | 0 (router) | 63,637 cells, SLVT 11.3% | [make_signoff_6.rst](make_signoff_6.rst) |
 
 `signoff.csv` holds the figures that `signoff run --record` wrote for the slice and the top in their last recorded sign-off runs.
