@@ -80,6 +80,10 @@ slice-output hold stage     18:47 to 19:23   0 endpoints under 15 ps at fast, no
                                              changed); phase 1's main lane ended (``make engine-build`` exit 0)
 ==========================  ===============  =================================================================
 
+``make engine-eco-slew-test ENGINE_THREADS=4`` on 38878eb's stage, after phase 1 (19:27 to 19:35): the same split,
+then one base cell moved by a site, gives FLW-0971 and nothing is written. ``make unit`` passes, with
+``tests/slew_split/run.sh``.
+
 Phase 1 is done; the final base top is in ``build/engine/base``. Phases 2 and 3 have not run: none of engine-base,
 engine-qnan or engine-yield is signed off on this top, and the top's checks, the views and the yield revision's
 ECO, sizing stage and figures have not run on it. With the same build folder they resume with ``make
