@@ -32,8 +32,7 @@ checks pass on it. The yield and qnan patches apply to the repaired files unchan
 
 The last signed-off top layout is make signoff 3's final base top (18387fb). It holds the kept-grant and
 `COUNT_DONE` repairs but not the status crossing's; engine-base and engine-qnan are signed off on it, engine-yield
-is not (table below). The last finished top layout, make signoff 5's on 34f7e93 (all three repairs), reached the
-end of phase 1 (setup +0.5 ps at SS and hold +0.2 ps at FF in the flow's report, one Liberty slew miss at its slew
+is not (table below). Make signoff 5's top on 34f7e93 (all three repairs) reached the end of phase 1 (setup +0.5 ps at SS and hold +0.2 ps at FF in the flow's report, one Liberty slew miss at its slew
 stage's split buffer, 375.5 ps against 320 ps) and was never signed off; its build folder was lost with the
 machine ([runs/make_signoff_5.rst](runs/make_signoff_5.rst)). Make signoff 6
 ([runs/make_signoff_6.rst](runs/make_signoff_6.rst)) runs the chain again on 34f7e93: the slice and the qnan slice
@@ -45,7 +44,8 @@ that miss: make signoff 6's slew stage left no pin over a Liberty limit in its r
 threshold-voltage stage took setup to +0.5 ps at SS (TNS 0) with hold +0.2 ps at FF and no pin over a Liberty
 limit (its report). The slice-output hold stage added nothing and rerouted 61 nets for pin access with 0
 violations; its report reads setup +0.5 ps at SS (TNS 0), hold +0.2 ps at FF and no pin over a Liberty limit.
-Phase 1 has ended there; phases 2 and 3 (the three tops' sign-offs, the top's checks, the views and the yield
+Phase 1 has ended there: this final base top on 34f7e93 (all three repairs) is the last finished top layout, in
+the build folder only. Phases 2 and 3 (the three tops' sign-offs, the top's checks, the views and the yield
 revision's layout) have not run on this top. None of the three tops is signed off on the RTL with all three repairs yet. No ECO script or patch
 became unneeded; all of them run in `make signoff` at the commit that each row below names.
 
